@@ -1,0 +1,148 @@
+5.2 Derotator
+-------------
+
+The derotator removes the carrier offset from every sample read from the ring.
+It multiplies the sample at unwrapped index n by exp(-j 2 pi phase / 2^24),
+with phase = (n x freq) mod 2^24, where ``freq`` is the signed 24-bit NCO word
+in turns per sample times 2^24. The phase is formed from the index while the
+capture memory is read, and a four-stage CORDIC rotates the sample when it
+arrives. The CORDIC gain is removed from the sample on arrival, so the
+derotator has unit gain within the accuracy given in section 5.2.5.
+
+5.2.1 Ports
+~~~~~~~~~~~
+
+The ports are listed below. All are synchronous to ``clk``.
+
+=============  =====  =====  ==========================================================
+Port           Dir    Bits   Function
+=============  =====  =====  ==========================================================
+``clk``        in     1      core clock
+``rst_n``      in     1      reset, active low, synchronized to ``clk``
+``scan_en``    in     1      scan shift enable, opens every clock gate
+``idx_valid``  in     1      an index is presented (cycle 0 of a read)
+``idx``        in     12     unwrapped sample index n, unsigned
+``freq``       in     24     NCO word, two's complement, static during a read-out
+``in_valid``   in     1      a sample is presented (cycle 3 of a read)
+``in_i``       in     12     sample I, two's complement
+``in_q``       in     12     sample Q, two's complement
+``out_valid``  out    1      the derotated sample is valid (cycle 7 of a read)
+``out_i``      out    12     derotated I, two's complement, registered
+``out_q``      out    12     derotated Q, two's complement, registered
+=============  =====  =====  ==========================================================
+
+The sample presented with ``in_valid`` in cycle c is paired with the index
+presented with ``idx_valid`` in cycle c - 3. The unit does not check the
+pairing. ``out_valid`` follows ``in_valid`` by exactly four cycles, and
+``out_i`` and ``out_q`` hold their value until the next ``out_valid``.
+``freq`` must be stable from the first ``idx_valid`` of a read-out until the
+cycle after the last one.
+
+5.2.2 Phase
+~~~~~~~~~~~
+
+Only the 18 most significant bits of the phase are used. They are formed
+exactly, with no rounding, as p = floor(((n x freq) mod 2^24) / 2^6). The
+product is split into a low part A = (n[5:0] x freq) mod 2^24 and a high part
+B = (n[11:6] x freq[17:0]) mod 2^18, with freq taken as an unsigned 24-bit
+word. Because B is weighted by 2^6, p = (A[23:6] + B) mod 2^18.
+
+The phase p is split into a quadrant and a residual angle. The quadrant is
+qd = (p[17:16] + p[15]) mod 4, which rounds to the nearest multiple of a
+quarter turn, and the residual is z0 = p[15:0] read as a 16-bit two's
+complement number in units of 2^-18 turn (-45 to +45 degrees).
+
+The residual drives twelve CORDIC directions. For k = 0 to 11, the direction
+bit is s_k = 1 when z_k < 0, and otherwise 0, and z_(k+1) = z_k + T_k when
+s_k = 1, and otherwise z_k - T_k. The angles T_k = round(atan(2^-k) x 2^18 /
+(2 pi)) are given below. Every z_k fits 16 bits, z_5 to z_7 fit 13 bits and
+z_8 to z_11 fit 10 bits, so the phase path is computed modulo 2^13 from z_5 on
+and modulo 2^10 from z_8 on.
+
+===  =======  ===  =======  ===  =======  ===  =======
+k    T_k      k    T_k      k    T_k      k    T_k
+===  =======  ===  =======  ===  =======  ===  =======
+0    32768    3    5188     6    652      9    81
+1    19344    4    2604     7    326      10   41
+2    10221    5    1303     8    163      11   20
+===  =======  ===  =======  ===  =======  ===  =======
+
+The directions depend only on the index, so they are complete before the
+sample needs them and the sample path holds no angle arithmetic.
+
+5.2.3 Rotation
+~~~~~~~~~~~~~~
+
+The sample (a, b) = (``in_i``, ``in_q``) is first scaled by 2487 / 4096, the
+reciprocal of the CORDIC gain of 1.646760 to within 1.3 x 10^-4. The scaled
+components g_a = floor(a x 2487 / 2^7) and g_b = floor(b x 2487 / 2^7) carry 5
+fraction bits. They are turned by -qd quarter turns, which gives the pair
+(u, v) below, with exact negation.
+
+==  =======  =======
+qd  u        v
+==  =======  =======
+0   g_a      g_b
+1   g_b      -g_a
+2   -g_a     -g_b
+3   -g_b     g_a
+==  =======  =======
+
+Micro-rotation 0 then gives x_1 = u + v and y_1 = v - u when s_0 = 0, or
+x_1 = u - v and y_1 = v + u when s_0 = 1.
+
+For k = 1 to 6, with division by 2^k taken as an arithmetic right shift
+(floor), the micro-rotation is:
+
+* s_k = 0: x_(k+1) = x_k + floor(y_k / 2^k), y_(k+1) = y_k - floor(x_k / 2^k)
+* s_k = 1: x_(k+1) = x_k - floor(y_k / 2^k), y_(k+1) = y_k + floor(x_k / 2^k)
+
+Micro-rotations 7 to 11 are summed in one step from x_7 and y_7, because their
+products are below 2^-14 and can be dropped. With sigma_k = +1 when s_k = 0
+and -1 when s_k = 1, the end values are:
+
+* x_e = x_7 + sum over k = 7 to 11 of sigma_k floor(y_7 / 2^k)
+* y_e = y_7 - sum over k = 7 to 11 of sigma_k floor(x_7 / 2^k)
+
+Every x_k, y_k, x_e and y_e fits 18 bits. The outputs are rounded half up and
+saturated: ``out_i`` = min(2047, max(-2048, floor((x_e + 16) / 2^5))), and
+``out_q`` is formed from y_e in the same way. Saturation is reached only by
+samples whose magnitude exceeds 2047, such as a full-scale corner at 45
+degrees.
+
+5.2.4 Pipeline
+~~~~~~~~~~~~~~
+
+The pipeline is given below, cycle by cycle, for a read whose index is
+presented in cycle 0. Each row names the work done in that cycle, whose result
+is registered at the end of the cycle.
+
+=====  ====================================================  ===============================================
+Cycle  Phase path                                            Sample path
+=====  ====================================================  ===============================================
+0      register n                                            (capture memory read)
+1      A[23:6] and B                                         (capture memory read)
+2      p, qd, s_0, s_1 and z_2                               (capture read select)
+3      s_2 to s_4 and z_5                                    gain, quarter turns, rotation 0, x_1 and y_1
+4      s_5 to s_7 and z_8                                    micro-rotations 1 to 3
+5      s_8 to s_11                                           micro-rotations 4 to 6
+6      (idle)                                                micro-rotations 7 to 11, rounding, saturation
+7      (idle)                                                ``out_valid``, ``out_i``, ``out_q``
+=====  ====================================================  ===============================================
+
+Each stage register loads only when its stage holds a valid index or sample,
+so the registers hold their contents between read-outs. The phase registers of
+cycles 1 and 2 load on the delayed ``idx_valid``, and those of cycles 3 to 5
+load with the sample they serve. Every bank of stage registers is clocked
+through a clock gate, with at most 21 flip-flops on a gate. Only the valid
+flip-flops are reset. The latency from ``in_valid`` to ``out_valid`` is four
+cycles, and a new sample can be accepted in every cycle.
+
+5.2.5 Accuracy
+~~~~~~~~~~~~~~
+
+Against the exact product (a + jb) exp(-j 2 pi phase / 2^24) for samples with
+components up to 1,448, the rounded outputs have an RMS error of 0.56 LSB and
+a largest error of 1.6 LSB (200,000 random samples, indices and frequencies).
+The residual angle after twelve micro-rotations is at most atan(2^-11), and
+the truncation of the phase to 18 bits adds at most 2.4 x 10^-5 rad.

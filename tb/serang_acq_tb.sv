@@ -1,0 +1,1861 @@
+// ============================================================================
+// serang_acq_tb.sv : top-level self-checking testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module serang_acq_tb;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  real     sample_period_ns;
+  real     sample_phase_ns;
+  int      sample_ppm;
+  longint  watchdog_cycles;
+  int      errors;
+  int      max_errors;
+
+  // --------------------------------------------------------------------------
+  // Design ports
+  // --------------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        sample_clk;
+  logic        sample_rst_n;
+  logic [11:0] rx_i;
+  logic [11:0] rx_q;
+  logic        rx_valid;
+  logic        axi_clk;
+  logic        axi_aresetn;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+  logic        tb_wake;
+  logic        tb_qbit_strobe;
+  logic        tb_slot_strobe;
+  logic        tb_frame_strobe;
+  logic [63:0] handoff_data;
+  logic        handoff_valid;
+  logic        handoff_last;
+  logic        handoff_ready;
+  logic [7:0]  soft_data;
+  logic        soft_valid;
+  logic        soft_last;
+  logic        soft_ready;
+  logic [18:0] fn_data;
+  logic        fn_valid;
+  logic        fn_ready;
+
+  serang_acq dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .sample_clk      (sample_clk),
+    .sample_rst_n    (sample_rst_n),
+    .rx_i            (rx_i),
+    .rx_q            (rx_q),
+    .rx_valid        (rx_valid),
+    .axi_clk         (axi_clk),
+    .axi_aresetn     (axi_aresetn),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .irq             (irq),
+    .tb_wake         (tb_wake),
+    .tb_qbit_strobe  (tb_qbit_strobe),
+    .tb_slot_strobe  (tb_slot_strobe),
+    .tb_frame_strobe (tb_frame_strobe),
+    .handoff_data    (handoff_data),
+    .handoff_valid   (handoff_valid),
+    .handoff_last    (handoff_last),
+    .handoff_ready   (handoff_ready),
+    .soft_data       (soft_data),
+    .soft_valid      (soft_valid),
+    .soft_last       (soft_last),
+    .soft_ready      (soft_ready),
+    .fn_data         (fn_data),
+    .fn_valid        (fn_valid),
+    .fn_ready        (fn_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  longint core_cycle;
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, core_cycle, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %s cycle %0d: %s", test_name, core_cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, errors);
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // Outputs are read and inputs then changed at each falling edge of clk,
+  // reads first. Every output comes from a flip-flop, so nothing that the
+  // bench drives can reach what it reads in the same step.
+  event core_drive;
+  event core_sample;
+  event axi_drive;
+  event axi_sample;
+  event sample_drive;
+
+  longint axi_cycle;
+  longint sample_cycle;
+
+  task automatic read_settings();
+    test_name = "workload";
+    seed = 1;
+    period_ns = 12.82;
+    sample_ppm = 37;
+    watchdog_cycles = 200000;
+    errors = 0;
+    max_errors = 20;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("sample_ppm=%d", sample_ppm));
+    void'($urandom(seed));
+    sample_period_ns = 6.0 * period_ns * (1.0 + sample_ppm * 1.0e-6);
+    sample_phase_ns = ($urandom % 1000) * sample_period_ns / 1000.0;
+  endtask
+
+  task automatic run_core_clocks();
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    core_cycle = 0;
+    axi_cycle = 0;
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      core_cycle = core_cycle + 1;
+      last_clk_rise = $realtime;
+      if (axi_clk)
+        axi_cycle = axi_cycle + 1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      -> core_sample;
+      if (!axi_clk)
+        -> axi_sample;
+      #0;
+      -> core_drive;
+      if (!axi_clk)
+        -> axi_drive;
+      #(period_ns / 2.0);
+    end
+  endtask
+
+  task automatic run_sample_clock();
+    sample_clk = 1'b0;
+    sample_cycle = 0;
+    #(period_ns / 2.0 + sample_phase_ns);
+    forever begin
+      sample_clk = 1'b1;
+      sample_cycle = sample_cycle + 1;
+      if (e0_pending) begin
+        stream_e1_cycle[e0_index % STREAM_DEPTH] = core_cycle;
+        stream_e1_near[e0_index % STREAM_DEPTH] = ($realtime - last_clk_rise < 0.5)
+                                                  || ($realtime - last_clk_rise > period_ns - 0.5);
+        e0_pending = 0;
+      end
+      if (rx_valid) begin
+        e0_pending = 1;
+        e0_index = rx_index;
+      end
+      #(sample_period_ns / 2.0);
+      sample_clk = 1'b0;
+      -> sample_drive;
+      #(sample_period_ns / 2.0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  always @(core_sample) begin
+    if (core_cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog expired after %0d core cycles", core_cycle));
+      finish_run();
+    end
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(core_drive);
+  endtask
+
+  task automatic wait_axi(input int cycles);
+    repeat (cycles) @(axi_drive);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+
+  int axi_timeout_cycles;
+  int axi_bready_pct;
+  int axi_rready_pct;
+  bit axi_aborted;
+  longint axi_write_done_cycle;
+  longint axi_write_bvalid_cycle;
+
+  function automatic logic ready_draw(input int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // One write, address and data offered in the same cycle.
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
+                           input logic [3:0] strb = 4'hF);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    int waited;
+    aw_done = 0;
+    w_done = 0;
+    b_done = 0;
+    waited = 0;
+    resp = 2'bxx;
+    axi_write_bvalid_cycle = -1;
+    @(axi_drive);
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = ready_draw(axi_bready_pct);
+    while (!b_done) begin
+      @(axi_sample);
+      if (s_axi_bvalid && axi_write_bvalid_cycle < 0)
+        axi_write_bvalid_cycle = core_cycle;
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      b_fire = s_axi_bvalid && s_axi_bready;
+      if (b_fire)
+        resp = s_axi_bresp;
+      if (b_fire && !(aw_done || aw_fire))
+        fail($sformatf("AXI write 0x%03x: BVALID before the address was accepted", addr));
+      @(axi_drive);
+      if (!axi_aresetn) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        resp = 2'bxx;
+        axi_aborted = 1;
+        return;
+      end
+      if (aw_fire) begin
+        aw_done = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 12'h000;
+      end
+      if (w_fire) begin
+        w_done = 1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = 32'h0;
+      end
+      if (b_fire) begin
+        b_done = 1;
+        axi_write_done_cycle = core_cycle;
+      end
+      s_axi_bready = b_done ? 1'b0 : ready_draw(axi_bready_pct);
+      waited = waited + 1;
+      if (waited > axi_timeout_cycles) begin
+        fail($sformatf("AXI write 0x%03x timed out (aw %0d, w %0d, b %0d)", addr, aw_done, w_done, b_done));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit ar_done;
+    bit r_done;
+    bit ar_fire;
+    bit r_fire;
+    int waited;
+    ar_done = 0;
+    r_done = 0;
+    waited = 0;
+    data = 32'hxxxxxxxx;
+    resp = 2'bxx;
+    @(axi_drive);
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = ready_draw(axi_rready_pct);
+    while (!r_done) begin
+      @(axi_sample);
+      ar_fire = s_axi_arvalid && s_axi_arready;
+      r_fire = s_axi_rvalid && s_axi_rready;
+      if (r_fire) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        if (!(ar_done || ar_fire))
+          fail($sformatf("AXI read 0x%03x: RVALID before the address was accepted", addr));
+      end
+      @(axi_drive);
+      if (!axi_aresetn) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        resp = 2'bxx;
+        axi_aborted = 1;
+        return;
+      end
+      if (ar_fire) begin
+        ar_done = 1;
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 12'h000;
+      end
+      if (r_fire)
+        r_done = 1;
+      s_axi_rready = r_done ? 1'b0 : ready_draw(axi_rready_pct);
+      waited = waited + 1;
+      if (waited > axi_timeout_cycles) begin
+        fail($sformatf("AXI read 0x%03x timed out (ar %0d, r %0d)", addr, ar_done, r_done));
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Two writes back to back: the second address and data are offered as
+  // soon as the first are taken, while its response may still be pending.
+  task automatic axi_write_pair(input logic [11:0] addr_a, input logic [31:0] data_a, input logic [11:0] addr_b,
+                                input logic [31:0] data_b);
+    int  taken;
+    int  responses;
+    int  waited;
+    bit  aw_fire;
+    bit  w_fire;
+    bit  b_fire;
+    bit  aw_held;
+    bit  w_held;
+    taken = 0;
+    responses = 0;
+    waited = 0;
+    aw_held = 0;
+    w_held = 0;
+    @(axi_drive);
+    s_axi_awaddr = addr_a;
+    s_axi_wdata = data_a;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    while (responses < 2) begin
+      @(axi_sample);
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      b_fire = s_axi_bvalid;
+      if (b_fire && s_axi_bresp !== 2'b00)
+        fail($sformatf("back-to-back write answered BRESP %b", s_axi_bresp));
+      @(axi_drive);
+      if (aw_fire) begin
+        aw_held = 1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        w_held = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (aw_held && w_held && taken == 0) begin
+        taken = 1;
+        aw_held = 0;
+        w_held = 0;
+        s_axi_awaddr = addr_b;
+        s_axi_wdata = data_b;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end
+      if (b_fire)
+        responses = responses + 1;
+      waited = waited + 1;
+      if (waited > axi_timeout_cycles) begin
+        fail("back-to-back writes timed out");
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("write 0x%08x to 0x%03x answered BRESP %b", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("read of 0x%03x answered RRESP %b", addr, resp));
+    if ($isunknown(data))
+      fail($sformatf("read of 0x%03x returned unknown bits %h", addr, data));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                     what, addr, data, expected, mask));
+  endtask
+
+  // AXI4-Lite rules seen at the slave's outputs
+  logic        axi_b_stall;
+  logic        axi_r_stall;
+  logic [1:0]  axi_b_last_resp;
+  logic [31:0] axi_r_last_data;
+  logic [1:0]  axi_r_last_resp;
+
+  always @(axi_sample) begin
+    if (!axi_aresetn) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("AXI port active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      axi_b_stall = 1'b0;
+      axi_r_stall = 1'b0;
+    end
+    else begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("AXI control output unknown");
+      if (axi_b_stall && (!s_axi_bvalid || s_axi_bresp !== axi_b_last_resp))
+        fail("BVALID or BRESP changed before BREADY");
+      if (axi_r_stall && (!s_axi_rvalid || s_axi_rdata !== axi_r_last_data || s_axi_rresp !== axi_r_last_resp))
+        fail("RVALID, RDATA or RRESP changed before RREADY");
+      axi_b_stall = s_axi_bvalid && !s_axi_bready;
+      axi_r_stall = s_axi_rvalid && !s_axi_rready;
+      axi_b_last_resp = s_axi_bresp;
+      axi_r_last_data = s_axi_rdata;
+      axi_r_last_resp = s_axi_rresp;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Interrupt
+  // --------------------------------------------------------------------------
+
+  int     irq_rises;
+  longint irq_last_rise;
+  logic   irq_previous;
+
+  always @(axi_sample) begin
+    if (axi_aresetn && $isunknown(irq))
+      fail("irq unknown");
+    if (irq === 1'b1 && irq_previous !== 1'b1) begin
+      irq_rises = irq_rises + 1;
+      irq_last_rise = core_cycle;
+    end
+    irq_previous = irq;
+  end
+
+  // --------------------------------------------------------------------------
+  // Handoff and soft-bit streams
+  // --------------------------------------------------------------------------
+
+  // Ready patterns: 0 always high, 1 random at ready_pct, 2 held low.
+  int        handoff_ready_mode;
+  int        handoff_ready_pct;
+  int        soft_ready_mode;
+  int        soft_ready_pct;
+
+  logic [63:0] handoff_beats [$];
+  longint      handoff_presented [$];
+  logic        handoff_lasts [$];
+  longint      handoff_cycles [$];
+  logic [7:0]  soft_values [$];
+  logic        soft_lasts [$];
+  longint      soft_cycles [$];
+
+  logic        handoff_stall;
+  logic [63:0] handoff_stall_data;
+  logic        handoff_stall_last;
+  logic        soft_stall;
+  logic [7:0]  soft_stall_data;
+  logic        soft_stall_last;
+  longint      handoff_valid_cycles;
+  longint      soft_valid_cycles;
+
+  function automatic logic ready_pattern(input int mode, input int percent);
+    case (mode)
+      0:       return 1'b1;
+      1:       return ready_draw(percent);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(core_drive) begin
+    handoff_ready = ready_pattern(handoff_ready_mode, handoff_ready_pct);
+    soft_ready = ready_pattern(soft_ready_mode, soft_ready_pct);
+  end
+
+  always @(core_sample) begin
+    if (!rst_n) begin
+      if (handoff_valid !== 1'b0 || soft_valid !== 1'b0 || fn_ready !== 1'b0)
+        fail($sformatf("stream port active in reset (handoff_valid %b soft_valid %b fn_ready %b)",
+                       handoff_valid, soft_valid, fn_ready));
+      handoff_stall = 1'b0;
+      soft_stall = 1'b0;
+    end
+    else begin
+      if ($isunknown({handoff_valid, soft_valid, fn_ready}))
+        fail($sformatf("stream control unknown (handoff_valid %b soft_valid %b fn_ready %b)",
+                       handoff_valid, soft_valid, fn_ready));
+      if (handoff_stall && (handoff_valid !== 1'b1 || handoff_data !== handoff_stall_data
+                            || handoff_last !== handoff_stall_last))
+        fail("handoff beat withdrawn or changed while handoff_ready was low");
+      if (soft_stall && (soft_valid !== 1'b1 || soft_data !== soft_stall_data || soft_last !== soft_stall_last))
+        fail("soft-bit beat withdrawn or changed while soft_ready was low");
+      if (handoff_valid) begin
+        handoff_valid_cycles = handoff_valid_cycles + 1;
+        if ($isunknown({handoff_data, handoff_last}))
+          fail("handoff_data or handoff_last unknown with handoff_valid");
+      end
+      if (soft_valid) begin
+        soft_valid_cycles = soft_valid_cycles + 1;
+        if ($isunknown({soft_data, soft_last}))
+          fail("soft_data or soft_last unknown with soft_valid");
+      end
+      if (handoff_valid && !handoff_stall)
+        handoff_presented.push_back(core_cycle);
+      if (handoff_valid && handoff_ready) begin
+        handoff_beats.push_back(handoff_data);
+        handoff_lasts.push_back(handoff_last);
+        handoff_cycles.push_back(core_cycle);
+      end
+      if (soft_valid && soft_ready) begin
+        soft_values.push_back(soft_data);
+        soft_lasts.push_back(soft_last);
+        soft_cycles.push_back(core_cycle);
+      end
+      handoff_stall = handoff_valid && !handoff_ready;
+      handoff_stall_data = handoff_data;
+      handoff_stall_last = handoff_last;
+      soft_stall = soft_valid && !soft_ready;
+      soft_stall_data = soft_data;
+      soft_stall_last = soft_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame-number return
+  // --------------------------------------------------------------------------
+
+  int     fn_accepted;
+  longint fn_accept_cycle;
+
+  always @(core_sample) begin
+    if (rst_n && fn_valid && fn_ready) begin
+      fn_accepted = fn_accepted + 1;
+      fn_accept_cycle = core_cycle;
+    end
+  end
+
+  // Offers one frame number and waits up to limit cycles for it to be taken.
+  task automatic fn_send(input logic [18:0] value, input int limit, output bit taken);
+    int waited;
+    bit fire;
+    taken = 0;
+    waited = 0;
+    @(core_drive);
+    fn_data = value;
+    fn_valid = 1'b1;
+    while (!taken && waited < limit) begin
+      @(core_sample);
+      fire = rst_n && fn_ready;
+      @(core_drive);
+      if (fire)
+        taken = 1;
+      waited = waited + 1;
+    end
+    fn_valid = 1'b0;
+    fn_data = 19'h0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Timebase strobes
+  // --------------------------------------------------------------------------
+
+  // The bench keeps its own quarter-bit position tb_q (0 to 4,999) from the
+  // strobes, adds each correction that it expects, and checks that slot and
+  // frame strobes fall where that position says. A window after an expected
+  // correction is not judged, because the correction lands inside it.
+  localparam int HISTORY = 65536;
+
+  int     tb_q;
+  int     tb_q_history [0:HISTORY-1];
+  longint qbit_last;
+  longint reset_release;
+  longint correction_until;
+  int     slot_strobes;
+  int     slot_strobes_judged;
+  int     frame_strobes;
+  longint frame_strobe_cycles [$];
+  logic   rst_n_previous;
+
+  always @(core_sample) begin
+    if (!rst_n) begin
+      tb_q = 0;
+      qbit_last = -1;
+      reset_release = -1;
+    end
+    else begin
+      if (rst_n_previous !== 1'b1)
+        reset_release = core_cycle;
+      if ($isunknown({tb_qbit_strobe, tb_slot_strobe, tb_frame_strobe}))
+        fail("timebase strobe unknown");
+      if ((tb_slot_strobe && !tb_qbit_strobe) || (tb_frame_strobe && !tb_slot_strobe))
+        fail($sformatf("strobes out of step (qbit %b slot %b frame %b)", tb_qbit_strobe, tb_slot_strobe,
+                       tb_frame_strobe));
+      if (tb_qbit_strobe) begin
+        if (qbit_last >= 0 && core_cycle - qbit_last != 72)
+          fail($sformatf("quarter-bit strobes %0d cycles apart", core_cycle - qbit_last));
+        if (qbit_last < 0 && core_cycle - reset_release < 72)
+          fail($sformatf("quarter-bit strobe %0d cycles after reset", core_cycle - reset_release));
+        qbit_last = core_cycle;
+        tb_q = (tb_q + 1) % 5000;
+        if (core_cycle > correction_until) begin
+          if (tb_slot_strobe !== (tb_q % 625 == 0))
+            fail($sformatf("tb_slot_strobe %b at quarter bit %0d of the frame", tb_slot_strobe, tb_q));
+          if (tb_frame_strobe !== (tb_q == 0))
+            fail($sformatf("tb_frame_strobe %b at quarter bit %0d of the frame", tb_frame_strobe, tb_q));
+          if (tb_slot_strobe)
+            slot_strobes_judged = slot_strobes_judged + 1;
+        end
+      end
+      if (tb_slot_strobe)
+        slot_strobes = slot_strobes + 1;
+      if (tb_frame_strobe) begin
+        frame_strobes = frame_strobes + 1;
+        frame_strobe_cycles.push_back(core_cycle);
+      end
+    end
+    tb_q_history[core_cycle % HISTORY] = tb_q;
+    rst_n_previous = rst_n;
+  end
+
+  // Expected correction of the timebase position, landing within the 40
+  // cycles after cycle first.
+  function automatic void expect_correction(input int qbits, input longint first);
+    tb_q = ((tb_q + qbits) % 5000 + 5000) % 5000;
+    correction_until = first + 40;
+  endfunction
+
+  function automatic int frame_strobes_between(input longint after, input longint up_to);
+    int count;
+    count = 0;
+    foreach (frame_strobe_cycles[k])
+      if (frame_strobe_cycles[k] > after && frame_strobe_cycles[k] <= up_to)
+        count = count + 1;
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Transceiver samples
+  // --------------------------------------------------------------------------
+
+  localparam int SAMPLE_DEPTH = 16384;
+  localparam int STREAM_DEPTH = 32768;
+
+  logic [23:0] sample_words [0:SAMPLE_DEPTH-1];
+  int          sample_loaded;
+  int          sample_next;
+  bit          sample_enable;
+  int          sample_stride;
+  int          sample_phase;
+  int          rx_index;
+  longint      stream_e1_cycle [0:STREAM_DEPTH-1];
+  bit          stream_e1_near [0:STREAM_DEPTH-1];
+  bit          e0_pending;
+  int          e0_index;
+  realtime     last_clk_rise;
+
+  // One strobe every sample_stride cycles of sample_clk, line k of the file
+  // as stream sample k, and zero past the end of the file. The bench notes
+  // the edge that takes each sample (E0) and the next one, which writes it
+  // into the FIFO (E1), as the clk cycle in which E1 falls.
+  always @(sample_drive) begin
+    if (sample_enable && sample_phase == 0) begin
+      rx_valid = 1'b1;
+      rx_index = sample_next;
+      if (sample_next < sample_loaded) begin
+        rx_i = sample_words[sample_next][11:0];
+        rx_q = sample_words[sample_next][23:12];
+      end
+      else begin
+        rx_i = 12'h000;
+        rx_q = 12'h000;
+      end
+      sample_next = sample_next + 1;
+    end
+    else begin
+      rx_valid = 1'b0;
+    end
+    if (sample_enable)
+      sample_phase = (sample_phase + 1) % sample_stride;
+    else
+      sample_phase = 0;
+  end
+
+  task automatic start_stream(input int stride);
+    @(sample_drive);
+    sample_stride = stride;
+    sample_phase = 0;
+    sample_next = 0;
+    sample_enable = 1;
+  endtask
+
+  task automatic stop_stream();
+    sample_enable = 0;
+  endtask
+
+  task automatic load_samples(input string path, input int count);
+    for (int k = 0; k < SAMPLE_DEPTH; k++)
+      sample_words[k] = 24'h000000;
+    $readmemh(path, sample_words);
+    if (count < 1 || count > SAMPLE_DEPTH) begin
+      fail($sformatf("%s: sample count %0d out of range", path, count));
+      finish_run();
+    end
+    sample_loaded = count;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Minimum lengths in ns: 32 clk cycles cover 4 sample_clk cycles, and 16
+  // axi_clk cycles are the same 32 clk cycles.
+  function automatic real core_reset_ns();
+    return (32.0 * period_ns > 4.0 * sample_period_ns) ? 32.0 * period_ns : 4.0 * sample_period_ns;
+  endfunction
+
+  function automatic real axi_reset_ns();
+    return 32.0 * period_ns;
+  endfunction
+
+  function automatic real sample_reset_ns();
+    return core_reset_ns();
+  endfunction
+
+  // The ports are asynchronous, so each pulse starts at a random point of
+  // the clk cycle and lasts its length plus extra ns.
+  task automatic pulse_core_reset(input real extra_ns);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    rst_n = 1'b0;
+    #(core_reset_ns() + 0.01 + extra_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset(input real extra_ns);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    axi_aresetn = 1'b0;
+    #(axi_reset_ns() + 0.01 + extra_ns);
+    axi_aresetn = 1'b1;
+  endtask
+
+  task automatic pulse_sample_reset(input real extra_ns);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    sample_rst_n = 1'b0;
+    #(sample_reset_ns() + 0.01 + extra_ns);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bench start
+  // --------------------------------------------------------------------------
+
+  task automatic bench_init();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    sample_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    rx_i = 12'h000;
+    rx_q = 12'h000;
+    rx_valid = 1'b0;
+    s_axi_awaddr = 12'h000;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = 12'h000;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    tb_wake = 1'b0;
+    handoff_ready = 1'b0;
+    soft_ready = 1'b0;
+    fn_data = 19'h0;
+    fn_valid = 1'b0;
+    axi_timeout_cycles = 2000;
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+    handoff_ready_mode = 0;
+    handoff_ready_pct = 100;
+    soft_ready_mode = 0;
+    soft_ready_pct = 100;
+    irq_rises = 0;
+    irq_previous = 1'b0;
+    fn_accepted = 0;
+    tb_q = 0;
+    qbit_last = -1;
+    reset_release = -1;
+    correction_until = -1;
+    slot_strobes = 0;
+    slot_strobes_judged = 0;
+    frame_strobes = 0;
+    rst_n_previous = 1'b0;
+    handoff_valid_cycles = 0;
+    soft_valid_cycles = 0;
+    handoff_stall = 1'b0;
+    soft_stall = 1'b0;
+    axi_b_stall = 1'b0;
+    axi_r_stall = 1'b0;
+    sample_loaded = 1;
+    sample_next = 0;
+    sample_enable = 0;
+    sample_stride = 1;
+    sample_phase = 0;
+    rx_index = 0;
+    e0_pending = 0;
+    last_clk_rise = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONTROL    = 12'h004;
+  localparam logic [11:0] REG_COMMAND    = 12'h008;
+  localparam logic [11:0] REG_STATUS     = 12'h00C;
+  localparam logic [11:0] REG_INT_STATUS = 12'h010;
+  localparam logic [11:0] REG_INT_ENABLE = 12'h014;
+  localparam logic [11:0] REG_SETTINGS   = 12'h018;
+  localparam logic [11:0] REG_FB_FREQ    = 12'h020;
+  localparam logic [11:0] REG_FB_POS     = 12'h024;
+  localparam logic [11:0] REG_FREEZE     = 12'h028;
+  localparam logic [11:0] REG_SB_POS     = 12'h030;
+  localparam logic [11:0] REG_SB_METRIC  = 12'h034;
+  localparam logic [11:0] REG_TAP0       = 12'h038;
+  localparam logic [11:0] REG_EQ_RESULT  = 12'h04C;
+  localparam logic [11:0] REG_FN_RESULT  = 12'h050;
+  localparam logic [11:0] REG_TB_ADJUST  = 12'h054;
+  localparam logic [11:0] REG_NBR        = 12'h400;
+
+  localparam logic [3:0] CMD_NOP         = 4'd0;
+  localparam logic [3:0] CMD_ACQUIRE     = 4'd1;
+  localparam logic [3:0] CMD_SB_ONLY     = 4'd2;
+  localparam logic [3:0] CMD_NB_ESTIMATE = 4'd3;
+  localparam logic [3:0] CMD_HANDOFF     = 4'd4;
+  localparam logic [3:0] CMD_ABORT       = 4'd5;
+
+  localparam int ST_BUSY       = 0;
+  localparam int ST_CORE_READY = 5;
+  localparam int ST_REJECTED   = 6;
+  localparam int ST_ABORTED    = 7;
+  localparam int ST_FB_FAIL    = 8;
+  localparam int ST_OVERRUN    = 9;
+  localparam int ST_EQ_RANGE   = 10;
+  localparam int ST_FN_EARLY   = 11;
+  localparam int ST_FN_EXTRA   = 12;
+  localparam int ST_FN_TIMEOUT = 13;
+  localparam int ST_BROKEN     = 14;
+  localparam int ST_RESULT     = 15;
+
+  localparam logic [31:0] SETTINGS_RESET = 32'h0401_0C40;
+  localparam logic [31:0] INT_DONE       = 32'h1;
+  localparam logic [31:0] INT_ERROR      = 32'h2;
+  localparam logic [31:0] INT_TIMING     = 32'h4;
+
+  localparam int FLAG_RESULT     = 0;
+  localparam int FLAG_FN_OK      = 1;
+  localparam int FLAG_FN_TIMEOUT = 2;
+  localparam int FLAG_FN_EARLY   = 3;
+  localparam int FLAG_SB_ONLY    = 4;
+
+  function automatic logic [11:0] nbr_address(input int cell_index, input int word);
+    return REG_NBR + 12'(64 * cell_index + 4 * word);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Control sequences
+  // --------------------------------------------------------------------------
+
+  int lags;
+
+  task automatic wait_core_ready(input int limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = 32'h0;
+    while (!status[ST_CORE_READY]) begin
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (polls > limit) begin
+        fail("STATUS.CORE_READY never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Power-up reset of every domain at its minimum length, released apart.
+  task automatic reset_all();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    sample_rst_n = 1'b0;
+    repeat (40) @(core_drive);
+    repeat (4) @(sample_drive);
+    rst_n = 1'b1;
+    @(axi_drive);
+    axi_aresetn = 1'b1;
+    @(sample_drive);
+    sample_rst_n = 1'b1;
+    wait_core_ready(50);
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    if (id[31:8] !== 24'h5341_01)
+      fail($sformatf("ID reads 0x%08x, expected 0x534101xx", id));
+    lags = id[7:0];
+    if (lags < 24 || lags > 48)
+      fail($sformatf("ID.LAGS is %0d, outside 24 to 48", lags));
+  endtask
+
+  function automatic int search_passes();
+    return (2500 + lags - 1) / lags;
+  endfunction
+
+  task automatic command(input logic [3:0] code);
+    reg_write(REG_COMMAND, {28'h0, code});
+  endtask
+
+  // Waits for irq with DONE and ERROR enabled and returns every INT_STATUS
+  // bit seen on the way, each cleared once read.
+  task automatic wait_end(input longint limit, output logic [31:0] int_status);
+    logic [31:0] value;
+    longint first;
+    first = core_cycle;
+    int_status = 32'h0;
+    while (!(int_status & (INT_DONE | INT_ERROR))) begin
+      while (irq !== 1'b1) begin
+        @(axi_drive);
+        if (core_cycle - first > limit) begin
+          fail($sformatf("no DONE or ERROR within %0d cycles", limit));
+          return;
+        end
+      end
+      reg_read(REG_INT_STATUS, value);
+      reg_write(REG_INT_STATUS, value);
+      int_status = int_status | value;
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic expect_status_bit(input int position, input logic value, input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[position] !== value)
+      fail($sformatf("%s: STATUS bit %0d is %b (STATUS 0x%08x)", what, position, status[position], status));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+
+  task automatic clear_streams();
+    handoff_beats.delete();
+    handoff_lasts.delete();
+    handoff_cycles.delete();
+    handoff_presented.delete();
+    soft_values.delete();
+    soft_lasts.delete();
+    soft_cycles.delete();
+  endtask
+
+  // Takes the next two-beat record from the handoff monitor.
+  task automatic take_record(input longint limit, input string what, output logic [127:0] record, output bit ok);
+    longint first;
+    first = core_cycle;
+    ok = 0;
+    record = 128'h0;
+    while (handoff_beats.size() < 2) begin
+      @(core_drive);
+      if (core_cycle - first > limit) begin
+        fail($sformatf("%s: no complete handoff record within %0d cycles (%0d beats)", what, limit,
+                       handoff_beats.size()));
+        return;
+      end
+    end
+    record[63:0] = handoff_beats.pop_front();
+    if (handoff_lasts.pop_front() !== 1'b0)
+      fail($sformatf("%s: handoff_last high on beat 0", what));
+    void'(handoff_cycles.pop_front());
+    void'(handoff_presented.pop_front());
+    record[127:64] = handoff_beats.pop_front();
+    if (handoff_lasts.pop_front() !== 1'b1)
+      fail($sformatf("%s: handoff_last low on beat 1", what));
+    void'(handoff_cycles.pop_front());
+    void'(handoff_presented.pop_front());
+    ok = 1;
+  endtask
+
+  task automatic expect_record(input logic [127:0] seen, input logic [127:0] expected, input string what);
+    if (seen !== expected)
+      fail($sformatf("%s: record beat 1 %h beat 0 %h, expected beat 1 %h beat 0 %h", what,
+                     seen[127:64], seen[63:0], expected[127:64], expected[63:0]));
+  endtask
+
+  function automatic logic [127:0] timing_record(input logic [11:0] p0, input logic [5:0] frac,
+                                                 input logic [109:0] taps);
+    return {taps, frac, p0};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Neighbor table image
+  // --------------------------------------------------------------------------
+
+  logic [31:0] table_image [0:255];
+
+  task automatic table_write(input int cell_index, input int word, input logic [31:0] value);
+    reg_write(nbr_address(cell_index, word), value);
+    table_image[16 * cell_index + word] = value;
+  endtask
+
+  task automatic table_fill(input int cell_index);
+    for (int w = 0; w < 16; w++)
+      table_write(cell_index, w, $urandom);
+  endtask
+
+  task automatic table_check_all(input string what);
+    logic [31:0] value;
+    for (int w = 0; w < 256; w++) begin
+      reg_read(REG_NBR + 12'(4 * w), value);
+      if (value !== table_image[w])
+        fail($sformatf("%s: table word %0d (cell %0d word %0d) reads 0x%08x, expected 0x%08x", what, w, w / 16,
+                       w % 16, value, table_image[w]));
+    end
+  endtask
+
+  function automatic logic [109:0] words_taps(input logic [31:0] words [10]);
+    logic [109:0] taps;
+    for (int k = 0; k < 5; k++)
+      taps[22 * k +: 22] = words[2 + k][21:0];
+    return taps;
+  endfunction
+
+  function automatic logic [127:0] words_timing_record(input logic [31:0] words [10]);
+    return timing_record(words[1][11:0], words[1][17:12], words_taps(words));
+  endfunction
+
+  function automatic logic [127:0] words_state_record(input logic [31:0] words [10], input int cell_index);
+    return {24'h0, words[8][31:24], words[9][31:19], words[9][18:0],
+            words[8][23:16], words[8][15:4], words[8][3:0], 4'(cell_index), words[1][29:18], words[0][23:0]};
+  endfunction
+
+  function automatic logic [31:0] sign_extend(input logic [31:0] value, input int bits);
+    logic [31:0] result;
+    result = value;
+    for (int b = bits; b < 32; b++)
+      result[b] = value[bits - 1];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] tap_register(input logic [21:0] tap);
+    return {sign_extend({21'h0, tap[21:11]}, 11)[15:0], sign_extend({21'h0, tap[10:0]}, 11)[15:0]};
+  endfunction
+
+  task automatic cell_words(input int cell_index, output logic [31:0] words [10]);
+    for (int w = 0; w < 10; w++)
+      words[w] = table_image[16 * cell_index + w];
+  endtask
+
+  // Result registers that HANDOFF loads from the table.
+  task automatic expect_table_results(input logic [31:0] words [10], input string what);
+    reg_expect(REG_FB_FREQ, 32'hFFFF_FFFF, sign_extend({8'h0, words[0][23:0]}, 24), {what, ", FB_FREQ"});
+    reg_expect(REG_SB_POS, 32'h0003_FFFF, {14'h0, words[1][17:0]}, {what, ", SB_POS"});
+    reg_expect(REG_SB_METRIC, 32'hFFFF_FFFF, words[7], {what, ", SB_METRIC"});
+    for (int k = 0; k < 5; k++)
+      reg_expect(REG_TAP0 + 12'(4 * k), 32'hFFFF_FFFF, tap_register(words[2 + k][21:0]),
+                 $sformatf("%s, TAP%0d", what, k));
+    reg_expect(REG_EQ_RESULT, 32'hFFFF_FFFF, {4'h0, words[8][15:4], 12'h0, words[8][3:0]}, {what, ", EQ_RESULT"});
+    reg_expect(REG_FN_RESULT, 32'hFFFF_FFFF, {words[8][31:24], 5'h0, words[9][18:0]}, {what, ", FN_RESULT"});
+    reg_expect(REG_TB_ADJUST, 32'hFFFF_FFFF, sign_extend({19'h0, words[9][31:19]}, 13), {what, ", TB_ADJUST"});
+  endtask
+
+  task automatic wait_idle(input longint limit, input string what);
+    logic [31:0] status;
+    longint first;
+    first = core_cycle;
+    status = 32'h1;
+    while (status[ST_BUSY]) begin
+      reg_read(REG_STATUS, status);
+      if (core_cycle - first > limit) begin
+        fail($sformatf("%s: still busy after %0d cycles (STATUS 0x%08x)", what, limit, status));
+        return;
+      end
+    end
+  endtask
+
+  // One HANDOFF of a cell with both records checked against the table.
+  task automatic handoff_check(input int cell_index, input string what);
+    logic [31:0]  words [10];
+    logic [127:0] record;
+    bit           ok;
+    cell_words(cell_index, words);
+    command(CMD_HANDOFF);
+    take_record(4000, what, record, ok);
+    if (ok)
+      expect_record(record, words_timing_record(words), {what, ", timing record"});
+    take_record(4000, what, record, ok);
+    if (ok)
+      expect_record(record, words_state_record(words, cell_index), {what, ", state record"});
+    wait_idle(4000, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+
+  logic [63:0] expect_line [0:127];
+  string       case_name;
+  logic [3:0]  case_code;
+  int          case_samples;
+  int          case_cell;
+
+  // Options of one case run, set before run_case
+  int          run_stride;
+  int          run_fn_delay;
+  bit          run_fn_send;
+  bit          run_active;
+  longint      run_limit;
+
+  // Results of one case run
+  logic [31:0] run_int_status;
+  longint      run_command_cycle;
+  longint      run_z_low;
+  longint      run_z_high;
+  longint      run_last_read;
+  longint      run_beat1_cycle;
+  longint      run_fn_cycle;
+  bit          run_fn_taken;
+  int          run_qbits;
+  int          run_frames;
+  int          run_latency;
+  int          run_search_cycles;
+
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int k = 0; k < 128; k++)
+      expect_line[k] = 64'h0;
+    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_line);
+    case_code = expect_line[0][3:0];
+    case_samples = int'(expect_line[1]);
+    case_cell = int'(expect_line[3][7:4]);
+    if (case_code < CMD_ACQUIRE || case_code > CMD_NB_ESTIMATE) begin
+      fail($sformatf("case %s: command code %0d in expect.hex", name, case_code));
+      finish_run();
+    end
+    load_samples({"tests/cases/", name, "/samples.hex"}, case_samples);
+    if (int'(expect_line[2]) != lags)
+      fail($sformatf("case %s was generated for LAGS %0d, the design has %0d", name, expect_line[2], lags));
+  endtask
+
+  function automatic int read_length();
+    return (case_code == CMD_NB_ESTIMATE) ? lags + 50 : lags + 126;
+  endfunction
+
+  // Sends the case's frame number once the soft burst is out and
+  // run_fn_delay cycles have passed.
+  task automatic fn_responder();
+    int  values;
+    bit  complete;
+    complete = 0;
+    while (run_active && !complete) begin
+      @(core_drive);
+      values = soft_lasts.size();
+      complete = values > 0 && soft_lasts[values - 1] === 1'b1;
+    end
+    if (!run_active || !run_fn_send)
+      return;
+    repeat (run_fn_delay) @(core_drive);
+    fn_send(expect_line[7][18:0], 1000, run_fn_taken);
+    run_fn_cycle = fn_accept_cycle;
+    if (!run_fn_taken)
+      fail("frame number not accepted within 1,000 cycles");
+  endtask
+
+  // Runs the loaded case from set-up to its end event. The stream starts
+  // 24 cycles after the command's response, when the ring has surely been
+  // restarted, so that line 0 of the file is the first sample written.
+  task automatic run_case();
+    logic [3:0] code;
+    code = case_code;
+    reg_write(REG_CONTROL, expect_line[3][31:0]);
+    reg_write(REG_SETTINGS, expect_line[4][31:0]);
+    if (code == CMD_SB_ONLY || code == CMD_NB_ESTIMATE)
+      table_write(case_cell, 0, expect_line[5][31:0]);
+    if (code == CMD_SB_ONLY)
+      table_write(case_cell, 1, expect_line[6][31:0]);
+    reg_write(REG_INT_ENABLE, 32'h7);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    stop_stream();
+    run_fn_taken = 0;
+    run_fn_cycle = -1;
+    run_active = 1;
+    command(code);
+    run_command_cycle = core_cycle;
+    wait_core(24);
+    start_stream(run_stride);
+    fork
+      fn_responder();
+    join_none
+    wait_end(run_limit, run_int_status);
+    run_active = 0;
+    stop_stream();
+    wait_core(4);
+  endtask
+
+  // Start event and figures from the sample edges and the timing record.
+  task automatic run_timing(input int freeze_count);
+    int  index;
+    int  passes;
+    longint e1;
+    index = freeze_count - 1;
+    e1 = stream_e1_cycle[index % STREAM_DEPTH];
+    run_z_low = e1 + 4;
+    run_z_high = e1 + 5;
+    if (stream_e1_near[index % STREAM_DEPTH]) begin
+      run_z_low = e1 + 3;
+      run_z_high = e1 + 6;
+    end
+    passes = search_passes();
+    run_last_read = run_z_low + 4 + passes * (read_length() + 4) - 5;
+    run_latency = -1;
+    run_search_cycles = -1;
+    if (handoff_presented.size() >= 2) begin
+      run_beat1_cycle = handoff_presented[1];
+      run_latency = int'(run_beat1_cycle - run_last_read);
+      run_search_cycles = int'(run_beat1_cycle - (run_z_low + 4) + 1);
+    end
+  endtask
+
+  // Quarter-bit adjustment and frame count that the design must derive.
+  task automatic run_adjustment(output int qbits_low, output int qbits_high, output int frames_low,
+                                output int frames_high);
+    int x;
+    int qf;
+    longint load;
+    x = int'(expect_line[18]);
+    load = (run_fn_cycle >= 0) ? run_fn_cycle + 8 : core_cycle;
+    qf = tb_q_history[run_z_low % HISTORY];
+    qbits_low = -(((qf - x) % 5000 + 5000) % 5000);
+    frames_low = frame_strobes_between(run_z_low, load) + ((qf < x) ? 1 : 0);
+    qf = tb_q_history[run_z_high % HISTORY];
+    qbits_high = -(((qf - x) % 5000 + 5000) % 5000);
+    frames_high = frame_strobes_between(run_z_high, load) + ((qf < x) ? 1 : 0);
+  endtask
+
+  // Every result of the run against the case.
+  task automatic check_case(input bit expect_fn_ok, input string what);
+    logic [31:0]  status;
+    logic [31:0]  value;
+    logic [127:0] record;
+    logic [127:0] expected;
+    bit           ok;
+    int           qbits [2];
+    int           frames [2];
+    int           pick;
+    int           soft_count;
+    logic [31:0]  words [10];
+
+    // end event and status
+    if (expect_line[8] == 1 && (run_int_status & (INT_DONE | INT_ERROR)) !== INT_DONE)
+      fail($sformatf("%s: ended with INT_STATUS 0x%08x, expected DONE", what, run_int_status));
+    if (expect_line[8] == 2 && (run_int_status & (INT_DONE | INT_ERROR)) !== INT_ERROR)
+      fail($sformatf("%s: ended with INT_STATUS 0x%08x, expected ERROR", what, run_int_status));
+    if (!run_int_status[2])
+      fail($sformatf("%s: no TIMING event", what));
+    reg_read(REG_STATUS, status);
+    if (status[ST_BUSY] || status[19:16] !== case_code || status[ST_RESULT] !== (expect_line[8] == 1))
+      fail($sformatf("%s: STATUS 0x%08x after the command", what, status));
+    if (status[ST_REJECTED] || status[ST_OVERRUN] || status[ST_EQ_RANGE] || status[ST_FN_EXTRA]
+        || status[ST_FN_TIMEOUT])
+      fail($sformatf("%s: STATUS 0x%08x has an unexpected flag", what, status));
+    if (case_code == CMD_ACQUIRE && status[27:20] !== expect_line[9][7:0])
+      fail($sformatf("%s: STATUS.TRIES %0d, expected %0d", what, status[27:20], expect_line[9]));
+
+    // result registers
+    if (case_code == CMD_ACQUIRE) begin
+      reg_expect(REG_FB_POS, 32'hFFFF_FFFF, expect_line[10][31:0], {what, ", FB_POS"});
+      reg_expect(REG_FB_FREQ, 32'hFFFF_FFFF, expect_line[11][31:0], {what, ", FB_FREQ"});
+    end
+    reg_expect(REG_FREEZE, 32'hFFFF_FFFF, expect_line[12][31:0], {what, ", FREEZE"});
+    reg_expect(REG_SB_POS, 32'hFFFF_FFFF, expect_line[13][31:0], {what, ", SB_POS"});
+    reg_expect(REG_SB_METRIC, 32'hFFFF_FFFF, expect_line[14][31:0], {what, ", SB_METRIC"});
+    expected = {expect_line[16], expect_line[15]};
+    for (int k = 0; k < 5; k++)
+      reg_expect(REG_TAP0 + 12'(4 * k), 32'hFFFF_FFFF, tap_register(expected[18 + 22 * k +: 22]),
+                 $sformatf("%s, TAP%0d", what, k));
+
+    // timing record and figures
+    run_timing(int'(expect_line[12]));
+    take_record(10, what, record, ok);
+    if (ok)
+      expect_record(record, expected, {what, ", timing record"});
+    note($sformatf("%s: start event Z in cycle %0d to %0d, beat 1 in cycle %0d, latency %0d, search %0d", what,
+                   run_z_low, run_z_high, run_beat1_cycle, run_latency, run_search_cycles));
+    if (run_latency < 0 || run_latency > 16)
+      fail($sformatf("%s: handoff latency %0d cycles, limit 16", what, run_latency));
+    if (run_search_cycles < 0 || run_search_cycles > 14000)
+      fail($sformatf("%s: search and record took %0d cycles, limit 14,000", what, run_search_cycles));
+
+    if (case_code == CMD_NB_ESTIMATE) begin
+      if (handoff_beats.size() != 0 || soft_values.size() != 0)
+        fail($sformatf("%s: %0d handoff beats and %0d soft values after the timing record", what,
+                       handoff_beats.size(), soft_values.size()));
+      return;
+    end
+
+    // equalizer and soft bits
+    reg_expect(REG_EQ_RESULT, 32'hFFFF_FFFF, expect_line[17][31:0], {what, ", EQ_RESULT"});
+    soft_count = int'(expect_line[21]);
+    if (soft_values.size() != soft_count)
+      fail($sformatf("%s: %0d soft values, expected %0d", what, soft_values.size(), soft_count));
+    for (int k = 0; k < soft_count && k < soft_values.size(); k++) begin
+      if (soft_values[k] !== expect_line[32 + k][7:0])
+        fail($sformatf("%s: soft value %0d is %0d, expected %0d", what, k, $signed(soft_values[k]),
+                       $signed(expect_line[32 + k][7:0])));
+      if (soft_lasts[k] !== (k == soft_count - 1))
+        fail($sformatf("%s: soft_last %b on value %0d", what, soft_lasts[k], k));
+    end
+
+    // frame number, adjustment and state record
+    run_adjustment(qbits[0], qbits[1], frames[0], frames[1]);
+    reg_read(REG_TB_ADJUST, value);
+    pick = (value === sign_extend(32'(qbits[1]) & 32'h1FFF, 13) && qbits[0] != qbits[1]) ? 1 : 0;
+    run_qbits = qbits[pick];
+    run_frames = frames[pick];
+    if (expect_fn_ok) begin
+      if (value !== sign_extend(32'(run_qbits) & 32'h1FFF, 13))
+        fail($sformatf("%s: TB_ADJUST %0d, expected %0d", what, $signed(value), run_qbits));
+      reg_expect(REG_FN_RESULT, 32'hFFFF_FFFF, {8'(run_frames), 5'h0, expect_line[7][18:0]},
+                 {what, ", FN_RESULT"});
+    end
+    expected = {expect_line[20], expect_line[19]};
+    if (expect_fn_ok)
+      expected[103:83] = expected[103:83] | {8'(run_frames), 13'(run_qbits)};
+    take_record(10, what, record, ok);
+    if (ok)
+      expect_record(record, expected, {what, ", state record"});
+    if (handoff_beats.size() != 0)
+      fail($sformatf("%s: %0d handoff beats after the state record", what, handoff_beats.size()));
+
+    // result words in the neighbor table
+    for (int w = 0; w < 10; w++)
+      reg_read(nbr_address(case_cell, w), words[w]);
+    if (words[0][23:0] !== expected[23:0])
+      fail($sformatf("%s: table FREQ 0x%06x, expected 0x%06x", what, words[0][23:0], expected[23:0]));
+    if (words[1][29:0] !== {expected[35:24], expect_line[15][17:0]})
+      fail($sformatf("%s: table word 1 is 0x%08x", what, words[1]));
+    for (int k = 0; k < 5; k++)
+      if (words[2 + k][21:0] !== {expect_line[16], expect_line[15]}[18 + 22 * k +: 22])
+        fail($sformatf("%s: table tap %0d is 0x%06x", what, k, words[2 + k][21:0]));
+    if (words[7] !== expect_line[14][31:0])
+      fail($sformatf("%s: table METRIC 0x%08x", what, words[7]));
+    if (words[8] !== {expected[103:96], expected[63:56], expected[55:44], expected[43:40]})
+      fail($sformatf("%s: table word 8 is 0x%08x, expected 0x%08x", what, words[8],
+                     {expected[103:96], expected[63:56], expected[55:44], expected[43:40]}));
+    if (words[9] !== expected[95:64])
+      fail($sformatf("%s: table word 9 is 0x%08x, expected 0x%08x", what, words[9], expected[95:64]));
+    for (int w = 0; w < 10; w++)
+      table_image[16 * case_cell + w] = words[w];
+
+    if (expect_fn_ok && run_fn_taken)
+      expect_correction(run_qbits, run_fn_cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run workload: full acquisition, figures and activity
+  // --------------------------------------------------------------------------
+
+  // Waits for the next slot strobe, which shows whether the corrected
+  // timebase position is the one that the bench expects.
+  task automatic wait_slot_strobe(input string what);
+    int judged;
+    longint first;
+    judged = slot_strobes_judged;
+    first = core_cycle;
+    while (slot_strobes_judged == judged) begin
+      @(core_drive);
+      if (core_cycle - first > 50000) begin
+        fail($sformatf("%s: no slot strobe within 50,000 cycles", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    reset_all();
+    check_id();
+    load_case("workload");
+    run_stride = 2;
+    run_fn_delay = 5;
+    run_fn_send = 1;
+    run_limit = 150000;
+    run_case();
+    check_case(1, "workload");
+    $display("FIGURE search_cycles %0d", run_search_cycles);
+    $display("FIGURE handoff_latency_cycles %0d", run_latency);
+    wait_slot_strobe("workload timebase correction");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run events: start, done and interrupt events between the clocks
+  // --------------------------------------------------------------------------
+
+  // Judges a sticky event bit after a W1C write whose response was first
+  // valid in core cycle written. The bit is set 3 to 5 axi_clk cycles after
+  // the event, so it must survive a clear that came before that window and
+  // must be gone after a clear that came after it. Slack widens the window
+  // for an event whose own cycle is known only within that many cycles.
+  function automatic void judge_event_bit(input logic seen, input longint event_cycle, input int slack,
+                                          input longint written, input string what);
+    if (written <= event_cycle + 3 && seen !== 1'b1)
+      fail($sformatf("%s event of cycle %0d lost: cleared by the write answered in cycle %0d", what, event_cycle,
+                     written));
+    if (written > event_cycle + slack + 14 && seen !== 1'b0)
+      fail($sformatf("%s event of cycle %0d seen again after the clear answered in cycle %0d", what, event_cycle,
+                     written));
+  endfunction
+
+  task automatic test_events();
+    logic [31:0]  words [10];
+    logic [31:0]  value;
+    logic [127:0] record;
+    bit           ok;
+    longint       timing_event;
+    longint       done_event;
+    longint       cleared;
+    int           delay;
+    int           rounds;
+
+    reset_all();
+    check_id();
+    table_fill(5);
+    cell_words(5, words);
+    reg_write(REG_CONTROL, 32'h0000_0050);
+    reg_write(REG_INT_ENABLE, 32'h7);
+    reg_expect(REG_INT_STATUS, 32'h7, 32'h0, "INT_STATUS after reset");
+    if (irq !== 1'b0)
+      fail("irq high with INT_STATUS clear");
+
+    // HANDOFF with a W1C clear swept across the TIMING and DONE events
+    rounds = 48;
+    for (int n = 0; n < rounds; n++) begin
+      delay = n;
+      axi_bready_pct = (n % 3 == 0) ? 40 : 100;
+      handoff_ready_mode = (n % 4 == 3) ? 1 : 0;
+      handoff_ready_pct = 60;
+      clear_streams();
+      repeat (n % 3) @(core_drive);
+      command(CMD_HANDOFF);
+      axi_bready_pct = 100;
+      wait_axi(delay);
+      reg_write(REG_INT_STATUS, 32'h7);
+      cleared = axi_write_bvalid_cycle;
+      while (handoff_beats.size() < 4) begin
+        @(core_drive);
+        if (core_cycle - cleared > 4000)
+          break;
+      end
+      if (handoff_beats.size() != 4) begin
+        fail($sformatf("HANDOFF %0d: %0d handoff beats, expected 4", n, handoff_beats.size()));
+        clear_streams();
+        wait_idle(4000, "events");
+        reg_write(REG_INT_STATUS, 32'h7);
+        continue;
+      end
+      timing_event = handoff_cycles[0] - 1;
+      done_event = handoff_cycles[3];
+      wait_idle(4000, "events");
+      wait_axi(24);
+      reg_read(REG_INT_STATUS, value);
+      judge_event_bit(value[2], timing_event, 0, cleared, $sformatf("HANDOFF %0d TIMING", n));
+      judge_event_bit(value[0], done_event, 8, cleared, $sformatf("HANDOFF %0d DONE", n));
+      if (value[1] !== 1'b0)
+        fail($sformatf("HANDOFF %0d raised ERROR (INT_STATUS 0x%08x)", n, value));
+      take_record(10, "events", record, ok);
+      if (ok)
+        expect_record(record, words_timing_record(words), $sformatf("HANDOFF %0d timing record", n));
+      take_record(10, "events", record, ok);
+      if (ok)
+        expect_record(record, words_state_record(words, 5), $sformatf("HANDOFF %0d state record", n));
+      reg_read(REG_STATUS, value);
+      if (value[ST_REJECTED] || !value[ST_RESULT] || value[19:16] !== CMD_HANDOFF)
+        fail($sformatf("HANDOFF %0d: STATUS 0x%08x, expected RESULT, LAST_CMD 4 and no REJECTED", n, value));
+      reg_read(REG_INT_STATUS, value);
+      if (irq !== (value[2:0] != 3'b000))
+        fail($sformatf("HANDOFF %0d: irq %b with INT_STATUS 0x%08x and all enabled", n, irq, value));
+      reg_write(REG_INT_STATUS, value);
+      wait_axi(3);
+      if (irq !== 1'b0)
+        fail($sformatf("HANDOFF %0d: irq still high after INT_STATUS was cleared", n));
+
+      // no event may follow once the command has ended
+      wait_axi(40);
+      reg_read(REG_INT_STATUS, value);
+      if (value[2:0] !== 3'b000)
+        fail($sformatf("HANDOFF %0d: INT_STATUS 0x%08x after the command had ended and was cleared", n, value));
+    end
+    handoff_ready_mode = 0;
+
+    // ERROR events: ABORT while the timing record waits in the port
+    for (int n = 0; n < 8; n++) begin
+      clear_streams();
+      handoff_ready_mode = 2;
+      command(CMD_HANDOFF);
+      while (handoff_valid !== 1'b1)
+        @(core_drive);
+      wait_axi(n);
+      command(CMD_ABORT);
+      wait_idle(4000, "events abort");
+      reg_read(REG_STATUS, value);
+      if (!value[ST_ABORTED] || value[ST_RESULT])
+        fail($sformatf("ABORT %0d: STATUS 0x%08x, expected ABORTED and no RESULT", n, value));
+      wait_axi(8);
+      reg_read(REG_INT_STATUS, value);
+      if (value[2:0] !== 3'b110)
+        fail($sformatf("ABORT %0d: INT_STATUS 0x%08x, expected ERROR and TIMING", n, value));
+      if (irq !== 1'b1)
+        fail($sformatf("ABORT %0d: irq low with INT_STATUS 0x%08x", n, value));
+      reg_write(REG_INT_STATUS, value);
+      handoff_ready_mode = 0;
+      wait_core(200);
+      if (handoff_beats.size() != 2) begin
+        fail($sformatf("ABORT %0d: %0d beats after the abort, expected the timing record alone", n,
+                       handoff_beats.size()));
+      end
+      else begin
+        take_record(10, "events abort", record, ok);
+        if (ok)
+          expect_record(record, words_timing_record(words), $sformatf("ABORT %0d timing record", n));
+      end
+      reg_read(REG_INT_STATUS, value);
+      if (value[2:0] !== 3'b000)
+        fail($sformatf("ABORT %0d: INT_STATUS 0x%08x after the clear", n, value));
+      clear_streams();
+    end
+
+    // ABORT and unknown codes while idle raise no event
+    command(CMD_ABORT);
+    command(4'd9);
+    wait_axi(40);
+    reg_read(REG_INT_STATUS, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("ABORT or an unknown code while idle raised INT_STATUS 0x%08x", value));
+    expect_status_bit(ST_REJECTED, 1'b1, "unknown command code");
+    if (handoff_beats.size() != 0)
+      fail("handoff beats after ABORT and an unknown code while idle");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run table: neighbor table under resets and contention
+  // --------------------------------------------------------------------------
+
+  // Register values after axi_aresetn.
+  task automatic expect_register_reset(input string what);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, {what, ", CONTROL"});
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, SETTINGS_RESET, {what, ", SETTINGS"});
+    reg_expect(REG_INT_ENABLE, 32'hFFFF_FFFF, 32'h0, {what, ", INT_ENABLE"});
+    reg_expect(REG_INT_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ", INT_STATUS"});
+    reg_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, {what, ", COMMAND"});
+  endtask
+
+  // One table write cut by a reset of the chosen domains at a given core
+  // cycle after the write starts. The word must then hold its old or its
+  // new value, and the image takes the one read back.
+  task automatic table_write_reset(input int word_index, input int offset, input bit core, input bit axi,
+                                   input string what);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          written;
+    old_value = table_image[word_index];
+    new_value = ~old_value ^ 32'h0101_0101;
+    resp = 2'bxx;
+    written = 0;
+    axi_aborted = 0;
+    fork
+      begin
+        axi_write(REG_NBR + 12'(4 * word_index), new_value, resp);
+        written = 1;
+      end
+      begin
+        repeat (offset) @(core_drive);
+        fork
+          if (core)
+            pulse_core_reset(0.0);
+          if (axi)
+            pulse_axi_reset(0.0);
+        join
+      end
+    join
+
+    // access in the first cycle after the reset
+    if (axi) begin
+      reg_read(REG_NBR + 12'(4 * word_index), value);
+      expect_register_reset(what);
+    end
+    else begin
+      wait_core_ready(50);
+      reg_read(REG_NBR + 12'(4 * word_index), value);
+    end
+
+    if (!axi_aborted && resp === 2'b00 && value !== new_value)
+      fail($sformatf("%s: write answered OKAY but word %0d reads 0x%08x, not 0x%08x", what, word_index, value,
+                     new_value));
+    else if (value !== old_value && value !== new_value)
+      fail($sformatf("%s: word %0d reads 0x%08x, neither old 0x%08x nor new 0x%08x", what, word_index, value,
+                     old_value, new_value));
+    table_image[word_index] = value;
+  endtask
+
+  task automatic test_table();
+    logic [31:0]  words_old [10];
+    logic [31:0]  words_new [10];
+    logic [31:0]  value;
+    logic [127:0] timing_seen;
+    logic [127:0] state_seen;
+    bit           ok;
+    bit           ok_state;
+    int           word_index;
+    int           hits_old;
+    int           hits_new;
+    int           word_new [10];
+
+    reset_all();
+    check_id();
+
+    // every word written and read back
+    for (int w = 0; w < 256; w++)
+      table_write(w / 16, w % 16, {8'(w), 8'(~w), 8'(w * 37), 8'(w ^ 8'h5A)});
+    table_check_all("first fill");
+
+    // strobes: any strobe writes the whole word, none writes nothing
+    reg_write(nbr_address(15, 15), 32'h1234_5678);
+    begin
+      logic [1:0] resp;
+      axi_write(nbr_address(15, 15), 32'hCAFE_F00D, resp, 4'b0001);
+      table_image[255] = 32'hCAFE_F00D;
+      axi_write(nbr_address(15, 14), 32'h0BAD_0BAD, resp, 4'b0000);
+    end
+    table_check_all("byte strobes");
+
+    // R5: AXI write of a word while HANDOFF reads the cell
+    reg_write(REG_CONTROL, 32'h0000_0020);
+    hits_old = 0;
+    hits_new = 0;
+    for (int w = 0; w < 10; w++)
+      word_new[w] = 0;
+    for (int w = 0; w < 10; w++) begin
+      for (int d = 0; d < 12; d++) begin
+        cell_words(2, words_old);
+        words_new = words_old;
+        words_new[w] = $urandom;
+        clear_streams();
+        fork
+          begin
+            if (d == 0) begin
+              axi_write_pair(REG_COMMAND, {28'h0, CMD_HANDOFF}, nbr_address(2, w), words_new[w]);
+              table_image[32 + w] = words_new[w];
+            end
+            else begin
+              command(CMD_HANDOFF);
+              wait_axi(d - 1);
+              table_write(2, w, words_new[w]);
+            end
+          end
+          begin
+            take_record(4000, "table R5", timing_seen, ok);
+            take_record(4000, "table R5", state_seen, ok_state);
+          end
+        join
+        wait_idle(4000, "table R5");
+        if (ok && ok_state) begin
+          // Word 7 reaches no record, so SB_METRIC tells which word was read.
+          if (w == 7) begin
+            reg_read(REG_SB_METRIC, value);
+            if (value === words_old[7])
+              hits_old = hits_old + 1;
+            else if (value === words_new[7])
+              hits_new = hits_new + 1;
+            else
+              fail($sformatf("R5 word 7 delay %0d: SB_METRIC 0x%08x is neither the old 0x%08x nor the new 0x%08x", d,
+                             value, words_old[7], words_new[7]));
+            expect_record(timing_seen, words_timing_record(words_old), "R5 word 7 timing record");
+            expect_record(state_seen, words_state_record(words_old, 2), "R5 word 7 state record");
+          end
+          else if (timing_seen === words_timing_record(words_old)
+                   && state_seen === words_state_record(words_old, 2)) begin
+            hits_old = hits_old + 1;
+            expect_table_results(words_old, $sformatf("R5 word %0d delay %0d, old word", w, d));
+          end
+          else if (timing_seen === words_timing_record(words_new)
+                   && state_seen === words_state_record(words_new, 2)) begin
+            hits_new = hits_new + 1;
+            word_new[w] = word_new[w] + 1;
+            expect_table_results(words_new, $sformatf("R5 word %0d delay %0d, new word", w, d));
+          end
+          else begin
+            fail($sformatf("R5 word %0d delay %0d: records match neither the old nor the new word", w, d));
+            expect_record(timing_seen, words_timing_record(words_new), "R5 timing record against the new word");
+            expect_record(state_seen, words_state_record(words_new, 2), "R5 state record against the new word");
+          end
+        end
+      end
+    end
+    for (int w = 0; w < 10; w++)
+      if (w != 7)
+        note($sformatf("R5 word %0d: %0d of 12 HANDOFF reads saw the new word", w, word_new[w]));
+    note($sformatf("R5 sweep: %0d HANDOFF reads saw the old word, %0d the new", hits_old, hits_new));
+    if (hits_new == 0 || hits_old == 0)
+      fail("R5 sweep never placed the write on both sides of the sequencer's read");
+
+    // R4: resets during a table write, each offset across the transaction
+    word_index = 32;
+    for (int offset = 0; offset < 24; offset++) begin
+      table_write_reset(word_index, offset, 0, 1, $sformatf("axi_aresetn at cycle %0d of a table write", offset));
+      word_index = word_index + 1;
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      table_write_reset(word_index, offset, 1, 0, $sformatf("rst_n at cycle %0d of a table write", offset));
+      word_index = word_index + 1;
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      table_write_reset(word_index, offset, 1, 1, $sformatf("both resets at cycle %0d of a table write", offset));
+      word_index = word_index + 1;
+    end
+    table_check_all("after the resets");
+
+    // the sequencer's own port still reads what was kept
+    reg_write(REG_CONTROL, 32'h0000_0030);
+    handoff_check(3, "HANDOFF after the resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    read_settings();
+    bench_init();
+    if (test_name == "workload") begin
+      sample_ppm = 0;
+      sample_period_ns = 6.0 * period_ns;
+      sample_phase_ns = 4.0;
+    end
+    fork
+      run_core_clocks();
+      run_sample_clock();
+    join_none
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 250000;
+        test_workload();
+      end
+      "table": begin
+        watchdog_cycles = 600000;
+        test_table();
+      end
+      "events": begin
+        watchdog_cycles = 400000;
+        test_events();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
