@@ -54,3 +54,21 @@ proc write_stage_db {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb]
 }
+
+# Timing and area of a stage: setup at the slow corner, hold at the fast one.
+proc report_stage {stage} {
+  global report_dir
+  set file [file join $report_dir $stage.txt]
+  set slow [sta::find_scene ss_100C_1v60]
+  set fast [sta::find_scene ff_n40C_1v95]
+  set summary [format "setup ss_100C_1v60: WNS %.3f ns, TNS %.3f ns\nhold  ff_n40C_1v95: WNS %.3f ns, TNS %.3f ns" \
+    [expr {1e9 * [sta::worst_slack_scene $slow max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $fast min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+  puts $summary
+  set channel [open $file w]
+  puts $channel $summary
+  close $channel
+  tee -file $file -append {report_design_area}
+  tee -file $file -append -quiet {report_checks -path_delay max -corner ss_100C_1v60 -format full_clock_expanded -fields {slew cap fanout}}
+  tee -file $file -append -quiet {report_checks -path_delay min -corner ff_n40C_1v95 -format full_clock_expanded}
+}

@@ -26,14 +26,16 @@ proc dbu {value} {
 # ----------------------------------------------------------------------------
 
 # Every flip-flop becomes its scan twin now, so that the outline counts the
-# scan area. Chains are stitched after placement.
+# scan area. Chains are stitched after placement. Twins with a complement
+# output are barred, since no register uses one.
+set_dont_use $dont_use_cells
 scan_replace
 
 set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
     incr flops
     if {[regexp {__s(e)?df} [$master getName]]} {
       incr scan_flops

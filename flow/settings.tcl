@@ -33,6 +33,9 @@ set dont_use_cells {
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_*
   sky130_fd_sc_hd__edfxbp_*
+  sky130_fd_sc_hd__sdfrbp_*
+  sky130_fd_sc_hd__sdfsbp_*
+  sky130_fd_sc_hd__sdfxbp_*
 }
 
 # ----------------------------------------------------------------------------

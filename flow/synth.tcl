@@ -81,7 +81,7 @@ close $constraint_channel
 
 # Map for delay with choices, then size. The default script re-derives the
 # prefix adders as maj3 ripples, which cost about 1 ns a bit at ss.
-set abc_script "+strash;dch,-f;map,-D,$synth_delay_target_ps;upsize,-D,$synth_delay_target_ps;dnsize,-D,$synth_delay_target_ps;stime,-p"
+set abc_script "+strash;dch,-f;map,-D,$synth_delay_target_ps;topo;upsize,-D,$synth_delay_target_ps;dnsize,-D,$synth_delay_target_ps;stime,-p"
 abc -liberty $slow_lib -constr $constraint_file -script $abc_script {*}$dont_use_args
 
 setundef -zero

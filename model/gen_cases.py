@@ -42,7 +42,7 @@ CASES = (
     dict(name="workload", command="ACQUIRE", seed=101, fb_frame=0, fb_at=700,
          snr_db=15.0, freq=320.0, timing=0.3, fn=51 * 26 * 301 + 20, bsic=0x2D,
          channel=MILD_CHANNEL),
-    dict(name="boundary", command="SB_ONLY", seed=202, sb_at=1097,
+    dict(name="boundary", command="SB_ONLY", seed=202, sb_at=1102,
          snr_db=20.0, freq=-410.0, timing=0.6, fn=51 * 26 * 77 + 40, bsic=0x13,
          table_fb_pos=0x2A1),
     dict(name="late_fb", command="ACQUIRE", seed=303, fb_frame=0, fb_at=2150,
@@ -312,7 +312,7 @@ def generate(case, lags):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lags", type=int, default=32)
+    parser.add_argument("--lags", type=int, default=29)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="run the model, write nothing")
     parser.add_argument("cases", nargs="*")

@@ -5,7 +5,7 @@
 module serang_acq
   import serang_pkg::*;
 #(
-  parameter int LAGS = 32
+  parameter int LAGS = 29
 ) (
   // core clock, reset and test
   input  logic        clk,

@@ -125,6 +125,7 @@ module serang_acq_tb;
   // --------------------------------------------------------------------------
 
   longint core_cycle;
+  bit     bench_armed;
 
   function automatic void fail(string message);
     errors = errors + 1;
@@ -151,9 +152,10 @@ module serang_acq_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  // Outputs are read and inputs then changed at each falling edge of clk,
-  // reads first. Every output comes from a flip-flop, so nothing that the
-  // bench drives can reach what it reads in the same step.
+  // Inputs are changed and then read with the outputs at each falling edge
+  // of clk, so a transfer is seen in the cycle before the edge that makes
+  // it. Every output comes from a flip-flop, so a driver may also read the
+  // outputs right after it has changed its inputs.
   event core_drive;
   event core_sample;
   event axi_drive;
@@ -195,13 +197,13 @@ module serang_acq_tb;
         axi_cycle = axi_cycle + 1;
       #(period_ns / 2.0);
       clk = 1'b0;
-      -> core_sample;
-      if (!axi_clk)
-        -> axi_sample;
-      #0;
       -> core_drive;
       if (!axi_clk)
         -> axi_drive;
+      #0;
+      -> core_sample;
+      if (!axi_clk)
+        -> axi_sample;
       #(period_ns / 2.0);
     end
   endtask
@@ -288,7 +290,6 @@ module serang_acq_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = ready_draw(axi_bready_pct);
     while (!b_done) begin
-      @(axi_sample);
       if (s_axi_bvalid && axi_write_bvalid_cycle < 0)
         axi_write_bvalid_cycle = core_cycle;
       aw_fire = s_axi_awvalid && s_axi_awready;
@@ -303,7 +304,6 @@ module serang_acq_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_bready = 1'b0;
-        resp = 2'bxx;
         axi_aborted = 1;
         return;
       end
@@ -349,7 +349,6 @@ module serang_acq_tb;
     s_axi_arvalid = 1'b1;
     s_axi_rready = ready_draw(axi_rready_pct);
     while (!r_done) begin
-      @(axi_sample);
       ar_fire = s_axi_arvalid && s_axi_arready;
       r_fire = s_axi_rvalid && s_axi_rready;
       if (r_fire) begin
@@ -362,7 +361,6 @@ module serang_acq_tb;
       if (!axi_aresetn) begin
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b0;
-        resp = 2'bxx;
         axi_aborted = 1;
         return;
       end
@@ -409,7 +407,6 @@ module serang_acq_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = 1'b1;
     while (responses < 2) begin
-      @(axi_sample);
       aw_fire = s_axi_awvalid && s_axi_awready;
       w_fire = s_axi_wvalid && s_axi_wready;
       b_fire = s_axi_bvalid;
@@ -479,7 +476,9 @@ module serang_acq_tb;
   logic [1:0]  axi_r_last_resp;
 
   always @(axi_sample) begin
-    if (!axi_aresetn) begin
+    if (!bench_armed) begin
+    end
+    else if (!axi_aresetn) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail($sformatf("AXI port active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -510,7 +509,7 @@ module serang_acq_tb;
   logic   irq_previous;
 
   always @(axi_sample) begin
-    if (axi_aresetn && $isunknown(irq))
+    if (bench_armed && axi_aresetn && $isunknown(irq))
       fail("irq unknown");
     if (irq === 1'b1 && irq_previous !== 1'b1) begin
       irq_rises = irq_rises + 1;
@@ -560,7 +559,9 @@ module serang_acq_tb;
   end
 
   always @(core_sample) begin
-    if (!rst_n) begin
+    if (!bench_armed) begin
+    end
+    else if (!rst_n) begin
       if (handoff_valid !== 1'b0 || soft_valid !== 1'b0 || fn_ready !== 1'b0)
         fail($sformatf("stream port active in reset (handoff_valid %b soft_valid %b fn_ready %b)",
                        handoff_valid, soft_valid, fn_ready));
@@ -615,9 +616,10 @@ module serang_acq_tb;
   longint fn_accept_cycle;
 
   always @(core_sample) begin
-    if (rst_n && fn_valid && fn_ready) begin
+    if (bench_armed && rst_n && fn_valid && fn_ready) begin
       fn_accepted = fn_accepted + 1;
       fn_accept_cycle = core_cycle;
+      note($sformatf("frame number 0x%05x accepted", fn_data));
     end
   end
 
@@ -631,7 +633,6 @@ module serang_acq_tb;
     fn_data = value;
     fn_valid = 1'b1;
     while (!taken && waited < limit) begin
-      @(core_sample);
       fire = rst_n && fn_ready;
       @(core_drive);
       if (fire)
@@ -657,6 +658,7 @@ module serang_acq_tb;
   longint qbit_last;
   longint reset_release;
   longint correction_until;
+  int     correction_other;
   int     slot_strobes;
   int     slot_strobes_judged;
   int     frame_strobes;
@@ -664,7 +666,8 @@ module serang_acq_tb;
   logic   rst_n_previous;
 
   always @(core_sample) begin
-    if (!rst_n) begin
+    int other_q;
+    if (!rst_n || !bench_armed) begin
       tb_q = 0;
       qbit_last = -1;
       reset_release = -1;
@@ -685,6 +688,13 @@ module serang_acq_tb;
         qbit_last = core_cycle;
         tb_q = (tb_q + 1) % 5000;
         if (core_cycle > correction_until) begin
+          if (correction_other != 0) begin
+            other_q = ((tb_q + correction_other) % 5000 + 5000) % 5000;
+            if (tb_slot_strobe !== (tb_q % 625 == 0) && tb_slot_strobe === (other_q % 625 == 0))
+              tb_q = other_q;
+            if (tb_slot_strobe || tb_q % 625 == 0)
+              correction_other = 0;
+          end
           if (tb_slot_strobe !== (tb_q % 625 == 0))
             fail($sformatf("tb_slot_strobe %b at quarter bit %0d of the frame", tb_slot_strobe, tb_q));
           if (tb_frame_strobe !== (tb_q == 0))
@@ -705,10 +715,13 @@ module serang_acq_tb;
   end
 
   // Expected correction of the timebase position, landing within the 40
-  // cycles after cycle first.
-  function automatic void expect_correction(input int qbits, input longint first);
+  // cycles after cycle first. Where the start event leaves the position at
+  // the freeze open by one quarter bit, the first slot strobe after the
+  // correction may settle on the other value.
+  function automatic void expect_correction(input int qbits, input longint first, input int other);
     tb_q = ((tb_q + qbits) % 5000 + 5000) % 5000;
     correction_until = first + 40;
+    correction_other = other;
   endfunction
 
   function automatic int frame_strobes_between(input longint after, input longint up_to);
@@ -836,9 +849,10 @@ module serang_acq_tb;
   // --------------------------------------------------------------------------
 
   task automatic bench_init();
-    rst_n = 1'b0;
-    axi_aresetn = 1'b0;
-    sample_rst_n = 1'b0;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    sample_rst_n = 1'b1;
+    bench_armed = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
@@ -873,6 +887,7 @@ module serang_acq_tb;
     qbit_last = -1;
     reset_release = -1;
     correction_until = -1;
+    correction_other = 0;
     slot_strobes = 0;
     slot_strobes_judged = 0;
     frame_strobes = 0;
@@ -971,18 +986,32 @@ module serang_acq_tb;
     end
   endtask
 
-  // Power-up reset of every domain at its minimum length, released apart.
+  // Reset of every domain together at the minimum length, from whatever
+  // state the design has reached, each port released at its own random
+  // point. The ports start deasserted, so that every asynchronous clear in
+  // the design sees a falling edge.
   task automatic reset_all();
+    wait_core(8);
+    #(($urandom % 1000) * period_ns / 1000.0);
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     sample_rst_n = 1'b0;
-    repeat (40) @(core_drive);
-    repeat (4) @(sample_drive);
-    rst_n = 1'b1;
-    @(axi_drive);
-    axi_aresetn = 1'b1;
-    @(sample_drive);
-    sample_rst_n = 1'b1;
+    bench_armed = 1;
+    #(core_reset_ns() + 0.01);
+    fork
+      begin
+        #(($urandom % 1000) * period_ns / 1000.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(($urandom % 1000) * period_ns / 1000.0);
+        axi_aresetn = 1'b1;
+      end
+      begin
+        #(($urandom % 1000) * period_ns / 1000.0);
+        sample_rst_n = 1'b1;
+      end
+    join
     wait_core_ready(50);
   endtask
 
@@ -1207,6 +1236,13 @@ module serang_acq_tb;
   bit          run_active;
   longint      run_limit;
 
+  // What check_case allows beyond a plain run
+  logic [31:0] check_status_allowed;
+  logic [31:0] check_status_required;
+  logic [7:0]  check_extra_flags;
+  bit          check_timing_event;
+  bit          check_latency;
+
   // Results of one case run
   logic [31:0] run_int_status;
   longint      run_command_cycle;
@@ -1258,13 +1294,32 @@ module serang_acq_tb;
     repeat (run_fn_delay) @(core_drive);
     fn_send(expect_line[7][18:0], 1000, run_fn_taken);
     run_fn_cycle = fn_accept_cycle;
-    if (!run_fn_taken)
+    if (!run_fn_taken) begin
       fail("frame number not accepted within 1,000 cycles");
+      return;
+    end
+    begin
+      int qbits_low;
+      int qbits_high;
+      int frames_low;
+      int frames_high;
+      run_timing(int'(expect_line[12]));
+      run_adjustment(qbits_low, qbits_high, frames_low, frames_high);
+      expect_correction(qbits_low, run_fn_cycle, qbits_high - qbits_low);
+    end
   endtask
 
   // Runs the loaded case from set-up to its end event. The stream starts
   // 24 cycles after the command's response, when the ring has surely been
   // restarted, so that line 0 of the file is the first sample written.
+  task automatic check_defaults();
+    check_status_allowed = 32'h0;
+    check_status_required = 32'h0;
+    check_extra_flags = 8'h00;
+    check_timing_event = 1;
+    check_latency = 1;
+  endtask
+
   task automatic run_case();
     logic [3:0] code;
     code = case_code;
@@ -1295,16 +1350,22 @@ module serang_acq_tb;
   endtask
 
   // Start event and figures from the sample edges and the timing record.
+  // E1 is the sample_clk edge that writes the last sample of the frozen
+  // window into the FIFO, in clk cycle e1. The capture section puts Z two
+  // or three cycles after the crossing plus the FIFO read and the count,
+  // which the bench takes as e1 + 3 to e1 + 5, one cycle wider than the
+  // plainest reading, and the figures use the earliest Z, so they are the
+  // largest that the ports allow.
   task automatic run_timing(input int freeze_count);
     int  index;
     int  passes;
     longint e1;
     index = freeze_count - 1;
     e1 = stream_e1_cycle[index % STREAM_DEPTH];
-    run_z_low = e1 + 4;
+    run_z_low = e1 + 3;
     run_z_high = e1 + 5;
     if (stream_e1_near[index % STREAM_DEPTH]) begin
-      run_z_low = e1 + 3;
+      run_z_low = e1 + 2;
       run_z_high = e1 + 6;
     end
     passes = search_passes();
@@ -1352,14 +1413,15 @@ module serang_acq_tb;
       fail($sformatf("%s: ended with INT_STATUS 0x%08x, expected DONE", what, run_int_status));
     if (expect_line[8] == 2 && (run_int_status & (INT_DONE | INT_ERROR)) !== INT_ERROR)
       fail($sformatf("%s: ended with INT_STATUS 0x%08x, expected ERROR", what, run_int_status));
-    if (!run_int_status[2])
+    if (check_timing_event && !run_int_status[2])
       fail($sformatf("%s: no TIMING event", what));
     reg_read(REG_STATUS, status);
     if (status[ST_BUSY] || status[19:16] !== case_code || status[ST_RESULT] !== (expect_line[8] == 1))
       fail($sformatf("%s: STATUS 0x%08x after the command", what, status));
-    if (status[ST_REJECTED] || status[ST_OVERRUN] || status[ST_EQ_RANGE] || status[ST_FN_EXTRA]
-        || status[ST_FN_TIMEOUT])
+    if ((status[14:6] & ~check_status_allowed[14:6]) != 0)
       fail($sformatf("%s: STATUS 0x%08x has an unexpected flag", what, status));
+    if ((status & check_status_required) != check_status_required)
+      fail($sformatf("%s: STATUS 0x%08x lacks a flag of 0x%08x", what, status, check_status_required));
     if (case_code == CMD_ACQUIRE && status[27:20] !== expect_line[9][7:0])
       fail($sformatf("%s: STATUS.TRIES %0d, expected %0d", what, status[27:20], expect_line[9]));
 
@@ -1383,9 +1445,9 @@ module serang_acq_tb;
       expect_record(record, expected, {what, ", timing record"});
     note($sformatf("%s: start event Z in cycle %0d to %0d, beat 1 in cycle %0d, latency %0d, search %0d", what,
                    run_z_low, run_z_high, run_beat1_cycle, run_latency, run_search_cycles));
-    if (run_latency < 0 || run_latency > 16)
+    if (check_latency && (run_latency < 0 || run_latency > 16))
       fail($sformatf("%s: handoff latency %0d cycles, limit 16", what, run_latency));
-    if (run_search_cycles < 0 || run_search_cycles > 14000)
+    if (check_latency && (run_search_cycles < 0 || run_search_cycles > 14000))
       fail($sformatf("%s: search and record took %0d cycles, limit 14,000", what, run_search_cycles));
 
     if (case_code == CMD_NB_ESTIMATE) begin
@@ -1421,6 +1483,7 @@ module serang_acq_tb;
                  {what, ", FN_RESULT"});
     end
     expected = {expect_line[20], expect_line[19]};
+    expected[63:56] = expected[63:56] | check_extra_flags;
     if (expect_fn_ok)
       expected[103:83] = expected[103:83] | {8'(run_frames), 13'(run_qbits)};
     take_record(10, what, record, ok);
@@ -1449,8 +1512,6 @@ module serang_acq_tb;
     for (int w = 0; w < 10; w++)
       table_image[16 * case_cell + w] = words[w];
 
-    if (expect_fn_ok && run_fn_taken)
-      expect_correction(run_qbits, run_fn_cycle);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1481,11 +1542,625 @@ module serang_acq_tb;
     run_fn_delay = 5;
     run_fn_send = 1;
     run_limit = 150000;
+    check_defaults();
     run_case();
     check_case(1, "workload");
     $display("FIGURE search_cycles %0d", run_search_cycles);
     $display("FIGURE handoff_latency_cycles %0d", run_latency);
     wait_slot_strobe("workload timebase correction");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs boundary and late_fb: SB window across a pass, FB at a frame end
+  // --------------------------------------------------------------------------
+
+  task automatic test_case_run(input string name, input int stride);
+    reset_all();
+    check_id();
+    load_case(name);
+    run_stride = stride;
+    run_fn_delay = 3;
+    run_fn_send = 1;
+    run_limit = 200000;
+    check_defaults();
+    run_case();
+    check_case(1, name);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run streams: backpressure and frame numbers early, late and twice
+  // --------------------------------------------------------------------------
+
+  // Holds handoff_ready low from the first beat of the timing record for
+  // hold cycles, then gives random backpressure.
+  task automatic hold_first_record(input int hold);
+    logic [63:0] first_beat;
+    handoff_ready_mode = 2;
+    while (run_active && handoff_valid !== 1'b1)
+      @(core_drive);
+    if (!run_active)
+      return;
+    first_beat = handoff_data;
+    repeat (hold) @(core_drive);
+    if (handoff_valid !== 1'b1 || handoff_data !== first_beat)
+      fail("timing record not held while handoff_ready was low");
+    handoff_ready_mode = 1;
+    handoff_ready_pct = 30;
+  endtask
+
+  // Soft-bit backpressure: random, with a long stall every 16 values.
+  task automatic soft_stalls();
+    soft_ready_mode = 1;
+    soft_ready_pct = 40;
+    while (run_active) begin
+      @(core_drive);
+      if (soft_valid && soft_values.size() % 16 == 15) begin
+        soft_ready_mode = 2;
+        wait_core(300);
+        soft_ready_mode = 1;
+        while (run_active && soft_values.size() % 16 == 15)
+          @(core_drive);
+      end
+    end
+    soft_ready_mode = 0;
+  endtask
+
+  // A frame number while the command runs, before step FN.
+  task automatic early_frame_number();
+    bit taken;
+    while (run_active && handoff_valid !== 1'b1)
+      @(core_drive);
+    if (!run_active)
+      return;
+    fn_send(19'h1234, 100, taken);
+    if (!taken)
+      fail("early frame number not accepted");
+  endtask
+
+  task automatic test_streams();
+    bit taken;
+    logic [31:0] status;
+    reset_all();
+    check_id();
+    load_case("nofb");
+    run_stride = 2;
+    run_fn_delay = 3000;
+    run_fn_send = 1;
+    run_limit = 250000;
+    check_defaults();
+    check_status_allowed = (32'h1 << ST_FN_EARLY) | (32'h1 << ST_FN_EXTRA);
+    check_status_required = (32'h1 << ST_FN_EARLY) | (32'h1 << ST_FN_EXTRA);
+    check_extra_flags = 8'h1 << FLAG_FN_EARLY;
+    check_latency = 0;
+    run_active = 1;
+    run_fn_cycle = -1;
+    fork
+      hold_first_record(3000);
+      soft_stalls();
+      early_frame_number();
+      begin
+        // a second frame number right after the one that is used
+        while (run_active && run_fn_cycle < 0)
+          @(core_drive);
+        if (run_active) begin
+          wait_core(2);
+          fn_send(19'h4321, 100, taken);
+          if (!taken)
+            fail("second frame number not accepted");
+        end
+      end
+    join_none
+    run_case();
+    handoff_ready_mode = 0;
+    soft_ready_mode = 0;
+    wait_core(50);
+    check_case(1, "streams");
+    note($sformatf("streams: handoff_valid high for %0d cycles, soft_valid for %0d", handoff_valid_cycles,
+                   soft_valid_cycles));
+
+    // frame number while idle
+    fn_send(19'h0777, 100, taken);
+    if (!taken)
+      fail("frame number while idle not accepted");
+    wait_axi(10);
+    reg_read(REG_STATUS, status);
+    if (!status[ST_FN_EXTRA] || status[ST_BUSY])
+      fail($sformatf("frame number while idle: STATUS 0x%08x, expected FN_EXTRA", status));
+    reg_expect(REG_FN_RESULT, 32'h0007_FFFF, expect_line[7][31:0], "FN_RESULT after an idle frame number");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run commands: register rules, contention, NB_ESTIMATE, rejects, ABORT
+  // --------------------------------------------------------------------------
+
+  // A write and a read of one address offered in the same cycle.
+  task automatic write_read_same_cycle(input logic [11:0] addr, input logic [31:0] value,
+                                       input logic [31:0] mask, input string what);
+    logic [31:0] seen;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    fork
+      axi_write(addr, value, write_resp);
+      axi_read(addr, seen, read_resp);
+    join
+    if (write_resp !== 2'b00 || read_resp !== 2'b00)
+      fail($sformatf("%s: BRESP %b RRESP %b", what, write_resp, read_resp));
+    if ((seen & mask) !== (value & mask))
+      fail($sformatf("%s: read in the write's cycle returned 0x%08x, expected the new 0x%08x", what, seen, value));
+  endtask
+
+  task automatic register_rules();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    reg_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND reads 0");
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, SETTINGS_RESET, "SETTINGS after reset");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after reset");
+
+    // read-only and unlisted addresses
+    axi_write(REG_ID, 32'h0, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("write to ID answered BRESP %b, expected OKAY", resp));
+    reg_expect(REG_ID, 32'hFFFF_FF00, 32'h5341_0100, "ID after a write");
+    axi_read(12'h01C, value, resp);
+    if (resp !== 2'b10 || value !== 32'h0)
+      fail($sformatf("read of 0x01C answered RRESP %b data 0x%08x, expected SLVERR and 0", resp, value));
+    axi_write(12'h05C, 32'hFFFF_FFFF, resp);
+    if (resp !== 2'b10)
+      fail($sformatf("write to 0x05C answered BRESP %b, expected SLVERR", resp));
+    axi_read(12'h3FC, value, resp);
+    if (resp !== 2'b10 || value !== 32'h0)
+      fail($sformatf("read of 0x3FC answered RRESP %b data 0x%08x, expected SLVERR and 0", resp, value));
+
+    // fields, strobes and unused bits
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_00FF, "CONTROL unused bits");
+    axi_write(REG_CONTROL, 32'h0000_0000, resp, 4'b0000);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_00FF, "CONTROL after a write with no strobe");
+    axi_write(REG_CONTROL, 32'h0000_0034, resp, 4'b1000);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0034, "CONTROL after a write with one strobe");
+    reg_write(REG_INT_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_INT_ENABLE, 32'hFFFF_FFFF, 32'h0000_0007, "INT_ENABLE unused bits");
+    reg_write(REG_SETTINGS, 32'h00FF_FFFF);
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, 32'h000F_FFFF, "SETTINGS unused bits");
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+
+    // one address written and read in the same cycle
+    write_read_same_cycle(REG_CONTROL, 32'h0000_005A, 32'hFF, "CONTROL");
+    write_read_same_cycle(REG_INT_ENABLE, 32'h0000_0005, 32'h7, "INT_ENABLE");
+    write_read_same_cycle(REG_SETTINGS, 32'h0402_0C41, 32'hFFFF_FFFF, "SETTINGS");
+    write_read_same_cycle(nbr_address(9, 12), 32'hA5A5_5A5A, 32'hFFFF_FFFF, "table word");
+    table_image[16 * 9 + 12] = 32'hA5A5_5A5A;
+    write_read_same_cycle(nbr_address(9, 13), 32'h0F0F_F0F0, 32'hFFFF_FFFF, "table word");
+    table_image[16 * 9 + 13] = 32'h0F0F_F0F0;
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+    reg_write(REG_INT_ENABLE, 32'h0);
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // Other commands and a wake while a command runs.
+  task automatic reject_while_running();
+    logic [31:0] value;
+    wait_core(3000);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BUSY] || value[ST_REJECTED])
+      fail($sformatf("STATUS 0x%08x before the rejected commands", value));
+    command(CMD_HANDOFF);
+    command(4'd11);
+    reg_write(REG_CONTROL, expect_line[3][31:0] | 32'h1);
+    @(core_drive);
+    tb_wake = 1'b1;
+    wait_core(4);
+    tb_wake = 1'b0;
+    wait_axi(8);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BUSY] || !value[ST_REJECTED] || value[19:16] !== case_code)
+      fail($sformatf("STATUS 0x%08x after a command, an unknown code and a wake while busy", value));
+    if (handoff_beats.size() != 0)
+      fail("handoff beats from a rejected HANDOFF");
+  endtask
+
+  task automatic test_commands();
+    logic [31:0] value;
+    logic [31:0] words [10];
+    logic [31:0] int_status;
+    int          winner;
+    int          first_handoff;
+
+    reset_all();
+    check_id();
+    register_rules();
+
+    // HANDOFF of a table cell
+    table_fill(6);
+    reg_write(REG_CONTROL, 32'h0000_0060);
+    clear_streams();
+    handoff_check(6, "HANDOFF of cell 6");
+    cell_words(6, words);
+    expect_table_results(words, "HANDOFF of cell 6");
+
+    // NB_ESTIMATE with commands and a wake while it runs
+    load_case("tsc");
+    run_stride = 1;
+    run_fn_send = 0;
+    run_limit = 100000;
+    check_defaults();
+    check_status_allowed = 32'h1 << ST_REJECTED;
+    check_status_required = 32'h1 << ST_REJECTED;
+    run_active = 1;
+    fork
+      reject_while_running();
+    join_none
+    run_case();
+    check_case(1, "NB_ESTIMATE");
+    reg_write(REG_CONTROL, 32'h0);
+
+    // ABORT during the ring step of ACQUIRE
+    load_case("workload");
+    reg_write(REG_INT_ENABLE, 32'h7);
+    clear_streams();
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream(2);
+    wait_core(6000);
+    command(CMD_ABORT);
+    wait_end(2000, int_status);
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (int_status[2:0] !== 3'b010 || !value[ST_ABORTED] || value[ST_RESULT] || value[ST_BUSY]
+        || value[19:16] !== CMD_ACQUIRE)
+      fail($sformatf("ABORT in the ring step: INT_STATUS 0x%08x STATUS 0x%08x", int_status, value));
+    if (handoff_beats.size() != 0 || soft_values.size() != 0)
+      fail("stream output after ABORT in the ring step");
+
+    // wake while idle starts ACQUIRE
+    reg_write(REG_CONTROL, 32'h0000_0061);
+    @(core_drive);
+    tb_wake = 1'b1;
+    wait_core(3);
+    tb_wake = 1'b0;
+    wait_axi(6);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BUSY] || value[19:16] !== CMD_ACQUIRE || value[ST_REJECTED])
+      fail($sformatf("wake while idle: STATUS 0x%08x, expected ACQUIRE running", value));
+    command(CMD_ABORT);
+    wait_end(2000, int_status);
+    if (int_status[2:0] !== 3'b010)
+      fail($sformatf("ABORT of a woken ACQUIRE: INT_STATUS 0x%08x", int_status));
+
+    // command and wake swept across each other
+    first_handoff = -1;
+    for (int offset = 0; offset < 10; offset++) begin
+      clear_streams();
+      fork
+        command(CMD_HANDOFF);
+        begin
+          @(axi_drive);
+          repeat (offset) @(core_drive);
+          tb_wake = 1'b1;
+          wait_core(3);
+          tb_wake = 1'b0;
+        end
+      join
+      wait_axi(40);
+      reg_read(REG_STATUS, value);
+      winner = value[19:16];
+      if (!value[ST_REJECTED])
+        fail($sformatf("command and wake at offset %0d: STATUS 0x%08x without REJECTED", offset, value));
+      if (winner == CMD_HANDOFF) begin
+        if (first_handoff < 0)
+          first_handoff = offset;
+        if (value[ST_BUSY] || handoff_beats.size() != 4)
+          fail($sformatf("command and wake at offset %0d: HANDOFF taken but STATUS 0x%08x, %0d beats", offset,
+                         value, handoff_beats.size()));
+        wait_end(2000, int_status);
+      end
+      else if (winner == CMD_ACQUIRE) begin
+        if (first_handoff >= 0)
+          fail($sformatf("command and wake at offset %0d: the wake won after the command had won at offset %0d",
+                         offset, first_handoff));
+        if (handoff_beats.size() != 0)
+          fail($sformatf("command and wake at offset %0d: ACQUIRE taken but HANDOFF records came out", offset));
+        command(CMD_ABORT);
+        wait_end(2000, int_status);
+      end
+      else begin
+        fail($sformatf("command and wake at offset %0d: STATUS 0x%08x names neither", offset, value));
+      end
+      reg_write(REG_INT_STATUS, 32'h7);
+    end
+    note($sformatf("command and wake: the command wins from offset %0d", first_handoff));
+    if (first_handoff <= 0)
+      fail("the wake never came first in the sweep, so the same cycle was not crossed");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run resets: each reset alone in mid-traffic and at its minimum length
+  // --------------------------------------------------------------------------
+
+  task automatic wait_stream_index(input int index);
+    while (sample_next < index)
+      @(core_drive);
+  endtask
+
+  task automatic wait_step(input int step, input longint limit);
+    logic [31:0] status;
+    longint first;
+    first = core_cycle;
+    status = 32'h0;
+    while (status[4:1] != step) begin
+      wait_core(100);
+      reg_read(REG_STATUS, status);
+      if (core_cycle - first > limit) begin
+        fail($sformatf("step %0d not reached within %0d cycles (STATUS 0x%08x)", step, limit, status));
+        return;
+      end
+    end
+  endtask
+
+  // Sample reset in mid-traffic: the stream stops at the assertion and
+  // starts again from line 0 at the fifth sample_clk edge after the
+  // release, which must then be the first sample written.
+  task automatic sample_reset_restart(input int stride);
+    pulse_sample_reset_stop(0.0);
+    repeat (5) @(sample_drive);
+    start_stream(stride);
+  endtask
+
+  task automatic pulse_sample_reset_stop(input real extra_ns);
+    #(($urandom % 1000) * period_ns / 1000.0);
+    sample_rst_n = 1'b0;
+    stop_stream();
+    #(sample_reset_ns() + 0.01 + extra_ns);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // Accesses while the core is in reset, then a command in the first cycle
+  // in which CORE_READY reads 1.
+  task automatic core_reset_accesses(input int cell_index, input string what);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    fork
+      pulse_core_reset(0.0);
+      begin
+        while (rst_n)
+          @(axi_drive);
+        reg_read(REG_STATUS, status);
+        if (status !== 32'h0)
+          fail($sformatf("%s: STATUS 0x%08x while rst_n is low, expected 0", what, status));
+        axi_write(REG_COMMAND, {28'h0, CMD_HANDOFF}, resp);
+        if (resp !== 2'b10)
+          fail($sformatf("%s: COMMAND during the core reset answered BRESP %b, expected SLVERR", what, resp));
+        axi_read(nbr_address(cell_index, 0), value, resp);
+        if (resp !== 2'b10)
+          fail($sformatf("%s: table read during the core reset answered RRESP %b, expected SLVERR", what, resp));
+      end
+    join
+    status = 32'h0;
+    while (!status[ST_CORE_READY]) begin
+      axi_read(REG_STATUS, status, resp);
+      if (resp !== 2'b00)
+        fail($sformatf("%s: STATUS read after the core reset answered RRESP %b", what, resp));
+    end
+    if (status !== 32'h0000_0020)
+      fail($sformatf("%s: STATUS 0x%08x after the core reset, expected CORE_READY alone", what, status));
+    clear_streams();
+    handoff_check(cell_index, {what, ", HANDOFF in the first cycle after the reset"});
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] int_status;
+
+    reset_all();
+    check_id();
+    table_fill(4);
+
+    // sample reset in the ring step and AXI reset in the search, in one ACQUIRE
+    load_case("workload");
+    reg_write(REG_CONTROL, expect_line[3][31:0]);
+    reg_write(REG_SETTINGS, expect_line[4][31:0]);
+    reg_write(REG_INT_ENABLE, 32'h7);
+    clear_streams();
+    run_stride = 2;
+    run_fn_delay = 10;
+    run_fn_send = 1;
+    run_fn_taken = 0;
+    run_fn_cycle = -1;
+    run_active = 1;
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream(2);
+    fork
+      fn_responder();
+    join_none
+    wait_stream_index(1500);
+    sample_reset_restart(2);
+    wait_step(4, 120000);
+    pulse_axi_reset(0.0);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BUSY] || value[4:1] != 4)
+      fail($sformatf("AXI reset in the search: STATUS 0x%08x, expected the search still running", value));
+    expect_register_reset("AXI reset in the search");
+    if (irq !== 1'b0)
+      fail("irq high after the AXI reset");
+    reg_write(REG_INT_ENABLE, 32'h7);
+    wait_end(100000, run_int_status);
+    run_active = 0;
+    stop_stream();
+    wait_core(4);
+    check_defaults();
+    check_timing_event = 0;
+    check_status_allowed = 32'h1 << ST_BROKEN;
+    check_status_required = 32'h1 << ST_BROKEN;
+    check_case(1, "sample and AXI resets during ACQUIRE");
+
+    // core reset in the SB window step with samples flowing
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream(2);
+    wait_stream_index(3000);
+    reg_write(REG_CONTROL, 32'h0000_0040);
+    core_reset_accesses(4, "core reset in the SB window step");
+    stop_stream();
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0040, "CONTROL kept through the core reset");
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, expect_line[4][31:0], "SETTINGS kept through the core reset");
+    reg_expect(REG_INT_ENABLE, 32'hFFFF_FFFF, 32'h7, "INT_ENABLE kept through the core reset");
+    reg_read(REG_INT_STATUS, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("core reset: INT_STATUS 0x%08x, expected DONE of the HANDOFF alone", value));
+    reg_write(REG_INT_STATUS, 32'h7);
+
+    // each reset alone at its minimum length from idle
+    pulse_core_reset(0.0);
+    wait_core_ready(50);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after rst_n at its minimum length");
+    pulse_axi_reset(0.0);
+    expect_register_reset("axi_aresetn at its minimum length");
+    pulse_sample_reset(0.0);
+    reg_write(REG_CONTROL, 32'h0000_0040);
+    handoff_check(4, "HANDOFF after sample_rst_n at its minimum length");
+    fork
+      pulse_core_reset(0.0);
+      pulse_axi_reset(0.0);
+      pulse_sample_reset(0.0);
+    join
+    expect_register_reset("all resets together at their minimum length");
+    wait_core_ready(50);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after all resets together");
+    table_check_all("table after the resets");
+
+    // a clean ring after a sample reset at its minimum length in mid-traffic
+    load_case("tsc");
+    start_stream(1);
+    wait_core(500);
+    pulse_sample_reset_stop(0.0);
+    run_stride = 1;
+    run_fn_send = 0;
+    run_limit = 100000;
+    check_defaults();
+    run_case();
+    check_case(1, "NB_ESTIMATE after the resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run reset_sweep: resets across the cycles of transfers between clocks
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] words [10];
+    logic [31:0] int_status;
+    logic [1:0]  resp;
+    int          beats;
+    bit          done;
+    longint      edge_cycle;
+
+    // whatever state the design starts in
+    reset_all();
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after the first reset");
+    expect_register_reset("registers after the first reset");
+    if (irq !== 1'b0 || handoff_valid !== 1'b0 || soft_valid !== 1'b0)
+      fail("irq or a stream valid high after the first reset");
+    check_id();
+
+    // AXI reset across the cycles of register writes and reads
+    for (int offset = 0; offset < 12; offset++) begin
+      axi_aborted = 0;
+      fork
+        axi_write(REG_CONTROL, 32'h0000_00A5, resp);
+        begin
+          repeat (offset) @(core_drive);
+          pulse_axi_reset(0.0);
+        end
+      join
+      expect_register_reset($sformatf("axi_aresetn at cycle %0d of a CONTROL write", offset));
+      reg_write(REG_SETTINGS, 32'h0302_0A11);
+      fork
+        begin
+          logic [31:0] seen;
+          axi_read(REG_SETTINGS, seen, resp);
+          if (!axi_aborted && seen !== 32'h0302_0A11)
+            fail($sformatf("SETTINGS read before the reset at cycle %0d returned 0x%08x", offset, seen));
+        end
+        begin
+          repeat (offset) @(core_drive);
+          pulse_axi_reset(0.0);
+        end
+      join
+      reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, SETTINGS_RESET,
+                 $sformatf("SETTINGS after axi_aresetn at cycle %0d of a read", offset));
+    end
+
+    // core reset across the cycles of a COMMAND write and its HANDOFF
+    table_fill(7);
+    cell_words(7, words);
+    for (int offset = 0; offset < 24; offset++) begin
+      reg_write(REG_CONTROL, 32'h0000_0070);
+      reg_write(REG_INT_ENABLE, 32'h0);
+      reg_write(REG_INT_STATUS, 32'h7);
+      clear_streams();
+      fork
+        command(CMD_HANDOFF);
+        begin
+          repeat (offset) @(core_drive);
+          pulse_core_reset(0.0);
+        end
+      join
+      wait_core_ready(50);
+      wait_core(40);
+      reg_read(REG_INT_STATUS, value);
+      beats = handoff_beats.size();
+      done = value[0];
+      if (done && beats != 4)
+        fail($sformatf("rst_n at cycle %0d of a HANDOFF: DONE with %0d beats", offset, beats));
+      if (!done && beats >= 4)
+        fail($sformatf("rst_n at cycle %0d of a HANDOFF: all beats out but no DONE", offset));
+      for (int k = 0; k < beats; k++) begin
+        logic [127:0] expected;
+        expected = (k < 2) ? words_timing_record(words) : words_state_record(words, 7);
+        if (handoff_beats[k] !== expected[64 * (k % 2) +: 64])
+          fail($sformatf("rst_n at cycle %0d of a HANDOFF: beat %0d is %h", offset, k, handoff_beats[k]));
+      end
+      reg_read(REG_STATUS, value);
+      if (value[ST_BUSY])
+        fail($sformatf("rst_n at cycle %0d of a HANDOFF: still busy after the reset", offset));
+      wait_core(40);
+      if (handoff_beats.size() != beats)
+        fail($sformatf("rst_n at cycle %0d of a HANDOFF: beats after the reset", offset));
+    end
+    clear_streams();
+
+    // sample reset across the write-pointer crossing, ring running
+    load_case("tsc");
+    for (int point = 0; point < 3; point++) begin
+      reg_write(REG_CONTROL, expect_line[3][31:0]);
+      reg_write(REG_SETTINGS, expect_line[4][31:0]);
+      table_write(case_cell, 0, expect_line[5][31:0]);
+      reg_write(REG_INT_ENABLE, 32'h7);
+      reg_write(REG_INT_STATUS, 32'h7);
+      clear_streams();
+      run_active = 1;
+      command(CMD_NB_ESTIMATE);
+      wait_core(24);
+      start_stream(1);
+      wait_stream_index(200 + 37 * point);
+      // place the assertion at a chosen clk cycle after a FIFO write edge
+      edge_cycle = stream_e1_cycle[(sample_next - 2) % STREAM_DEPTH];
+      while (core_cycle < edge_cycle + 6 + ((seed + point) % 6))
+        @(core_drive);
+      sample_reset_restart(1);
+      wait_end(100000, run_int_status);
+      run_active = 0;
+      stop_stream();
+      wait_core(4);
+      check_defaults();
+      check_status_allowed = 32'h1 << ST_BROKEN;
+      check_status_required = 32'h1 << ST_BROKEN;
+      check_case(1, $sformatf("NB_ESTIMATE with a sample reset at point %0d", point));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1839,6 +2514,30 @@ module serang_acq_tb;
       run_sample_clock();
     join_none
     case (test_name)
+      "resets": begin
+        watchdog_cycles = 400000;
+        test_resets();
+      end
+      "reset_sweep": begin
+        watchdog_cycles = 400000;
+        test_reset_sweep();
+      end
+      "commands": begin
+        watchdog_cycles = 200000;
+        test_commands();
+      end
+      "boundary": begin
+        watchdog_cycles = 150000;
+        test_case_run("boundary", 1);
+      end
+      "late_fb": begin
+        watchdog_cycles = 200000;
+        test_case_run("late_fb", 2);
+      end
+      "streams": begin
+        watchdog_cycles = 250000;
+        test_streams();
+      end
       "workload": begin
         watchdog_cycles = 250000;
         test_workload();

@@ -1,0 +1,42 @@
+# ============================================================================
+# place.tcl : repair and detailed placement
+# ============================================================================
+
+source flow/common.tcl
+
+read_stage_db 4_global_place
+read_mode func
+set_layers
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+repair_design -verbose
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Hold waits for the clock tree, whose skew it depends on.
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+estimate_parasitics -placement
+report_stage 5_place
+
+write_stage_db 5_place

@@ -1,0 +1,391 @@
+# ============================================================================
+# check_floorplan.tcl : floorplan and scan targets on a placed database
+# ============================================================================
+
+# Run by openroad from the project's root, with BUILD_DIR and CHECK_STAGE
+# (default 4_global_place). The start utilization is read from the
+# floorplan database of the same build.
+
+source flow/common.tcl
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_global_place"}]
+set failures 0
+
+proc pass {text} {
+  puts "PASS $text"
+}
+
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+proc um {value} {
+  return [expr {$value / 1000.0}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-3 && $bx0 < $ax1 - 1e-3 && $ay0 < $by1 - 1e-3 && $by0 < $ay1 - 1e-3}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+if {abs($utilization - 0.46) > 1e-9} {
+  fail "settings: utilization $utilization, target 0.46"
+}
+if {abs($aspect_ratio - 1.5) > 1e-9 || abs($notch_fraction - 0.25) > 1e-9} {
+  fail "settings: outline $aspect_ratio:1 with notch $notch_fraction, target 1.5:1 with a quarter"
+}
+if {$macro_spacing < 60.0 || $macro_edge < 40.0} {
+  fail "settings: macro spacing $macro_spacing and edge $macro_edge, targets 60 and 40 um"
+}
+foreach orient $macro_orients {
+  if {$orient ni {R0 MX}} {
+    fail "settings: macro orientation $orient, only R0 and MX"
+  }
+}
+if {$signal_layers ne "met1-met4"} {
+  fail "settings: signal layers $signal_layers, target met1-met4"
+}
+
+# ----------------------------------------------------------------------------
+# Start utilization of the L
+# ----------------------------------------------------------------------------
+
+# Cells and macros over the L, without taps and end caps. The band of one
+# point takes the rounding of the outline to rows and sites, and the drift
+# of the netlist once the outline is fixed, about 4,000 cells.
+proc utilization_of_l {} {
+  set block [ord::get_db_block]
+  lassign [box_um [$block getCoreArea]] x0 y0 x1 y1
+  set l_area [expr {0.75 * ($x1 - $x0) * ($y1 - $y0)}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master getName] eq $::tap_cell || [$master getName] eq $::endcap_cell} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [expr {100.0 * $area / $l_area}]
+}
+
+if {$stage ne "2_floorplan"} {
+  set ::env(CHECK_STAGE) 2_floorplan
+  set ::env(CHECK_ONLY)  utilization
+  catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output
+  foreach text [split $output "\n"] {
+    if {[regexp {^PASS } $text]} {
+      puts $text
+    } elseif {[regexp {^FAIL (.*)} $text -> message]} {
+      fail $message
+    }
+  }
+  if {![regexp -line {^(PASS|FAIL) start utilization} $output]} {
+    fail "start utilization: no figure from 2_floorplan.odb"
+  }
+} else {
+  read_db [file join $build_dir 2_floorplan.odb]
+  set start [utilization_of_l]
+  if {abs($start - 46.0) <= 1.0} {
+    pass [format "start utilization of the L %.2f%% (46%% within 1 point)" $start]
+  } else {
+    fail [format "start utilization of the L %.2f%%, target 46%% within 1 point" $start]
+  }
+}
+if {[info exists ::env(CHECK_ONLY)]} {
+  exit [expr {$failures > 0}]
+}
+
+if {$stage ne "2_floorplan"} {
+  read_db [file join $build_dir $stage.odb]
+}
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+lassign [box_um [$block getDieArea]]  die_x0 die_y0 die_x1 die_y1
+set width   [expr {$core_x1 - $core_x0}]
+set height  [expr {$core_y1 - $core_y0}]
+set notch_x [expr {$core_x0 + $width / 2.0}]
+set notch_y [expr {$core_y0 + $height / 2.0}]
+set notch   [list $notch_x $notch_y $core_x1 $core_y1]
+set die_notch_x [expr {$notch_x + ($core_x0 - $die_x0)}]
+set die_notch_y [expr {$notch_y + ($core_y0 - $die_y0)}]
+set die_notch   [list $die_notch_x $die_notch_y $die_x1 $die_y1]
+
+if {abs($width / $height - 1.5) < 0.01} {
+  pass [format "outline %.2f x %.2f um, 1.5:1" $width $height]
+} else {
+  fail [format "outline %.2f x %.2f um, not 1.5:1" $width $height]
+}
+
+set utilization_now [utilization_of_l]
+puts [format "NOTE %s utilization of the L %.2f%% with port and repair buffers" $stage $utilization_now]
+
+# ----------------------------------------------------------------------------
+# Nothing in the notch
+# ----------------------------------------------------------------------------
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[box_um $box] eq $die_notch || ([um [$box xMin]] <= $die_notch_x + 1e-3 && [um [$box yMin]] <= $die_notch_y + 1e-3
+      && [um [$box xMax]] >= $die_x1 - 1e-3 && [um [$box yMax]] >= $die_y1 - 1e-3)} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set unblocked {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+    lappend unblocked [$layer getName]
+  }
+}
+if {[llength $unblocked]} {
+  fail "notch: no routing obstruction on [join $unblocked {, }]"
+} else {
+  pass "notch: routing obstructions on every layer"
+}
+
+set inside 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  if {[overlaps [box_um [$inst getBBox]] $notch]} {
+    if {[[$inst getMaster] isBlock]} {
+      fail "macro [$inst getName] lies in the notch"
+    }
+    incr inside
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [box_um [$row getBBox]] $notch]} {
+    incr inside
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps [box_um $box] $die_notch]} {
+        incr inside
+      }
+    }
+  }
+}
+if {$inside} {
+  fail "notch: $inside cells, rows or grid shapes lie in the notch"
+} else {
+  pass "notch: no cell, row or grid shape"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_failures 0
+foreach inst $macros {
+  set name [$inst getName]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+    incr macro_failures
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    fail "macro $name in [$inst getOrient], only R0 or MX"
+    incr macro_failures
+  }
+  set edges [list [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}] [expr {$core_x1 - $x1}] [expr {$core_y1 - $y1}]]
+  if {$x1 > $notch_x} {
+    lappend edges [expr {$notch_y - $y1}]
+  }
+  if {$y1 > $notch_y} {
+    lappend edges [expr {$notch_x - $x1}]
+  }
+  set nearest [tcl::mathfunc::min {*}$edges]
+  if {$nearest < 40.0 - 1e-3} {
+    fail [format "macro %s %.2f um from the core edge, at least 40" $name $nearest]
+    incr macro_failures
+  }
+  set halo [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+  set has_halo 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [box_um [$blockage getBBox]] eq $halo} {
+      set has_halo 1
+    }
+  }
+  if {!$has_halo} {
+    fail "macro $name has no halo of $macro_halo um"
+    incr macro_failures
+  }
+  foreach other $macros {
+    if {[string compare [$other getName] $name] <= 0} continue
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+    set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < 60.0 - 1e-3} {
+      fail [format "macros %s and %s %.2f um apart, at least 60" $name [$other getName] $gap]
+      incr macro_failures
+    }
+  }
+}
+if {!$macro_failures} {
+  pass "macros: [llength $macros] fixed in R0 or MX, 60 um apart, 40 um from the core edge, with halos"
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+set expected [dict create]
+foreach {edge patterns place} $pin_groups {
+  foreach port [get_ports $patterns] {
+    dict set expected [get_full_name $port] $edge
+  }
+}
+set pin_failures 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $expected $name]} {
+    fail "pin $name belongs to no group"
+    incr pin_failures
+    continue
+  }
+  set edge [dict get $expected $name]
+  foreach bpin [$bterm getBPins] {
+    lassign [box_um [$bpin getBBox]] x0 y0 x1 y1
+    switch $edge {
+      west        { set on [expr {$x0 <= $die_x0 + 1e-3}] }
+      south       { set on [expr {$y0 <= $die_y0 + 1e-3}] }
+      notch_west  { set on [expr {abs($x1 - $die_notch_x) < 1e-3 && $y0 >= $die_notch_y}] }
+      notch_south { set on [expr {abs($y1 - $die_notch_y) < 1e-3 && $x0 >= $die_notch_x}] }
+    }
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    if {!$on} {
+      fail [format "pin %s at (%.2f, %.2f), not on the %s edge" $name $x0 $y0 $edge]
+      incr pin_failures
+    }
+    if {$layer ni {met1 met2 met3 met4}} {
+      fail "pin $name on $layer, signals stay on met1 to met4"
+      incr pin_failures
+    }
+  }
+}
+if {!$pin_failures} {
+  pass "pins: [dict size $expected] on their edges, on met1 to met4"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getName] eq "met5"} {
+      incr signal_wires
+      break
+    }
+  }
+}
+if {$signal_wires} {
+  fail "routing: $signal_wires signal nets on met5"
+} else {
+  pass "routing: signal layers $signal_layers, no signal wire on met5"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set flops 0
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[string match *dlclkp* [$master getName]]} continue
+  incr flops
+  if {![regexp {__s(e)?df} [$master getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain]} {
+  fail "scan: [llength $plain] of $flops flip-flops have no scan twin, such as [lindex $plain 0]"
+} else {
+  pass "scan: all $flops flip-flops are scan flip-flops"
+}
+
+# A chain starts at a scan_in port and runs through scan data pins. Until
+# the chains are stitched, scan_in drives nothing.
+set chains 0
+set lengths {}
+foreach port [get_ports {scan_in[*]}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set length 0
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ([[$inst getMaster] getName] ne "" && $pin eq "A" && [regexp {__(buf|dlygate|clkdlybuf)} [[$inst getMaster] getName]])} {
+        if {$pin eq "SCD"} {
+          incr length
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+            break
+          }
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  if {$length > 0} {
+    incr chains
+    lappend lengths $length
+  }
+}
+if {$chains == 0} {
+  puts "SKIP scan chains: not stitched yet, chain count not checked"
+} elseif {$chains == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} {
+  pass "scan: 8 chains of [join $lengths {, }] flip-flops"
+} else {
+  fail "scan: $chains chains of [join $lengths {, }] flip-flops, target 8 balanced within one"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0
