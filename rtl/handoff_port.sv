@@ -6,6 +6,7 @@ module handoff_port (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   output logic         in_ready,
@@ -51,17 +52,30 @@ module handoff_port (
   // Beat registers
   // --------------------------------------------------------------------------
 
-  // The unit has no scan enable pin, so these load through an enable rather than a gate.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      handoff_data <= '0;
-      hold_q       <= '0;
-    end else if (take) begin
-      handoff_data <= in_data[63:0];
-      hold_q       <= in_data[127:64];
-    end else if (advance) begin
-      handoff_data <= hold_q;
-    end
-  end
+  logic [63:0] beat_d;
+
+  assign beat_d = take ? in_data[63:0] : hold_q;
+
+  load_bank #(
+    .WIDTH (64)
+  ) u_beat (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (take || advance),
+    .d       (beat_d),
+    .q       (handoff_data)
+  );
+
+  load_bank #(
+    .WIDTH (64)
+  ) u_hold (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (take),
+    .d       (in_data[127:64]),
+    .q       (hold_q)
+  );
 
 endmodule

@@ -365,6 +365,7 @@ module serang_acq
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (rec_valid),
     .in_data       (rec_data),
     .in_ready      (rec_ready),

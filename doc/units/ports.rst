@@ -5,8 +5,9 @@ The port units connect the core to the AXI4-Lite bus and to the decoder
 streams. In each of them the VALID and READY flip-flops of the port are
 cleared directly by the reset port (``port_rst_n``) and are held low by the
 synchronized reset (``rst_n``) until it releases. Every other flip-flop takes
-``rst_n``. The decoder ports have no scan enable input, so their registers
-load through enables and not through clock gates.
+``rst_n``. The 128 beat registers of the handoff port sit behind clock gates.
+The few data registers of the soft-bit and frame-number ports load through
+enables.
 
 5.8.1 Handoff Port
 ~~~~~~~~~~~~~~~~~~

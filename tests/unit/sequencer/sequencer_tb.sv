@@ -144,7 +144,7 @@ module sequencer_tb;
   );
 
   handoff_port u_handoff (
-    .clk (clk), .rst_n (rst_n), .port_rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .port_rst_n (rst_n), .scan_en (1'b0),
     .in_valid (rec_valid), .in_data (rec_data), .in_ready (rec_ready),
     .handoff_data (handoff_data), .handoff_valid (handoff_valid),
     .handoff_last (handoff_last), .handoff_ready (handoff_ready)
