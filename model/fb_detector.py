@@ -19,7 +19,7 @@ CORDIC_STEPS      = 16
 GUARD_SHIFT       = 2
 METRIC_SHIFT      = 14
 METRIC_MAX        = 0xFFFF
-DONE_LATENCY      = 23
+DONE_LATENCY      = 39
 
 ANGLES = tuple(round(math.atan(2.0 ** -k) * 2 ** 24 / (2.0 * math.pi))
                for k in range(CORDIC_STEPS))
@@ -103,10 +103,11 @@ def detect(samples, threshold=DEFAULT_THRESHOLD):
     best = None
     for start, wr, wi, we in windows(samples):
         if qualified(wr, wi, we, threshold):
-            if best is None or wi > best[2]:
-                best = (start, wr, wi, we)
+            metric = quality(wi, we)
+            if best is None or metric > best[3]:
+                best = (start, wr, wi, metric)
     if best is None:
         return dict(found=0, pos=0, freq=0, metric=0)
-    start, wr, wi, we = best
+    start, wr, wi, metric = best
     freq = offset_angle(wr, wi) >> 1
-    return dict(found=1, pos=start, freq=freq, metric=quality(wi, we))
+    return dict(found=1, pos=start, freq=freq, metric=metric)

@@ -48,10 +48,15 @@ module fb_detector (
   logic        frame_start;
   logic        block_end_valid_2;
   logic [6:0]  block_2;
+  logic        qualified;
+  logic        candidate;
+  logic        dividing;
+  logic [3:0]  divide_step;
+  logic        divided;
   logic        update;
   logic        best_found;
   logic        running;
-  logic [3:0]  step;
+  logic [4:0]  step;
   logic        finish;
 
   // Samples before the first in_first and after in_last are ignored.
@@ -73,9 +78,13 @@ module fb_detector (
       window_valid_4 <= 1'b0;
       last_4         <= 1'b0;
       last_5         <= 1'b0;
+      candidate      <= 1'b0;
+      dividing       <= 1'b0;
+      divide_step    <= 4'd0;
+      divided        <= 1'b0;
       best_found     <= 1'b0;
       running        <= 1'b0;
-      step           <= 4'd0;
+      step           <= 5'd0;
       done           <= 1'b0;
       found          <= 1'b0;
     end else begin
@@ -94,6 +103,17 @@ module fb_detector (
       window_valid_4 <= window_valid_3;
       last_4         <= last_3;
       last_5         <= last_4;
+      if (window_valid_4) begin
+        candidate <= qualified;
+      end
+      if (window_valid_3) begin
+        dividing    <= 1'b1;
+        divide_step <= 4'd0;
+      end else if (dividing) begin
+        dividing    <= divide_step != 4'd15;
+        divide_step <= divide_step + 4'd1;
+      end
+      divided        <= dividing & (divide_step == 4'd15);
       if (frame_start) begin
         best_found <= 1'b0;
       end else if (update) begin
@@ -105,9 +125,9 @@ module fb_detector (
         running <= 1'b0;
       end
       if (running) begin
-        step <= step + 4'd1;
+        step <= step + 5'd1;
       end else begin
-        step <= 4'd0;
+        step <= 5'd0;
       end
       done <= finish;
       if (frame_start) begin
@@ -371,84 +391,13 @@ module fb_detector (
   assign threshold_product_4 = stage4_q[27:0];
 
   // --------------------------------------------------------------------------
-  // Stage 5: magnitude test and best window
+  // Stage 5: magnitude test
   // --------------------------------------------------------------------------
 
-  logic        qualified;
-  logic        better;
-  logic [72:0] best_q;
-  logic [20:0] best_r;
-  logic [19:0] best_i;
-  logic [19:0] best_e;
-  logic [11:0] best_pos;
-
-  assign qualified = window_valid_4 & sector_4 & ({1'b0, window_i[19:0], 7'd0} >= threshold_product_4);
-  assign better    = !best_found || (window_i[19:0] > best_i);
-  assign update    = qualified & better;
-
-  fb_bank #(.WIDTH(73)) u_best (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (update),
-    .d       ({window_block - 7'd7, 5'd0, window_e, window_i[19:0], window_r}),
-    .q       (best_q)
-  );
-
-  assign best_r   = best_q[20:0];
-  assign best_i   = best_q[40:21];
-  assign best_e   = best_q[60:41];
-  assign best_pos = best_q[72:61];
+  assign qualified = sector_4 & ({1'b0, window_i[19:0], 7'd0} >= threshold_product_4);
 
   // --------------------------------------------------------------------------
-  // Frequency: CORDIC vectoring, one step a cycle
-  // --------------------------------------------------------------------------
-
-  logic signed [24:0] vector_x;
-  logic signed [24:0] vector_y;
-  logic signed [23:0] vector_z;
-  logic signed [24:0] shift_x;
-  logic signed [24:0] shift_y;
-  logic signed [23:0] angle;
-  logic signed [24:0] step_x;
-  logic signed [24:0] step_y;
-  logic signed [23:0] step_z;
-  logic [73:0]        vector_d;
-  logic [73:0]        vector_q;
-
-  assign vector_x = vector_q[24:0];
-  assign vector_y = vector_q[49:25];
-  assign vector_z = vector_q[73:50];
-
-  assign shift_x = vector_x >>> step;
-  assign shift_y = vector_y >>> step;
-  assign angle   = 24'(ANGLE[22 * step +: 22]);
-
-  always_comb begin
-    if (vector_y[24]) begin
-      step_x = vector_x - shift_y;
-      step_y = vector_y + shift_x;
-      step_z = vector_z - angle;
-    end else begin
-      step_x = vector_x + shift_y;
-      step_y = vector_y - shift_x;
-      step_z = vector_z + angle;
-    end
-  end
-
-  // Start from the best sum turned by -90 degrees, with two guard bits.
-  assign vector_d = last_5 ? {24'sd0, -25'(signed'(best_r)) <<< 2, 25'({1'b0, best_i}) <<< 2}
-                           : {step_z, step_y, step_x};
-
-  fb_bank #(.WIDTH(74)) u_vector (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (last_5 | running),
-    .d       (vector_d),
-    .q       (vector_q)
-  );
-
-  // --------------------------------------------------------------------------
-  // Metric: restoring division, one quotient bit a cycle
+  // Window metric: restoring division, one quotient bit a cycle
   // --------------------------------------------------------------------------
 
   logic [20:0] remainder;
@@ -468,51 +417,129 @@ module fb_detector (
 
   // The numerator is W_i * 2^14, whose bits below 2^16 are W_i[1:0] and zeros.
   always_comb begin
-    case (step)
-      4'd0:    numerator_bit = best_i[1];
-      4'd1:    numerator_bit = best_i[0];
+    case (divide_step)
+      4'd0:    numerator_bit = window_i[1];
+      4'd1:    numerator_bit = window_i[0];
       default: numerator_bit = 1'b0;
     endcase
   end
 
   assign trial          = {remainder, numerator_bit};
-  assign difference     = trial - 22'(best_e);
+  assign difference     = trial - 22'(window_e);
   assign quotient_bit   = !difference[21];
   assign next_remainder = quotient_bit ? difference[20:0] : trial[20:0];
 
-  assign divide_d = last_5 ? {21'(best_i[19:2]) >= 21'(best_e), 16'd0, 21'(best_i[19:2])}
-                           : {overflow, quotient[14:0], quotient_bit, next_remainder};
+  // The window sums hold for 32 cycles at least, so the division reads them directly.
+  assign divide_d = window_valid_3 ? {21'(window_i[19:2]) >= 21'(window_e), 16'd0, 21'(window_i[19:2])}
+                                   : {overflow, quotient[14:0], quotient_bit, next_remainder};
 
   fb_bank #(.WIDTH(38)) u_divide (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (last_5 | running),
+    .enable  (window_valid_3 | dividing),
     .d       (divide_d),
     .q       (divide_q)
+  );
+
+  // --------------------------------------------------------------------------
+  // Best window: largest metric, the earlier one on a tie
+  // --------------------------------------------------------------------------
+
+  logic [15:0] window_metric;
+  logic        better;
+  logic [63:0] best_q;
+  logic [20:0] best_r;
+  logic [19:0] best_i;
+  logic [15:0] best_metric;
+  logic [6:0]  best_block;
+
+  assign window_metric = overflow ? 16'hFFFF : quotient;
+  assign better        = !best_found || (window_metric > best_metric);
+  assign update        = divided & candidate & better;
+
+  fb_bank #(.WIDTH(64)) u_best (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (update),
+    .d       ({window_block - 7'd7, window_metric, window_i[19:0], window_r}),
+    .q       (best_q)
+  );
+
+  assign best_r      = best_q[20:0];
+  assign best_i      = best_q[40:21];
+  assign best_metric = best_q[56:41];
+  assign best_block  = best_q[63:57];
+
+  // --------------------------------------------------------------------------
+  // Frequency: CORDIC vectoring, one step a cycle
+  // --------------------------------------------------------------------------
+
+  logic signed [24:0] vector_x;
+  logic signed [24:0] vector_y;
+  logic signed [23:0] vector_z;
+  logic signed [24:0] shift_x;
+  logic signed [24:0] shift_y;
+  logic signed [23:0] angle;
+  logic signed [24:0] step_x;
+  logic signed [24:0] step_y;
+  logic signed [23:0] step_z;
+  logic               vector_load;
+  logic [73:0]        vector_d;
+  logic [73:0]        vector_q;
+
+  assign vector_x = vector_q[24:0];
+  assign vector_y = vector_q[49:25];
+  assign vector_z = vector_q[73:50];
+
+  assign shift_x = vector_x >>> step[3:0];
+  assign shift_y = vector_y >>> step[3:0];
+  assign angle   = 24'(ANGLE[22 * step[3:0] +: 22]);
+
+  always_comb begin
+    if (vector_y[24]) begin
+      step_x = vector_x - shift_y;
+      step_y = vector_y + shift_x;
+      step_z = vector_z - angle;
+    end else begin
+      step_x = vector_x + shift_y;
+      step_y = vector_y - shift_x;
+      step_z = vector_z + angle;
+    end
+  end
+
+  // Start 16 cycles after last_5, when the last window's division has updated the best window.
+  assign vector_load = running & (step == 5'd15);
+  assign vector_d    = vector_load ? {24'sd0, -25'(signed'(best_r)) <<< 2, 25'({1'b0, best_i}) <<< 2}
+                                   : {step_z, step_y, step_x};
+
+  fb_bank #(.WIDTH(74)) u_vector (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (vector_load | (running & step[4])),
+    .d       (vector_d),
+    .q       (vector_q)
   );
 
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
 
-  logic [51:0] result_d;
-  logic [51:0] result_q;
+  logic [46:0] result_d;
+  logic [46:0] result_q;
   logic [23:0] freq_result;
-  logic [15:0] metric_result;
 
-  assign finish        = running & (step == 4'd15);
-  assign freq_result   = 24'(step_z >>> 1);
-  assign metric_result = overflow ? 16'hFFFF : {quotient[14:0], quotient_bit};
+  assign finish      = running & (step == 5'd31);
+  assign freq_result = 24'(step_z >>> 1);
 
   always_comb begin
     if (finish && best_found) begin
-      result_d = {best_pos, freq_result, metric_result};
+      result_d = {best_block, freq_result, best_metric};
     end else begin
-      result_d = 52'd0;
+      result_d = 47'd0;
     end
   end
 
-  fb_bank #(.WIDTH(52)) u_result (
+  fb_bank #(.WIDTH(47)) u_result (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (finish | frame_start),
@@ -520,8 +547,9 @@ module fb_detector (
     .q       (result_q)
   );
 
+  // Windows start on block boundaries.
   assign metric = result_q[15:0];
   assign freq   = result_q[39:16];
-  assign pos    = result_q[51:40];
+  assign pos    = {result_q[46:40], 5'd0};
 
 endmodule

@@ -9,7 +9,7 @@ of every sample with the sample two places before it, sums the products over
 blocks of 32 samples, and slides a window of eight blocks (256 samples) along
 the frame one block at a time. A window qualifies as a tone when its sum lies
 in the tone's sector and is large against the window's energy. The qualified
-window with the largest tone component gives the FB position, and CORDIC
+window with the highest tone quality gives the FB position, and CORDIC
 vectoring of its sum gives the frequency.
 
 The sequencer streams the frame at zero NCO frequency, so the samples are the
@@ -44,6 +44,8 @@ Samples may come with idle cycles between them. Samples before the first
 ``pos``, ``freq`` and ``metric`` read zero from the second cycle after
 ``in_first`` is presented, take their results in the cycle of ``done``, and then
 hold until the next ``in_first``. ``found`` and ``done`` are 0 after reset.
+The ``in_first`` of a frame is presented no earlier than the ``done`` of the
+frame before.
 
 5.3.2 Differential Products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,8 +84,14 @@ A window qualifies when both conditions below hold.
 * Magnitude: 128 W_i >= t W_e, where t is ``threshold``. The ratio W_i / W_e
   is close to 1 for a clean FB and close to 0.5 at 0 dB SNR.
 
-Of the qualified windows, the one with the largest W_i is the best window. A
-later window replaces the best one only when its W_i is strictly larger.
+The tone quality of a window is its ratio with 14 fraction bits, M =
+min(65535, floor(2^14 W_i / W_e)), with M = 65535 when W_e is 0. Of the
+qualified windows, the one with the largest M is the best window. A later
+window replaces the best one only when its M is strictly larger, so the
+earliest of equal windows is kept. The quality is used rather than W_i because
+a channel that attenuates the FB tone leaves the largest W_i in a window that
+runs past the FB into the next burst, whose sum no longer points at the
+offset.
 
 The default threshold is 48 (W_i / W_e >= 0.375). It was chosen on 960 frames
 generated with the GSM signal model, half with an FB and half without, at
@@ -98,8 +106,26 @@ a frame without an FB can be reported as found when the offset is near
 
 When no window qualifies, ``found``, ``pos``, ``freq`` and ``metric`` are 0.
 Otherwise ``found`` is 1 and ``pos`` is the first index of the best window.
-The FB's first sample lies from 0 to 40 samples before ``pos`` for a clean
-FB, and within about 100 samples of it at 0 dB SNR.
+
+The position and frequency errors below were measured with the model on 120
+frames per row, generated with the GSM signal model at random FB positions,
+sample timing, carrier phase and offsets from -20 to +20 kHz. The multipath
+rows use a random 5-tap channel at symbol spacing, with tap powers falling by
+4 dB a tap. The offset is ``pos`` less the index of the FB's first sample on
+the first tap, and the errors are magnitudes.
+
+==================  =====  ============================  ===========================
+Frames              Found  Offset, min / median / max     Frequency error
+==================  =====  ============================  ===========================
+no noise, 1 tap     120    3 / 23 / 44                   median 8 Hz, max 116 Hz
+0 dB SNR, 1 tap     120    -31 / 27 / 74                 median 1.4 kHz, max 5.8 kHz
+10 dB SNR, 5 taps   118    -33 / 21 / 53                 above 1 kHz in 6 frames
+20 dB SNR, 5 taps   120    -9 / 24 / 60                  above 1 kHz in 1 frame
+30 dB SNR, 5 taps   120    0 / 25 / 44                   max 1.0 kHz
+==================  =====  ============================  ===========================
+
+The FB's first sample thus lies from 0 to 44 samples before ``pos`` without
+noise, and within about 60 samples of ``pos`` on the multipath channels.
 
 The frequency is measured by CORDIC vectoring of the best window's sum turned
 by -90 degrees, X_0 = 4 W_i and Y_0 = -4 W_r, with Z_0 = 0. For k = 0 to 15,
@@ -114,13 +140,14 @@ The angles are A_k = round(atan(2^-k) x 2^24 / (2 pi)) in units of 2^-24
 turn, and X_k and Y_k fit 25 bits. Z_16 is the angle of the window sum less a
 quarter turn, which is twice the offset per sample, so ``freq`` =
 floor(Z_16 / 2). A positive ``freq`` means the carrier is above nominal, and
-derotating with it as the NCO word removes the offset. The error is below
-50 Hz for a clean FB. At 0 dB SNR it is set by the noise in one 256-sample
-window and reached about 5 kHz in generated frames.
+derotating with it as the NCO word removes the offset. At 0 dB SNR the error
+is set by the noise in one 256-sample window.
 
-The metric is the tone ratio with 14 fraction bits, ``metric`` =
-min(65535, floor(2^14 W_i / W_e)), for the best window. It lies between
-14,000 and 16,400 for a clean FB and near 7,500 at 0 dB SNR.
+``metric`` is the tone quality M of the best window. It lies between 14,000
+and 16,400 for a clean FB and near 7,500 at 0 dB SNR. M is computed for every
+window by restoring division, one quotient bit a cycle, of the numerator
+2^14 W_i by the divisor W_e with a 21-bit remainder. M is 65535 when
+floor(W_i / 4) >= W_e.
 
 The table below gives the angles.
 
@@ -147,17 +174,25 @@ c          input register (a_n, b_n, valid, first, last)
 c + 1      six 8 x 8 products
 c + 2      block sums
 c + 3      block end only: block values, window sums, block history
-c + 4      block end only: sector test and t W_e
-c + 5      block end only: magnitude test and best-window update
-c + 6      after the last sample: load the CORDIC and the divider
-c + 7      first of 16 CORDIC steps and 16 divider steps, one each per cycle
-c + 22     last steps, results registered
-c + 23     ``done``
+c + 4      block end only: sector test and t W_e, load the divider
+c + 5      magnitude test, first of 16 divider steps
+c + 20     last divider step, M registered
+c + 21     comparison of M and best-window update
+c + 22     after the last sample: load the CORDIC from the best window
+c + 23     first of 16 CORDIC steps, one per cycle
+c + 38     last CORDIC step, results registered
+c + 39     ``done``
 =========  ==================================================================
 
-``done`` is asserted 23 cycles after the cycle in which ``in_last`` is
-presented, whether a window qualified or not. The block history is a shift
+Rows c + 4 to c + 21 apply to the sample that ends a block and so completes a
+window. Windows complete at least 32 cycles apart, so the window sums hold
+while the division reads them and no two divisions overlap. Rows c + 22 to
+c + 39 apply to the sample presented with ``in_last``, and the CORDIC starts
+after the update of a window completed by that sample. ``done`` is asserted
+39 cycles after the cycle in which ``in_last`` is presented, whether a window
+qualified or not. The block history is a shift
 register of eight block values. Only the control flip-flops (valid, first,
-last, step, ``done`` and ``found``) are reset. Every bank of registers that
+last, window valid, qualification, the divider and CORDIC step counters,
+``done`` and ``found``) are reset. Every bank of registers that
 loads on an enable is clocked through a clock gate with at most 20 flip-flops
 on a gate.

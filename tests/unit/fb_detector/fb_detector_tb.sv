@@ -7,7 +7,7 @@
 module fb_detector_tb;
 
   localparam int MAX_WORDS    = 80000;
-  localparam int DONE_LATENCY = 23;
+  localparam int DONE_LATENCY = 39;
 
   logic        clk = 1'b0;
   logic        rst_n;
