@@ -139,3 +139,114 @@ four idle cycles. Indices of 2,500 and above wrap to the start of the ring,
 which only affects positions past the end of the frame.
 
 
+4.3 Sizing
+----------
+
+``LAGS`` is 29. The first synthesis of the full design at 32 lags counted
+72,661 cells, against a planned 38,000, so the parameter takes the bottom of
+its range. At 29 lags a search is 87 passes of 159 cycles, 13,833 cycles
+against the limit of 14,000. The count of each unit is recorded with the
+runs.
+
+5 Units
+=======
+
+The units are specified below in the order of the data flow. Each section
+gives the unit's ports, its arithmetic and its pipeline cycle by cycle, and
+the reference model in ``model/`` computes the same values bit for bit.
+
+.. include:: units/capture.rst
+
+.. include:: units/derotator.rst
+
+.. include:: units/fb_detector.rst
+
+.. include:: units/corr_bank.rst
+
+.. include:: units/trellis.rst
+
+.. include:: units/timebase.rst
+
+.. include:: units/sequencer.rst
+
+.. include:: units/ports.rst
+
+.. include:: units/wrappers.rst
+
+.. include:: units/model.rst
+
+6 Memories
+==========
+
+The eight macros are kit SRAMs behind the wrappers of section 5.9. A read
+and a write of one address in the same cycle return undefined data in these
+macros, so the logic never lets them meet. Their roles and word layouts are
+listed below.
+
+========  =====================================  ============  =================================  ===================
+Instance  Kit macro                              Words x bits  Port 0                             Port 1
+========  =====================================  ============  =================================  ===================
+cap0-4    ``sky130_sram_2kbyte_1rw1r_32x512_8``  512 x 32      ring write, {Q, I} in bits [23:0]  every ring reader
+surv      ``sky130_sram_1kbyte_1rw1r_32x256_8``  256 x 32      16 decisions and a soft margin     traceback read
+soft      ``sky130_sram_1kbyte_1rw1r_8x1024_8``  1024 x 8      traceback write, 78 soft values    soft-bit port read
+nbr       ``sky130_sram_1kbyte_1rw1r_32x256_8``  256 x 32      AXI and result writes, arbitrated  sequencer reads
+========  =====================================  ============  =================================  ===================
+
+Sample address a (0 to 2,499) maps to macro a / 512 and row a mod 512. The
+neighbor table holds 16 words for each of 16 cells, laid out as the interface
+datasheet gives. The macros keep their contents through every reset.
+
+7 Clocks, Resets and Modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are named as below in the constraints and the sign-off limits.
+
+==============  ==============  ==========  ==============================================================
+Clock           Source port     Period      Content
+==============  ==============  ==========  ==============================================================
+``core_clk``    ``clk``         12.820 ns   processing, memories, FIFO read side, decoder ports, timebase
+``axi_clk``     ``axi_clk``     25.640 ns   AXI4-Lite slave and registers
+``sample_clk``  ``sample_clk``  76.920 ns   input register and FIFO write side
+``scan_clk``    ``clk``         50.000 ns   every scan flip-flop, mode ``shift`` only
+==============  ==============  ==========  ==============================================================
+
+``axi_clk`` is a synchronous divide-by-two of ``core_clk`` made outside the
+block, with rising edges on alternate rising edges of ``core_clk``. Paths
+between the two are timed as ordinary synchronous paths. ``sample_clk`` is
+asynchronous to both, and only the FIFO's Gray pointers and the reset
+synchronizers cross between it and ``core_clk``.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset port. Every reset is synchronized
+by a ``reset_sync`` wrapper whose two flip-flops sample the port, so the
+internal reset asserts and releases on an edge of its own clock. Flip-flops
+that feed another domain or an SRAM pin therefore never see an assertion
+inside their setup window. Only the VALID and READY flip-flops of the ports
+clear directly from the reset port. ``rst_n`` and ``sample_rst_n`` are both
+synchronized into each FIFO domain, and either one empties the FIFO on both
+sides. The minimum lengths and the effect of a reset of one domain alone are
+given in the interface datasheet, section 2.2.
+
+7.3 Modes
+---------
+
+The block has two modes. In ``func`` both ``test_mode`` and ``scan_en`` are
+0. In ``shift`` both are 1, the clock multiplexers of the ``axi_clk`` and
+``sample_clk`` domains select ``clk``, every reset synchronizer passes its
+port, and all eight scan chains shift on ``scan_clk``.
+
+8 Test
+======
+
+Every flip-flop is a scan flip-flop. The chains are stitched after placement
+into eight chains balanced within one flip-flop. A chain that passes from one
+functional domain to another gets a lockup latch, and no chain ends on the
+first stage of a synchronizer. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
+cells in the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+The scan ports are declared in the RTL, with ``scan_out`` tied low until the
+chains are stitched.

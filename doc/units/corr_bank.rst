@@ -1,4 +1,4 @@
-5.3 Correlator Bank
+5.4 Correlator Bank
 -------------------
 
 The correlator bank (``corr_bank``) performs the full-frame timing search. It
@@ -9,7 +9,7 @@ sums the energies of five symbol-spaced taps, keeps the running maximum over
 the search, and delivers the position, a timing fraction, the five taps and the
 window energy of the maximum.
 
-5.3.1 Ports
+5.4.1 Ports
 ~~~~~~~~~~~
 
 The ports are listed below. All are synchronous to ``clk``.
@@ -40,7 +40,7 @@ Port               Dir    Width      Function
 The tags are qualified by ``in_valid``. ``tsc_mode`` and ``tsc`` are held
 constant from the cycle of ``search_first`` until ``peak_valid``.
 
-5.3.2 Input Stream
+5.4.2 Input Stream
 ~~~~~~~~~~~~~~~~~~
 
 A search consists of ``P = ceil(2500 / LAGS)`` passes. With ``K = 64`` symbols
@@ -52,7 +52,7 @@ number of idle cycles, including none, may separate two passes or two
 searches. The read schedule gives four idle cycles between passes. Index
 ``t`` is counted from the sample tagged ``pass_first``.
 
-5.3.3 Correlation
+5.4.3 Correlation
 ~~~~~~~~~~~~~~~~~
 
 The reference symbol is ``c_k = b_k * j^k`` with ``b_k`` the symbols given by
@@ -85,7 +85,7 @@ Each part of ``C`` is accumulated in 19 bits. A part reaches at most
 accumulator is loaded with the rounding constant ``R`` together with the first
 product, so it holds ``C + R`` after the last one.
 
-5.3.4 Scaling, Energy and Window
+5.4.4 Scaling, Energy and Window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each part of ``C(p)`` is rounded to a 12-bit value ``S(p)`` by an arithmetic
@@ -104,7 +104,7 @@ boundaries, so a window that straddles two passes is formed from the last
 eight completed lags of one pass and the first lag of the next. Positions past
 2,499 are formed from wrapped samples and take part as ordinary positions.
 
-5.3.5 Peak Search
+5.4.5 Peak Search
 ~~~~~~~~~~~~~~~~~
 
 A position ``p`` is judged when ``W(p + 1)`` exists, that is for ``p = 0`` to
@@ -126,7 +126,7 @@ the fraction is 0 when ``D <= 0``. Otherwise the magnitude is
 magnitude is found by a restoring division that first tests ``N >= D`` and
 then forms five quotient bits.
 
-5.3.6 Pipeline and Latency
+5.4.6 Pipeline and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline is given below for the last sample of a search, counted from the
@@ -154,7 +154,7 @@ maximum, so ``peak_frac`` settles three cycles after the last capture. The
 results hold their values until the next search has judged its first
 position, which is at least ``2K + 9`` cycles after its ``search_first``.
 
-5.3.7 Structure
+5.4.7 Structure
 ~~~~~~~~~~~~~~~
 
 The input is registered once for each group of eight lags, and the copies are

@@ -77,7 +77,7 @@ used, so a frame of 2,500 samples gives 78 blocks and windows 7 to 77.
 
 A window qualifies when both conditions below hold.
 
-* Sector: W_i > |W_r| + floor(|W_r| / 2), which places the window sum within
+* Sector: W_i > abs(W_r) + floor(abs(W_r) / 2), which places the window sum within
   33.7 degrees of +j. The FB sum turns by twice the offset per sample, so the
   sector admits offsets up to 0.047 turn per sample (about 25 kHz). An offset
   of 20 kHz turns it by 26.6 degrees.

@@ -1,4 +1,4 @@
-5.13 Reference Model and Test Frames
+5.10 Reference Model and Test Frames
 ------------------------------------
 
 The reference model in ``model/`` is written in Python 3 with numpy
@@ -8,7 +8,7 @@ them. ``signals.py`` generates GSM signals at two samples per symbol, and
 ``gen_cases.py`` writes the top-level test frames in ``tests/cases/``, whose
 file layout is given in ``tests/cases/README.rst``.
 
-5.13.1 Signal Generator
+5.10.1 Signal Generator
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The generator modulates one continuous bit stream per carrier with GMSK as
@@ -25,15 +25,32 @@ exactly one frame after the FB. A burst starts at the first symbol of its
 timeslot, and the guard symbols after it carry 1s. The bursts are listed
 below (3GPP TS 45.002, section 5.2).
 
-=============  =====  ===========  =========  =============  ======  =========  ==========
-Case      Tries  FB position  Frequency  p0 (true)      p0 mod  Tap error  Bit errors
-                 (samples)    error                     32
+==============  =========================================================
+Burst           Symbols
+==============  =========================================================
+FB              3 tail, 142 fixed zeros, 3 tail
+SB              3 tail, 39 data, 64 training, 39 data, 3 tail
+normal burst    3 tail, 58 data, 26 training (TSC), 58 data, 3 tail
+==============  =========================================================
+
+5.10.2 Test Frames
+~~~~~~~~~~~~~~~~~~
+
+``gen_cases.py`` writes five cases at ``LAGS`` = 29. The model's results on
+them against the generator's truth are given below, from the last run of
+``python3 model/gen_cases.py --check``. The true p0 is the best five-tap
+window of a floating-point correlation of the noise-free signal, and bit
+errors are soft-value signs against the true coded bits.
+
 ========  =====  ===========  =========  =============  ======  =========  ==========
-workload  1      +4.3         -44 Hz     1,178 (1,180)  26      -26.7 dB   0 of 78
-boundary  n/a    n/a          n/a        1,180 (1,180)  28      -30.2 dB   0 of 78
-late_fb   1      +26.8        -31 Hz     1,157 (1,156)  5       -30.8 dB   0 of 78
-nofb      2      +28.1        -221 Hz    1,154 (1,154)  2       -26.9 dB   0 of 78
-tsc       n/a    n/a          n/a        1,621 (1,622)  21      -24.1 dB   n/a
+Case      Tries  FB position  Frequency  p0 (true)      p0 mod  Tap error  Bit errors
+                 error        error                     29
+========  =====  ===========  =========  =============  ======  =========  ==========
+workload  1      +36.3        -16 Hz     1,146 (1,148)  15      -26.6 dB   0 of 78
+boundary  n/a    n/a          n/a        1,185 (1,185)  25      -30.9 dB   0 of 78
+late_fb   1      +26.8        -31 Hz     1,157 (1,156)  26      -30.8 dB   0 of 78
+nofb      2      +28.1        -221 Hz    1,154 (1,154)  23      -26.9 dB   0 of 78
+tsc       n/a    n/a          n/a        1,621 (1,622)  26      -24.1 dB   n/a
 ========  =====  ===========  =========  =============  ======  =========  ==========
 
 Where p0 differs from the true position, the five-tap window energy at the

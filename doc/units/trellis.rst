@@ -100,7 +100,7 @@ Each product enters as twelve rows, row j being the coefficient times bit j
 of the sample, shifted left by j. The row of bit 11 is subtracted. The tree
 reduces the 121 rows (120 product rows and one constant row, see below) three
 into two at each of 11 levels, and a final adder adds the last two rows. All
-rows are taken modulo 2^26, which is exact because |Re z_k| < 2^25.
+rows are taken modulo 2^26, which is exact because abs(Re z_k) < 2^25.
 
 Neither sign extension nor negation is needed in the tree. A signed 12-bit row
 value t enters as the unsigned value t XOR 2^11 (shifted left by j), and the
@@ -121,7 +121,7 @@ autocorrelation of the channel g'_i = h_i j^(-i). The six steps leave the
 coefficients at phase 2, which is the phase of burst symbol 0. Outputs 4 and 5
 are not used.
 
-The scale is set by Q_0 = 2 sum of |h_i|^2. With b the position of the
+The scale is set by Q_0 = 2 sum of abs(h_i)^2. With b the position of the
 highest set bit of Q_0 (Q_0 >= 1), the shift is sh = max(0, b - 5), and sh =
 0 when Q_0 = 0. Every later value is taken in units of 2^sh:
 
@@ -170,7 +170,7 @@ The best state of step k is found from the new metrics by a tree. A pair
 (e, f) with e < f gives f when (pm'(f) - pm'(e)) mod 4096, read as signed, is
 greater than 0, and e otherwise. The pairs of the first level are (0, 1), (2,
 3) and so on, and each later level pairs the winners in order. The margin of
-step k is min(255, |d|) of the ACS unit at that best state.
+step k is min(255, abs(d)) of the ACS unit at that best state.
 
 5.5.7 Survivor Memory
 ~~~~~~~~~~~~~~~~~~~~~

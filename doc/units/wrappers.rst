@@ -1,4 +1,4 @@
-5.12 Wrappers
+5.9 Wrappers
 -------------
 
 Every SRAM macro, clock gate, clock multiplexer and synchronizer of the design
@@ -7,7 +7,7 @@ the kit cell or macro by its kit name, so that the flow and the sign-off
 configuration find them by master name, and every other module stays free of
 kit names.
 
-5.12.1 SRAM Wrappers
+5.9.1 SRAM Wrappers
 ~~~~~~~~~~~~~~~~~~~~
 
 The three SRAM wrappers map the kit's OpenRAM macros to active-high enables.
@@ -57,7 +57,7 @@ The Liberty views of these macros are characterized at the typical corner
 only, and they time the read data from the rising edge. Margins that rest on
 them are estimates.
 
-5.12.2 SRAM Simulation Models
+5.9.2 SRAM Simulation Models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every simulation of the design, RTL and netlist, uses the behavioural models
@@ -79,7 +79,7 @@ The models use no system tasks and no delays, and they build with Icarus
 Verilog and with Verilator (``--timing``). Two-state simulators turn X into a
 value, so only four-state runs detect a read of undefined data.
 
-5.12.3 Clock Gate and Clock Multiplexer
+5.9.3 Clock Gate and Clock Multiplexer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_gate`` holds one ``sky130_fd_sc_hd__sdlclkp_4``, a latch-based gate
@@ -102,7 +102,7 @@ from ``clk1`` when ``sel`` is 1 and from ``clk0`` otherwise. The select is
 ``test_mode``, which is constant in each mode, so the multiplexer needs no
 glitch-free switching. The kit has no dedicated clock multiplexer cell.
 
-5.12.4 Synchronizers
+5.9.4 Synchronizers
 ~~~~~~~~~~~~~~~~~~~~
 
 ``sync_2ff`` is a two-flip-flop synchronizer of ``WIDTH`` bits (default 1)
