@@ -28,7 +28,7 @@ SRAM_VIEWS   := $(foreach sram,2kbyte_1rw1r_32x512_8 1kbyte_1rw1r_32x256_8 1kbyt
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SETTINGS_EXTRA) $(KIT_DIR)/kit.sum
 CONSTRAINTS  := constraints/func.sdc constraints/shift.sdc constraints/max_transition.tcl
 
-.PHONY: all kit synth floorplan pdn global_place place image ci-place \
+.PHONY: all kit synth floorplan pdn global_place place image ci ci-place bench \
         check-derates check-floorplan check-place test-derates test-floorplan early FORCE
 
 all: place image
@@ -103,6 +103,14 @@ check-place: $(BUILD_DIR)/4_global_place.odb
 
 check-floorplan: $(BUILD_DIR)/4_global_place.odb
 	CHECK_STAGE=4_global_place $(RUN) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Landing checks: bench with mutants, flow through global placement, early
+# sign-off, the project's own checks and their bad inputs, unit tests
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff/bench
 
 # CI: the flow through global placement and the checks on its database
 ci-place: global_place

@@ -30,6 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # synchronizers are not bypassed.
 set_case_analysis 0 [get_ports test_mode]
 
+# The timer does not cut a mux input by the constant on its select, so clk
+# would reach the axi_clk and sample_clk registers as a second clock. Their
+# clk inputs carry only the scan shift clock.
+set_disable_timing -from A1 -to X [get_cells {u_axi_clk_mux.u_cell u_smp_clk_mux.u_cell}]
+
 # Functional mode: scan flip-flops take their functional data.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -101,15 +106,20 @@ set_output_delay {*}$core_outside -min 0.0 $core_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-set reset_ports [get_ports {rst_n axi_aresetn sample_rst_n}]
+# Each reset is released on an edge of its own clock, at the start of that
+# clock's period, and asserted at any time. It reaches its reset synchronizers
+# and the asynchronous clear of the port VALID and READY flip-flops.
+set_input_delay {*}$core_outside   0.0 [get_ports rst_n]
+set_input_delay {*}$axi_outside    0.0 [get_ports axi_aresetn]
+set_input_delay {*}$sample_outside 0.0 [get_ports sample_rst_n]
 
-# The resets are asserted at any time. Each reaches its reset synchronizers
-# and the asynchronous clear of the port VALID and READY flip-flops, so it has
-# no clock to hold against. One core_clk period bounds the net to every one.
-set_max_delay 12.820 -ignore_clock_latency -from $reset_ports
+# The resets also feed synchronizers of the other clocks, and an assertion
+# lands anywhere in a cycle, so each reset net is bounded to one core_clk
+# period from its port instead of timed against a capture edge.
+set_max_delay 12.820 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn sample_rst_n}]
 
 # No hold check on the asynchronous resets, as above.
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from [get_ports {rst_n axi_aresetn sample_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Capture FIFO crossings (sample_clk and core_clk)

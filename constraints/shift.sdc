@@ -45,8 +45,10 @@ set_timing_derate -late  -cell_delay 1.23585 [get_lib_cells $sram_names]
 # Drivers, loads and slew limits
 # ----------------------------------------------------------------------------
 
+set tester_inputs [get_ports {rst_n axi_aresetn sample_rst_n scan_in[*] rx_i[*] rx_q[*] rx_valid s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready handoff_ready soft_ready fn_data[*] fn_valid tb_wake}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axi_clk sample_clk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X [get_ports {rst_n axi_aresetn sample_rst_n test_mode scan_en scan_in[*] rx_i[*] rx_q[*] rx_valid s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready handoff_ready soft_ready fn_data[*] fn_valid tb_wake}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X [get_ports {test_mode scan_en}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X $tester_inputs
 
 set decoder_outputs [get_ports {handoff_data[*] handoff_valid handoff_last soft_data[*] soft_valid soft_last fn_ready}]
 set other_outputs   [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid irq tb_qbit_strobe tb_slot_strobe tb_frame_strobe scan_out[*]}]
@@ -65,7 +67,6 @@ source /opt/signoff/sdc.tcl
 # The resets are bypassed around their synchronizers in this mode, so they
 # are timed from the tester like the data.
 set scan_outside [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {rst_n axi_aresetn sample_rst_n scan_in[*] rx_i[*] rx_q[*] rx_valid s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready handoff_ready soft_ready fn_data[*] fn_valid tb_wake}]
 set tester_outputs [all_outputs]
 set_input_delay  {*}$scan_outside -max 20.0 $tester_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $tester_inputs

@@ -45,6 +45,13 @@ proc read_mode {mode} {
   source $kit_rc_script
 }
 
+# The flow times the functional mode with the test pins free, so that repair
+# also buffers the scan enable and test mode nets, which are constant in
+# each signed-off mode but switch between modes.
+proc free_test_pins {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -26,10 +26,29 @@ proc dbu {value} {
 # ----------------------------------------------------------------------------
 
 # Every flip-flop becomes its scan twin now, so that the outline counts the
-# scan area. Chains are stitched after placement. Twins with a complement
-# output are barred, since no register uses one.
-set_dont_use $dont_use_cells
+# scan area. Scan data and enable pins stay open until the chains and the
+# enable tree are built after placement.
 scan_replace
+
+# scan_replace takes sdfrbp for dfrtp. No register uses the complement
+# output, so each becomes the sdfrtp of its drive, which is 11% smaller.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__sdfrbp_(\d)$} [[$inst getMaster] getName] -> drive]} continue
+  if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_$drive] $name]
+  foreach {pin net} $nets {
+    [$twin findITerm $pin] connect $net
+  }
+}
 
 set flops 0
 set scan_flops 0

@@ -1,15 +1,14 @@
 # ============================================================================
-# global_place.tcl : port buffers and timing-driven global placement
+# global_place.tcl : port buffers, ties and timing-driven global placement
 # ============================================================================
 
 source flow/common.tcl
 
 read_stage_db 3_pdn
 read_mode func
+free_test_pins
 set_layers
 set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -17,12 +16,11 @@ set block [ord::get_db_block]
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
-# buffer_ports skips inputs under case analysis, so the mode pins get theirs
-# here. They switch between modes and are loaded across the die.
-foreach port {test_mode scan_en} {
-  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_4 \
-    -buffer_name ${port}_input_buffer -net_name ${port}_buffered
-}
+# Each tie load gets a tie cell of its own, placed beside it, since one tie
+# cell across the die breaks the slew limit.
+set tie_library [get_name [get_property [lindex [get_lib_cells [lindex $tie_cell 0]] 0] library]]
+repair_tie_fanout $tie_library/[lindex $tie_cell 0]/[lindex $tie_cell 2]
+repair_tie_fanout $tie_library/[lindex $tie_cell 0]/[lindex $tie_cell 1]
 
 # ----------------------------------------------------------------------------
 # Global placement

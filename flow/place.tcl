@@ -6,6 +6,7 @@ source flow/common.tcl
 
 read_stage_db 4_global_place
 read_mode func
+free_test_pins
 set_layers
 set_dont_use $dont_use_cells
 

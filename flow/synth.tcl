@@ -92,7 +92,28 @@ opt_clean -purge
 # Cell counts by unit, then flat netlist
 # ----------------------------------------------------------------------------
 
-tee -q -o [file join $report_dir synth_units.txt] stat -liberty $slow_lib -top $design_name
+set units_report [file join $report_dir synth_units.txt]
+tee -q -o $units_report stat -liberty $slow_lib -top $design_name
+
+# Cells and area of each unit, then the total
+set report_channel [open $units_report]
+set report_text [read $report_channel]
+close $report_channel
+set summary [open [file join $report_dir synth_cells.txt] w]
+puts $summary [format "%-12s %8s %10s" unit cells area_um2]
+foreach section [lrange [split [string map [list "=== " \x01] $report_text] \x01] 1 end] {
+  set name [lindex [split $section " "] 0]
+  if {[regexp {^\S+\$\S+$} $name]
+      && [regexp -line {^\s+(\d+)\s+\S+ cells$} $section -> cells]
+      && [regexp {Chip area for module '[^']+': ([0-9.]+)} $section -> area]} {
+    set unit [lindex [split [lindex [split $name {$}] 1] .] end]
+    puts $summary [format "%-12s %8d %10.0f" $unit $cells $area]
+  }
+}
+regexp -line "^\\s+(\\d+)\\s+\\S+\\s+$design_name\$" $report_text -> total_cells
+regexp {Chip area for top module '[^']+': ([0-9.]+)} $report_text -> total_area
+puts $summary [format "%-12s %8d %10.0f" total $total_cells $total_area]
+close $summary
 
 setattr -mod -unset keep_hierarchy
 flatten

@@ -82,6 +82,8 @@ if {$stage ne "2_floorplan"} {
   set ::env(CHECK_STAGE) 2_floorplan
   set ::env(CHECK_ONLY)  utilization
   catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output
+  set ::env(CHECK_STAGE) $stage
+  unset ::env(CHECK_ONLY)
   foreach text [split $output "\n"] {
     if {[regexp {^PASS } $text]} {
       puts $text
@@ -159,19 +161,29 @@ if {[llength $unblocked]} {
   pass "notch: routing obstructions on every layer"
 }
 
-set inside 0
+# Before legalization, buffers that timing-driven global placement inserts
+# can still sit in the notch. They are counted from detailed placement on.
+set inside {}
+set unlegalized 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   if {[overlaps [box_um [$inst getBBox]] $notch]} {
     if {[[$inst getMaster] isBlock]} {
       fail "macro [$inst getName] lies in the notch"
+      lappend inside "macro [$inst getName]"
+    } elseif {[string match *global_place $stage]} {
+      incr unlegalized
+    } else {
+      lappend inside "cell [$inst getName]"
     }
-    incr inside
   }
+}
+if {$unlegalized} {
+  puts "NOTE $stage: $unlegalized cells in the notch before legalization"
 }
 foreach row [$block getRows] {
   if {[overlaps [box_um [$row getBBox]] $notch]} {
-    incr inside
+    lappend inside "row [$row getName]"
   }
 }
 foreach net [$block getNets] {
@@ -179,13 +191,13 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[overlaps [box_um $box] $die_notch]} {
-        incr inside
+        lappend inside "grid shape of [$net getName] on [[$box getTechLayer] getName]"
       }
     }
   }
 }
-if {$inside} {
-  fail "notch: $inside cells, rows or grid shapes lie in the notch"
+if {[llength $inside]} {
+  fail "notch: [llength $inside] cells, rows or grid shapes in the notch, such as [join [lrange $inside 0 2] {, }]"
 } else {
   pass "notch: no cell, row or grid shape"
 }

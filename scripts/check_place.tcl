@@ -45,14 +45,36 @@ if {[info exists ::env(CHECK_MODE)]} {
   source $kit_rc_script
   estimate_parasitics -placement
   tee -variable setup_output {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-  set problems [regexp -all -inline -line {^Warning:.*$} $setup_output]
-  if {[llength $problems]} {
-    foreach problem $problems {
-      fail "$mode: $problem"
+  set report_channel [open [file join $report_dir check_setup_$mode.txt] w]
+  puts $report_channel $setup_output
+  close $report_channel
+
+  # Open scan data and enable pins wait for the chains, which are stitched
+  # after placement. Every other listed pin is a failure.
+  set waiting 0
+  set listed {}
+  set heading ""
+  foreach text [split $setup_output "\n"] {
+    if {[regexp {^Warning: (.*)$} $text -> heading]} continue
+    set pin [string trim $text]
+    if {$pin eq ""} continue
+    if {([string match "*/SCD" $pin] || [string match "*/SCE" $pin]) && [string match "*unconstrained*" $heading]
+        && [get_nets -quiet -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]] in {"" NULL}} {
+      incr waiting
+      continue
     }
-    puts $setup_output
+    lappend listed "$heading: $pin"
+  }
+  if {$waiting} {
+    puts "NOTE $mode: $waiting open scan data and enable pins wait for chain stitching"
+  }
+  if {[llength $listed]} {
+    foreach item [lrange $listed 0 9] {
+      fail "$mode: $item"
+    }
+    fail "$mode: [llength $listed] pins in check_setup"
   } else {
-    pass "$mode: every endpoint constrained, every register clocked"
+    pass "$mode: every endpoint constrained, every register clocked once"
   }
   exit [expr {$failures > 0}]
 }
@@ -62,7 +84,7 @@ foreach mode $modes {
   catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output
   set seen 0
   foreach text [split $output "\n"] {
-    if {[regexp {^PASS } $text]} {
+    if {[regexp {^(PASS|NOTE) } $text]} {
       puts $text
       incr seen
     } elseif {[regexp {^FAIL (.*)} $text -> message]} {

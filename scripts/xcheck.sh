@@ -5,13 +5,18 @@
 #
 # Usage: scripts/xcheck.sh [--undriven PORT]
 #
-# With --undriven, the check runs on a copy of the top level in which the
-# named output's instance connection is removed, and it must then fail.
+# Icarus reads only part of the RTL's SystemVerilog, so Yosys elaborates the
+# RTL first and writes it back as plain Verilog. A condition that is unknown
+# then selects X through a multiplexer instead of taking the else branch,
+# which makes the check stricter than the RTL's own semantics. With
+# --undriven, the check runs on a copy of the top level in which the named
+# output's instance connection is removed, and it must then fail.
 
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/xcheck"
+pdk="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd"
 undriven=""
 
 if [ "${1:-}" = "--undriven" ]; then
@@ -37,7 +42,25 @@ if [ -n "$undriven" ]; then
   files=$(echo "$files" | sed "s#rtl/serang_acq.sv#$copy/serang_acq.sv#")
 fi
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb tb/models/*.v $files tb/xcheck_tb.sv
+# Elaborated RTL as plain Verilog, macros and kit cells left as instances
+yosys -q -q -l "$out/yosys.log" -p "
+  read_verilog -lib $(ls tb/models/*.v | tr '\n' ' ')
+  read_liberty -lib $pdk/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+  read_slang $files --top serang_acq
+  hierarchy -top serang_acq
+  proc
+  bwmuxmap
+  opt_clean
+  write_verilog -noattr $out/serang_acq_rtl.v
+"
+
+# Four-state simulation with the kit's functional cell models
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o "$out/xcheck.vvp" -s xcheck_tb \
+  "$pdk/verilog/primitives.v" "$pdk/verilog/sky130_fd_sc_hd.v" \
+  tb/models/*.v "$out/serang_acq_rtl.v" tb/xcheck_tb.sv 2> "$out/iverilog.log" || {
+  cat "$out/iverilog.log"
+  exit 1
+}
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
 
 if [ -n "$undriven" ]; then

@@ -160,7 +160,7 @@ module xcheck_tb;
         if (control[k] !== 1'b0 && control[k] !== 1'b1) begin
           failures = failures + 1;
           if (failures <= 20)
-            $display("XCHECK FAIL %0t ns: %0s is %b", $time, control_name(k), control[k]);
+            $display("XCHECK FAIL %0.1f ns: %0s is %b", $realtime, control_name(k), control[k]);
         end
       end
     end

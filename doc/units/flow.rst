@@ -1,0 +1,279 @@
+Implementation Flow
+===================
+
+The block is implemented by the project's own Yosys and OpenROAD scripts in
+``flow/``, one script for each stage, with the constraints of each mode in
+``constraints/``. The Makefile runs the stages in order and keeps a database
+of each stage under ``build/serang_acq/``.
+
+1 Floorplan
+-----------
+
+1.1 Outline
+~~~~~~~~~~~
+
+The outline is an L. Its bounding box is 1.5:1, and the northeast quarter is
+left free for the channel decoder, so the L covers 0.75 of the box. The core
+is sized so that standard cells and macros fill 46% of the L. The cell area is
+taken after every flip-flop has been replaced by its scan twin, since the
+swap happens before placement. Taps and end caps are not counted.
+
+The derivation from the synthesis of the full design is given below.
+
+==================================================  ======================
+Figure                                              Value
+==================================================  ======================
+standard cells after the scan swap                  513,944 um2
+macros (five 512 x 32, two 256 x 32, 1024 x 8)      2,007,391 um2
+L area at 46%                                       5,481,163 um2
+bounding box (L area / 0.75)                        7,308,217 um2
+core height, rounded up to two rows                 2,208.64 um
+core width (1.5 x height), rounded up to two sites  3,313.84 um
+L area as drawn                                     5,489,310 um2
+utilization of the L as drawn                       45.93%
+die margin (x, y)                                   10.12 um, 10.88 um
+die                                                 3,334.08 x 2,230.40 um
+==================================================  ======================
+
+The height is rounded to a pair of rows and the width to a pair of sites, so
+that the notch edges at half the width and half the height fall on a row
+boundary and a site boundary. The notch of the core starts at (1,656.92,
+1,104.32) um from the core's southwest corner. The notch of the die is set
+back from it by the die margin, so that the die keeps the same margin around
+the whole L.
+
+OpenROAD has no polygon outline. The die and core are therefore drawn as the
+bounding box. Rows above the notch line end at the notch, a hard placement
+blockage covers the core's notch, and routing obstructions on every routing
+and cut layer cover the die's notch. The power grid stops at these
+obstructions, so the notch carries neither cells nor metal.
+
+The outline follows the cell area until RTL freeze. It is then fixed by
+setting ``core_size`` in ``flow/settings.tcl``.
+
+1.2 Macros
+~~~~~~~~~~
+
+Macros are found by their master and by the unit that holds them. The five
+capture macros take their roles in name order, so that ``cap0`` holds the
+first 512 samples. Each macro keeps its distance to the edges that it faces,
+so the plan's positions carry over to any outline. The placement of the
+current floorplan is given below, in um from the core's southwest
+corner.
+
+====  ============================  ==================  ===========  ===============================
+Role  Instance                      Lower left          Orientation  Kept distance
+====  ============================  ==================  ===========  ===============================
+cap0  ``u_capture.u_cap0.u_macro``  (40.55, 40.95)      R0           40 from west and south
+cap1  ``u_capture.u_cap1.u_macro``  (785.75, 40.95)     R0           785 from west, 40 from south
+cap2  ``u_capture.u_cap2.u_macro``  (1,530.03, 40.95)   R0           1,530 from west, 40 from south
+cap3  ``u_capture.u_cap3.u_macro``  (40.55, 1,751.83)   MX           40 from west and north
+cap4  ``u_capture.u_cap4.u_macro``  (785.75, 1,751.83)  MX           785 from west, 40 from north
+surv  ``u_trellis.u_surv.u_macro``  (2,773.83, 40.95)   R0           60 from east, 40 from south
+soft  ``u_soft_mem.u_macro``        (2,773.87, 603.99)  R0           540 from east, 500 below notch
+nbr   ``u_seq.u_nbr.u_macro``       (40.51, 1,104.47)   MX           40 from west, on the notch line
+====  ============================  ==================  ===========  ===============================
+
+Macros stay in R0 or MX, because their pins are on met4 on the north and
+south edges. The capture macros in the south row face the hub with port 1 in
+R0, and those in the north row face it in MX. The rules below are held by
+``scripts/check_floorplan.tcl``.
+
+=======================================  ======  =================================================
+Rule                                     Value   Reason
+=======================================  ======  =================================================
+space between macros                     60 um   routable channel between SRAM pin rows
+space to the core edge and notch edges   40 um   pin access and power rails beside the edge
+placement halo around each macro         10 um   access to the macro pins
+soft blockage in channels narrower than  100 um  the placer would fill them and block their mouths
+=======================================  ======  =================================================
+
+The channels between ``cap0`` and ``cap1``, ``cap1`` and ``cap2``, and
+``cap3`` and ``cap4`` are 62 um wide and get soft blockages. The 245 um gap
+between ``cap3`` and ``nbr`` and the opening between ``cap2`` and ``surv``
+stay open for the read registers and the AXI slave.
+
+1.3 Pins
+~~~~~~~~
+
+Pins on the outer edges are placed by the pin placer inside the gap between
+two macros, so that their nets enter the core between the macros. Pins on the
+notch edges are laid out by the flow in name order from an offset along the
+edge, at four met3 tracks on the west edge of the notch and six met2 tracks on
+its south edge. The edges are listed below.
+
+================  ==================================================  =====  ====================================
+Edge              Ports                                               Layer  Place
+================  ==================================================  =====  ====================================
+west              ``rx_*``, ``sample_clk``, ``sample_rst_n``          met3   between ``cap0`` and ``nbr``
+south             ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_aresetn``  met2   between ``cap2`` and ``surv``
+south             ``clk``, ``rst_n``, ``test_mode``, ``scan_en``      met2   between ``cap1`` and ``cap2``
+south             ``tb_*``, ``scan_in``, ``scan_out``                 met2   between ``cap0`` and ``cap1``
+notch west edge   ``handoff_*``                                       met3   from 100 um above the notch corner
+notch south edge  ``soft_*``, ``fn_*``                                met2   from 150 um east of the notch corner
+================  ==================================================  =====  ====================================
+
+1.4 Taps and Power Grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Taps (``tapvpwrvgnd_1``) are placed every 14 um in a checkerboard, so that
+every cell lies within 7 um of a tap along its row, under the kit's 15 um. Rows
+end in ``decap_3`` end caps, also beside each macro halo.
+
+The grid is made of the straps listed below, on the nets ``vccd1`` and
+``vssd1``.
+
+=====  ==========  =====  =====  ============================================
+Layer  Direction   Width  Pitch  Connection
+=====  ==========  =====  =====  ============================================
+met1   horizontal  0.48   row    follow pins of every row
+met4   vertical    1.60   27.14  to met1 by via stacks
+met5   horizontal  1.60   27.20  to met4, and to each SRAM's met4 supply ring
+=====  ==========  =====  =====  ============================================
+
+The met5 straps cross every SRAM and join its met4 ring where they cross it.
+The met5 straps are the block's supply pins.
+
+2 Clocks and Constraints
+------------------------
+
+2.1 Clocks and Modes
+~~~~~~~~~~~~~~~~~~~~
+
+The clocks of each mode are listed below.
+
+==============  ==============  ===========  =====  =========================================================================
+Clock           Port            Period (ns)  Mode   Relation
+==============  ==============  ===========  =====  =========================================================================
+``core_clk``    ``clk``         12.820       func   reference
+``axi_clk``     ``axi_clk``     25.640       func   rising edges on alternate ``core_clk`` rising edges, timed as synchronous
+``sample_clk``  ``sample_clk``  76.920       func   asynchronous to both
+``scan_clk``    ``clk``         50.000       shift  every scan flip-flop
+==============  ==============  ===========  =====  =========================================================================
+
+Both modes set 0.38 ns of setup and 0.05 ns of hold uncertainty on every
+clock. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis, and in ``shift`` at 1. The timer does not cut a mux input by the
+constant on its select, so in ``func`` the ``clk`` input of the two clock
+muxes is disabled. Otherwise ``core_clk`` would reach the ``axi_clk`` and
+``sample_clk`` registers as a second clock.
+
+2.2 Ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival``). Each budget below is applied with ``-max``, and ``-min``
+is 0.
+
+=============================================  ==========  =======  =======
+Ports                                          Clock       Input    Output
+=============================================  ==========  =======  =======
+``rx_i``, ``rx_q``, ``rx_valid``               sample_clk  35.0 ns  -
+``s_axi_*``, ``irq``                           axi_clk     12.8 ns  12.8 ns
+``handoff_*``, ``soft_*``, ``fn_*``, ``tb_*``  core_clk    5.1 ns   5.1 ns
+all data ports in ``shift``                    scan_clk    20.0 ns  20.0 ns
+=============================================  ==========  =======  =======
+
+Data inputs are driven by ``sky130_fd_sc_hd__buf_2`` and clock inputs by
+``sky130_fd_sc_hd__clkbuf_8``. Outputs toward the decoder (``handoff_*``,
+``soft_*``, ``fn_ready``) carry 10 fF and all others 25 fF.
+
+2.3 Resets and Crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset ports ``rst_n``, ``axi_aresetn`` and ``sample_rst_n`` are asserted
+at any time and released on an edge of their own clock. Each feeds reset
+synchronizers, one of them in another clock's domain, and the asynchronous
+clear of the port VALID and READY flip-flops. In ``func`` each reset port
+therefore has an input delay of 0 on its own clock, so that its endpoints are
+clocked, and a bound of one ``core_clk`` period (12.820 ns) from the port
+with ``set_max_delay -ignore_clock_latency``, with no hold check. The bound
+also covers the path through the synchronizers' test bypass, which is idle in
+this mode. In ``shift`` the synchronizers are bypassed and the resets come
+from the tester, so they are timed on ``scan_clk`` like the data.
+
+Between ``sample_clk`` and ``core_clk`` only the capture FIFO crosses. Its
+Gray pointers pass through two-flip-flop synchronizers, and a FIFO word is
+read only after its pointer has crossed. Paths in both directions are bounded
+to one ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and
+have no hold check, so that the pointer bits arrive within one capture edge
+of each other. No false path covers a whole clock, and no clock groups are
+set.
+
+2.4 Derates and Limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derates below apply at every corner and in both modes. The late cell
+derate is 1.05 for OCV times 1.07 for aging. The SRAM views are typical only,
+so the macro cells get a further 10% both ways.
+
+==========  =====  =======  ======================
+Delay       Early  Late     Objects
+==========  =====  =======  ======================
+cells       0.950  1.1235   every cell
+nets        0.950  1.050    every net
+SRAM cells  0.855  1.23585  the three SRAM masters
+==========  =====  =======  ======================
+
+``constraints/max_transition.tcl`` reads ``default_max_transition`` (1.5 ns)
+from the installed kit's slow Liberty each time the constraints are read, and
+sets 0.9 ns on data and 0.45 ns on clock paths wherever these are tighter.
+
+The SRAM Liberty limits the transition at the address and mask pins to
+0.04 ns, which no kit cell can drive. The flow therefore reads run-time copies
+of the SRAM views in ``build/kit/`` (``flow/kit_views.tcl``) that leave out
+that line, and the SDC's own limit holds those pins. The copies of the SRAM
+LEFs also give each input pin a gate area of 0.06 um2, so that antenna repair
+sees the nets into the macros.
+
+3 Flow Settings by Stage
+------------------------
+
+3.1 Stages
+~~~~~~~~~~
+
+Each stage reads the database of the stage before it and writes its own. The
+stages are listed below.
+
+============  =========================  ======================  =========================================================================================================================================
+Stage         Script                     Output                  Main settings
+============  =========================  ======================  =========================================================================================================================================
+synthesis     ``flow/synth.tcl``         ``1_synth.v``           ss Liberty, ABC delay target 9,000 ps, clock and delay cells barred, units counted before flattening, registers named after their signals
+floorplan     ``flow/floorplan.tcl``     ``2_floorplan.odb``     scan swap, L outline, macros, halos, channels, pins, taps
+power grid    ``flow/pdn.tcl``           ``3_pdn.odb``           met1 rails, met4 and met5 straps, SRAM rings joined on met5
+global place  ``flow/global_place.tcl``  ``4_global_place.odb``  port buffers, one tie cell for each tie load, timing driven at the slow and fast corners, density 0.60
+place         ``flow/place.tcl``         ``5_place.odb``         ``repair_design``, ``repair_timing -setup``, detailed placement
+============  =========================  ======================  =========================================================================================================================================
+
+Both OpenROAD corners, ``ss_100C_1v60`` and ``ff_n40C_1v95``, read the kit
+Liberty of their corner and the typical SRAM views. The placement stages read
+the ``func`` constraints with ``test_mode`` and ``scan_en`` left free, so that
+repair also buffers those nets, which switch between the modes. Signals are
+routed on met1 to met4, and clocks on met3 to met5. Hold is repaired after the
+clock tree.
+
+3.2 Make Targets
+~~~~~~~~~~~~~~~~
+
+Make reruns a stage when the content of one of its inputs changes. Each stage
+has a stamp that holds the hashes of its scripts, settings, constraints and
+input database, and the stamp is rewritten only when the hashes change. The
+targets are listed below. ``THREADS`` (8 by default) sets the OpenROAD thread
+count.
+
+===================  ===========================================================================================
+Target               Action
+===================  ===========================================================================================
+``place``            every stage through detailed placement
+``image``            picture of the placed design, ``reports/5_place.png``
+``ci-place``         the flow through global placement and the three checks below
+``check-place``      unconstrained endpoints and unmatched names in both modes, macros legal, supply pins joined
+``check-floorplan``  utilization of the L, macro rules, notch, pin edges, layers, scan
+``check-derates``    the derates in each mode at each corner
+``test-derates``     ``check_derates`` on an SDC without the aging derate must fail
+``test-floorplan``   ``check_floorplan`` on settings with a macro in the notch must fail
+===================  ===========================================================================================
+
+The start utilization is held to 46% within one point. The band takes the
+rounding of the outline to rows and sites and the drift of the netlist after
+the outline is fixed, about 4,000 cells.
