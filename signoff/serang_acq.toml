@@ -33,6 +33,55 @@ lef   = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 # ----------------------------------------------------------------------------
+# Port drivers, loads and the shift-mode budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+load_ff = 25
+
+[[timing.port]]
+name = "axi_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+load_ff = 25
+
+[[timing.port]]
+name = "sample_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+load_ff = 25
+
+# Outputs toward the decoder in the notch see 10 fF, all others 25 fF.
+[[timing.port]]
+name = "handoff_*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "soft_*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "fn_*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# The tester's budget in scan shift: 40% of the 50 ns scan_clk period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 25
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 25
+
+# ----------------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------------
 
