@@ -1,0 +1,19 @@
+=====================================
+Serang-ACQ Runs
+=====================================
+
+Every run that decided something is listed below, newest last. Setup is the
+worst slack at ss 1.60 V 100 C and hold the worst at ff 1.95 V -40 C, both
+with ideal clocks before the clock tree. Overflow and DRC counts wait for
+routing. Area is standard cells without macros.
+
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DRC   Area um2     Record
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+01   synthesis, LAGS 32   5462b27     -        -         -          -         -     478,600      ``01_first_synthesis.rst``
+01   synthesis, LAGS 29   52a92d2     -        -         -          -         -     470,000      ``01_first_synthesis.rst``
+02   global placement     eeb5589     -0.365   -1.473    +0.075     -         -     -            ``02_first_placement.rst``
+02   detailed placement   eeb5589     -0.036   -0.036    +0.075     -         -     513,944 (1)  ``02_first_placement.rst``
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+
+(1) Cell area after the scan swap, before placement repair.
