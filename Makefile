@@ -138,3 +138,60 @@ test-floorplan: $(BUILD_DIR)/1_synth.v $(KIT_DIR)/done
 	  flow/expect_fail.sh "in the notch" $(LOGS)/$@.log $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+.PHONY: scan check-scan test-scan
+
+$(STAMPS)/scan.sum: $(BUILD_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+
+$(BUILD_DIR)/5_1_scan.odb: $(STAMPS)/scan.sum
+	$(RUN) $(OPENROAD) flow/scan.tcl
+
+scan: $(BUILD_DIR)/5_1_scan.odb
+
+# Shift through every chain of the stitched netlist
+check-scan: $(BUILD_DIR)/5_1_scan.odb scripts/scan_shift.sh tb/scan_shift_tb.sv
+	flow/run.sh $(LOGS)/$@.log scripts/scan_shift.sh
+	@grep -h "^SCAN" $(LOGS)/$@.log
+
+# The shift must fail on a copy with chain 0 cut in the middle
+test-scan: $(BUILD_DIR)/5_1_scan.odb scripts/scan_shift.sh tb/scan_shift_tb.sv
+	flow/expect_fail.sh "SCAN FAIL" $(LOGS)/$@.log scripts/scan_shift.sh --cut 0
+
+# ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+
+# The clock tree reads the placed database, or the scan-stitched one once
+# it is built (make cts CTS_INPUT=5_1_scan).
+CTS_INPUT   ?= 5_place
+CLOCK_STAGE ?= 6_cts
+export CTS_INPUT
+
+.PHONY: cts global_route check-clocks check-trunk
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/$(CTS_INPUT).odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< -- $(CTS_INPUT)
+
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sum
+	$(RUN) $(OPENROAD) flow/cts.tcl
+
+cts: $(BUILD_DIR)/6_cts.odb
+
+$(STAMPS)/global_route.sum: $(BUILD_DIR)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+
+$(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum
+	$(RUN) $(OPENROAD) flow/global_route.tcl
+
+global_route: $(BUILD_DIR)/7_global_route.odb
+
+check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	CHECK_STAGE=$(CLOCK_STAGE) $(RUN) $(OPENROAD) scripts/clock_report.tcl
+
+check-trunk: $(BUILD_DIR)/7_global_route.odb
+	CHECK_STAGE=7_global_route $(RUN) $(OPENROAD) scripts/trunk_report.tcl

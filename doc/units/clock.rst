@@ -1,0 +1,269 @@
+Clock Tree and Global Route
+===========================
+
+The clock tree stage (``flow/cts.tcl``) builds the ``core_clk`` trunk by
+script, lets the tree builder build every tree below it, balances the
+regions and ``axi_clk``, and repairs setup and hold with propagated clocks.
+The global route stage (``flow/global_route.tcl``) routes the result as a
+trial of congestion and timing. Both stages read the placed database named
+by ``CTS_INPUT`` (``5_place`` by default, ``5_1_scan`` once the chains are
+stitched) and write ``6_cts.odb`` and ``7_global_route.odb``.
+
+1 Trunk
+-------
+
+1.1 Structure
+~~~~~~~~~~~~~
+
+Every ``core_clk`` sink on the ``clk`` port net is taken off that net. The
+port then drives one ``clkbuf_16`` (``clk_trunk_0``) placed inside the core
+edge beside the ``clk`` pin, in the gap between ``cap1`` and ``cap2``. The
+trunk runs from it to the root at the centroid of the L, where one
+``clkbuf_16`` (``clk_root_REGION``) drives the branch of each region to that
+region's first-level buffer (``clk_tap_REGION``). A run longer than 1,100 um
+is split by ``clkbuf_16`` repeaters (``clk_trunk_N``, ``clk_branch_REGION_N``)
+at equal distances along its path, vertical leg first. At about 0.15 fF/um for
+the double-width wire and 7.5 fF for each ``clkbuf_16`` input, each driver then
+sees less than 0.2 pF. The trunk cells are set ``FIRM`` once they have been
+legalized.
+
+The trunk cells of the current placement are listed below, in um from the
+die's origin.
+
+======================  ==============  ==================  ===================================
+Cell                    Master          Location            Drives
+======================  ==============  ==================  ===================================
+``clk_trunk_0``         ``clkbuf_16``   (1,487.2, 16.3)     the five root drivers
+``clk_root_west``       ``clkbuf_16``   (1,408.5, 933.0)    ``clk_tap_west``
+``clk_root_hub``        ``clkbuf_16``   (1,422.3, 930.2)    ``clk_tap_hub``
+``clk_root_nw_arm``     ``clkbuf_16``   (1,434.3, 933.0)    ``clk_tap_nw_arm``
+``clk_root_equalizer``  ``clkbuf_16``   (1,397.0, 927.5)    ``clk_tap_equalizer``
+``clk_root_axi``        ``clkbuf_16``   (1,380.9, 933.0)    ``clk_branch_axi_1``
+``clk_branch_axi_1``    ``clkbuf_16``   (1,762.3, 590.2)    ``clk_tap_axi``
+``clk_tap_REGION``      ``clkbuf_16``   region centre       the region's tree
+======================  ==============  ==================  ===================================
+
+The root lies at the centroid of the core's L, which is given below for the
+core of ``W`` x ``H`` with the northeast quarter removed.
+
+==========  ====================  =============
+Coordinate  Centroid of the L     Current core
+==========  ====================  =============
+x           5 W / 12 from x0      1,390.9 um
+y           5 H / 12 from y0      931.1 um
+==========  ====================  =============
+
+1.2 Layers and Width
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk nets, from the ``clk`` port to the inputs of the first-level
+buffers, carry the non-default rule ``clock_trunk``. It sets twice the
+default width and twice the default spacing on met4 and met5 and leaves the
+other layers at their defaults, so that pin access stays ordinary. The widths
+are listed below.
+
+=====  ===============  ==============  ================
+Layer  Default width    Trunk width     Trunk spacing
+=====  ===============  ==============  ================
+met4   0.30 um          0.60 um         twice default
+met5   1.60 um          3.20 um         twice default
+=====  ===============  ==============  ================
+
+The global router gives every non-leaf clock net the clock layer range and
+every other net the signal range. The clock range is met4 to met5 and the
+signal range met1 to met4, so the trunk and the upper levels of each tree
+route on met4 and met5, and the nets into register clock pins on met1 to
+met4. The tree's upper levels therefore share met5 with the trunk and the
+power straps.
+
+1.3 Regions
+~~~~~~~~~~~
+
+The regions are derived from the placed sinks. Each sink on the port net
+(register and macro clock pins, clock gates and the shift input of the two
+clock muxes) is assigned to the nearest of five seeds, and each seed then
+moves to the centre of its sinks, weighted by the registers behind each
+clock gate, for eight rounds. The first-level buffer of a region is placed at
+that centre. The seeds, in um from the core's southwest corner, are west
+(500, 550), hub (1,325, 1,100), NW arm (800, 1,700), equalizer (2,450, 800)
+and AXI (2,300, 250).
+
+The regions of the current placement are given below.
+
+=========  ===========  =========  ====================
+Region     Sink pins    Registers  Centre (um)
+=========  ===========  =========  ====================
+west       502          1,172      (992.3, 828.5)
+hub        475          2,070      (1,440.6, 856.6)
+NW arm     321          1,941      (1,311.5, 1,322.0)
+equalizer  78           440        (1,951.3, 735.4)
+AXI        187          1,067      (2,482.5, 591.1)
+=========  ===========  =========  ====================
+
+The sinks gather toward the hub, so the west and NW arm centres lie well
+inside the L and the regions overlap the plan's areas only roughly.
+
+2 Trees
+-------
+
+2.1 Tree Builder
+~~~~~~~~~~~~~~~~
+
+The tree builder is given the nets to build by name, so that it leaves the
+trunk alone. These are the five tap nets, the output of every clock gate
+with more than 12 registers, and the ``axi_clk`` and ``sample_clk`` nets
+behind their clock muxes with their own gates. A gate with 12 registers or
+fewer drives them itself. Its settings are listed below.
+
+==============================  ====================================
+Setting                         Value
+==============================  ====================================
+buffers                         ``clkbuf_8``, ``clkbuf_16``
+root buffer                     ``clkbuf_16``
+sink clusters                   20 sinks within 60 um
+distance between buffers        100 um
+non-default rule                none on the tree's own nets
+clock wire estimate             met4
+==============================  ====================================
+
+The kit's estimate puts clock wires on met3. Non-leaf clock nets route on
+met4 and met5, so the stage builds and times the tree with met4 wires.
+
+2.2 Balance
+~~~~~~~~~~~
+
+Each tap net is built as its own tree, so the regions arrive apart. The mean
+register arrival of each region is measured at the slow corner, and a
+``clkbuf_8`` is placed ahead of the first-level buffer of each region that is
+more than 0.15 ns earlier than the slowest region, until none is. The added
+nets carry the trunk rule.
+
+``axi_clk`` arrives with ``core_clk`` at the ports, and its tree is
+shallower. The core_clk and axi_clk registers that exchange data are found
+from the timing paths between the two clocks, and delay cells
+(``clkdlybuf4s50_2`` while the gap exceeds 0.6 ns, ``clkbuf_2`` after) are
+placed ahead of the ``axi_clk`` mux input until the axi_clk mean is within
+0.15 ns of the core_clk mean. They sit on the functional input only, so the
+shift path through the mux is unchanged.
+
+2.3 Repair
+~~~~~~~~~~
+
+After the tree, ``clock_tree_built`` is set and the ``func`` constraints are
+read again, so that clocks are propagated and the port budgets count from the
+built tree. Setup is repaired at the slow corner and hold at the fast corner
+with a margin of 0.05 ns above the SDC's 0.05 ns uncertainty, then the design
+is legalized.
+
+3 Global Route
+--------------
+
+Signals route on met1 to met4, and met5 carries only the power straps and
+the non-leaf clock nets. The layer adjustments below are set in the global
+route stage and not before placement, because the placer reads them too.
+
+=====  ==========
+Layer  Adjustment
+=====  ==========
+met1   0.45
+met2   0.35
+met3   0.10
+met4   0.10
+met5   0.10
+=====  ==========
+
+The trial runs with congestion allowed, so that a run with overflow still
+reports where it lies. The congestion report and the guides are written to
+``reports/7_congestion.rpt`` and ``7_global_route.guide``.
+
+4 Checks
+--------
+
+Two project scripts check the clock structure. ``make check-clocks`` runs
+``scripts/clock_report.tcl`` on ``CLOCK_STAGE`` (``6_cts`` by default) and
+``make check-trunk`` runs ``scripts/trunk_report.tcl`` on ``7_global_route``.
+Each fails where one figure is over its limit. The limits are listed below.
+
+==================================  ===============  ================================================
+Figure                              Limit            Measured at
+==================================  ===============  ================================================
+clock slew at every tree pin        0.45 ns          every mode and corner
+insertion delay from a clock port   3.5 ns           every mode and corner
+skew, macro pins included           0.6 ns           ``core_clk`` with ``axi_clk``, each other clock
+port registers to their mean        0.25 ns          each clock
+trunk segment layer                 met4 or met5     every guide longer than its gcell
+trunk segment width                 2 x default      every such guide
+trunk driver load                   0.2 pF           every trunk driver
+==================================  ===============  ================================================
+
+The clock script reads each mode and corner in a session of its own with one
+corner loaded. The tree pins are found from the clock ports through buffers,
+inverters, clock gates and the mux input that the mode selects. The
+registers of each clock are taken from the timer, so that a clock passes a
+mux only where the mode lets it, and the macro clock pins go with the clock
+that reaches them. Latency is the late arrival at each clock pin. Without a
+SPEF of the stage (``STAGE.CORNER.spef``), parasitics are estimated from
+placement with the kit's wire values, so figures before extraction are
+estimates.
+
+The trunk script follows the trunk from the ``clk`` port to the first-level
+buffers and reads the global route guides of each net. A guide longer than
+1.5 times its own width is a segment, and shorter guides are pin access and
+vias. Each segment is listed with its layer, length and width from the net's
+rule. Loads are the net capacitance estimated with met5 wires.
+
+5 Figures of the First Run
+--------------------------
+
+The first run built the tree on ``5_place`` and routed it globally. Every
+clock figure below rests on placement estimates of the parasitics with the
+kit's met3 clock wires, and on the typical-only SRAM views, so all of them
+are estimates. Detailed routing and extraction were not run.
+
+The clock figures of the ``func`` mode at the slow corner are given below
+against their limits.
+
+==================================  ===============  ==============================
+Figure                              Limit            First run (ss, func)
+==================================  ===============  ==============================
+``core_clk`` insertion delay        3.5 ns           5.23 ns
+``axi_clk`` insertion delay         3.5 ns           4.31 ns
+``sample_clk`` insertion delay      3.5 ns           2.16 ns
+skew, ``core_clk`` and ``axi_clk``  0.6 ns           2.39 ns
+skew, ``sample_clk``                0.6 ns           0.62 ns
+clock slew, worst pin               0.45 ns          0.76 ns (``cap4`` ``clk0``)
+tree pins over 0.45 ns              none             109
+``core_clk`` port registers         0.25 ns          1.20 ns from the mean
+trunk segments                      met4 or met5     all 48, at twice the width
+trunk driver load                   0.2 pF           0.199 pF (``clk_trunk_0``)
+==================================  ===============  ==============================
+
+The timing and routing figures are given below. Setup is read at the slow
+corner and hold at the fast corner, with 0.38 ns and 0.05 ns of uncertainty.
+The figures after the tree come from a new session that reads ``6_cts.odb``
+and the constraints again. The stage's own report, taken in the session
+that repaired the design, gives -0.041 ns of setup and +0.036 ns of hold.
+
+=========================  ====================  ====================
+Figure                     After the tree        After global route
+=========================  ====================  ====================
+setup WNS, ss              -0.223 ns             -1.666 ns
+setup TNS, ss              -13.7 ns              -281.6 ns
+hold WNS, ff               -0.056 ns             -0.066 ns
+hold TNS, ff               -0.48 ns              -0.59 ns
+overflow                   -                     0
+wire length                -                     3.64 m
+met1 to met5 usage         -                     24.6, 21.0, 13.1, 7.2, 2.4%
+=========================  ====================  ====================
+
+The tree misses its insertion delay, skew and slew limits. The trunk alone
+takes about 2.0 ns to the first-level buffers, and the tree builder adds
+three or four levels of ``clkbuf_16`` below them, so the deepest gated
+registers arrive after 5 ns. The worst slews sit on nets that drive the
+macro clock pins and distant leaf buffers. In ``shift`` the scan clock also
+passes the ``axi_clk`` and ``sample_clk`` trees after the trunk, so its
+insertion delay is 7.4 ns and its skew 4.5 ns. The worst setup path after
+global route is a derotator CORDIC stage (``x_5`` to ``y_6``, 12.2 ns of
+logic), which the tree does not cause. The next worst is the ``rst_n``
+bound of one period, at -1.22 ns into the equalizer load registers of the
+sequencer.
