@@ -14,6 +14,8 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 01   synthesis, LAGS 29   52a92d2     -        -         -          -         -     470,000      ``01_first_synthesis.rst``
 02   global placement     eeb5589     -0.365   -1.473    +0.075     -         -     -            ``02_first_placement.rst``
 02   detailed placement   eeb5589     -0.036   -0.036    +0.075     -         -     513,944 (1)  ``02_first_placement.rst``
+03   clock tree           a37c4d8     -0.223   -13.7     -0.056     -         -     -            ``03_first_clock_tree.rst``
+03   global route         a37c4d8     -1.666   -281.6    -0.066     0         -     -            ``03_first_clock_tree.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
 
 (1) Cell area after the scan swap, before placement repair.
