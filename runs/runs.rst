@@ -3,9 +3,9 @@ Serang-ACQ Runs
 =====================================
 
 Every run that decided something is listed below, newest last. Setup is the
-worst slack at ss 1.60 V 100 C and hold the worst at ff 1.95 V -40 C, both
-with ideal clocks before the clock tree. Overflow and DRC counts wait for
-routing. Area is standard cells without macros.
+worst slack at ss 1.60 V 100 C and hold the worst at ff 1.95 V -40 C, with
+ideal clocks before the clock tree and propagated clocks after it. DRC
+counts wait for detailed routing. Area is standard cells without macros.
 
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
 Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DRC   Area um2     Record
