@@ -77,11 +77,29 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/boundary/expect.hex",
+      "tests/cases/boundary/samples.hex",
+      "tests/cases/late_fb/expect.hex",
+      "tests/cases/late_fb/samples.hex",
+      "tests/cases/nofb/expect.hex",
+      "tests/cases/nofb/samples.hex",
+      "tests/cases/tsc/expect.hex",
+      "tests/cases/tsc/samples.hex",
+      "tests/cases/workload/expect.hex",
       "tests/cases/workload/samples.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundary",
+      "+test=late_fb",
+      "+test=streams",
+      "+test=commands",
+      "+test=table",
+      "+test=events",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=reset_sweep +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

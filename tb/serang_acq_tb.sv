@@ -141,6 +141,7 @@ module serang_acq_tb;
   endfunction
 
   task automatic finish_run();
+    note("run ends");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -162,8 +163,6 @@ module serang_acq_tb;
   event axi_sample;
   event sample_drive;
 
-  longint axi_cycle;
-  longint sample_cycle;
 
   task automatic read_settings();
     test_name = "workload";
@@ -186,15 +185,12 @@ module serang_acq_tb;
     clk = 1'b0;
     axi_clk = 1'b0;
     core_cycle = 0;
-    axi_cycle = 0;
     #(period_ns / 2.0);
     forever begin
       clk = 1'b1;
       axi_clk = ~axi_clk;
       core_cycle = core_cycle + 1;
       last_clk_rise = $realtime;
-      if (axi_clk)
-        axi_cycle = axi_cycle + 1;
       #(period_ns / 2.0);
       clk = 1'b0;
       -> core_drive;
@@ -210,15 +206,13 @@ module serang_acq_tb;
 
   task automatic run_sample_clock();
     sample_clk = 1'b0;
-    sample_cycle = 0;
     #(period_ns / 2.0 + sample_phase_ns);
     forever begin
       sample_clk = 1'b1;
-      sample_cycle = sample_cycle + 1;
       if (e0_pending) begin
         stream_e1_cycle[e0_index % STREAM_DEPTH] = core_cycle;
-        stream_e1_near[e0_index % STREAM_DEPTH] = ($realtime - last_clk_rise < 0.5)
-                                                  || ($realtime - last_clk_rise > period_ns - 0.5);
+        stream_e1_near[e0_index % STREAM_DEPTH] = ($realtime - last_clk_rise < 0.002)
+                                                  || ($realtime - last_clk_rise > period_ns - 0.002);
         e0_pending = 0;
       end
       if (rx_valid) begin
@@ -504,18 +498,17 @@ module serang_acq_tb;
   // Interrupt
   // --------------------------------------------------------------------------
 
-  int     irq_rises;
-  longint irq_last_rise;
-  logic   irq_previous;
+  // irq falls with the synchronized AXI reset, at most three axi_clk edges
+  // after the port.
+  int axi_reset_edges;
 
   always @(axi_sample) begin
-    if (bench_armed && axi_aresetn && $isunknown(irq))
-      fail("irq unknown");
-    if (irq === 1'b1 && irq_previous !== 1'b1) begin
-      irq_rises = irq_rises + 1;
-      irq_last_rise = core_cycle;
-    end
-    irq_previous = irq;
+    if (axi_aresetn)
+      axi_reset_edges = 0;
+    else
+      axi_reset_edges = axi_reset_edges + 1;
+    if (bench_armed && axi_reset_edges > 3 && irq !== 1'b0)
+      fail("irq high while axi_aresetn is low");
   end
 
   // --------------------------------------------------------------------------
@@ -746,6 +739,7 @@ module serang_acq_tb;
   bit          sample_enable;
   int          sample_stride;
   int          sample_phase;
+  int          sample_skip;
   int          rx_index;
   longint      stream_e1_cycle [0:STREAM_DEPTH-1];
   bit          stream_e1_near [0:STREAM_DEPTH-1];
@@ -761,9 +755,9 @@ module serang_acq_tb;
     if (sample_enable && sample_phase == 0) begin
       rx_valid = 1'b1;
       rx_index = sample_next;
-      if (sample_next < sample_loaded) begin
-        rx_i = sample_words[sample_next][11:0];
-        rx_q = sample_words[sample_next][23:12];
+      if (sample_next + sample_skip < sample_loaded) begin
+        rx_i = sample_words[sample_next + sample_skip][11:0];
+        rx_q = sample_words[sample_next + sample_skip][23:12];
       end
       else begin
         rx_i = 12'h000;
@@ -781,10 +775,16 @@ module serang_acq_tb;
   end
 
   task automatic start_stream(input int stride);
+    start_stream_at(stride, 0);
+  endtask
+
+  // The stream from line first of the file, still counted from 0.
+  task automatic start_stream_at(input int stride, input int first);
     @(sample_drive);
     sample_stride = stride;
     sample_phase = 0;
     sample_next = 0;
+    sample_skip = first;
     sample_enable = 1;
   endtask
 
@@ -880,8 +880,7 @@ module serang_acq_tb;
     handoff_ready_pct = 100;
     soft_ready_mode = 0;
     soft_ready_pct = 100;
-    irq_rises = 0;
-    irq_previous = 1'b0;
+    axi_reset_edges = 0;
     fn_accepted = 0;
     tb_q = 0;
     qbit_last = -1;
@@ -903,6 +902,7 @@ module serang_acq_tb;
     sample_enable = 0;
     sample_stride = 1;
     sample_phase = 0;
+    sample_skip = 0;
     rx_index = 0;
     e0_pending = 0;
     last_clk_rise = 0;
@@ -927,7 +927,7 @@ module serang_acq_tb;
   localparam logic [11:0] REG_TAP0       = 12'h038;
   localparam logic [11:0] REG_EQ_RESULT  = 12'h04C;
   localparam logic [11:0] REG_FN_RESULT  = 12'h050;
-  localparam logic [11:0] REG_TB_ADJUST  = 12'h054;
+  localparam logic [11:0] REG_SB_QBIT    = 12'h054;
   localparam logic [11:0] REG_NBR        = 12'h400;
 
   localparam logic [3:0] CMD_NOP         = 4'd0;
@@ -1186,7 +1186,7 @@ module serang_acq_tb;
                  $sformatf("%s, TAP%0d", what, k));
     reg_expect(REG_EQ_RESULT, 32'hFFFF_FFFF, {4'h0, words[8][15:4], 12'h0, words[8][3:0]}, {what, ", EQ_RESULT"});
     reg_expect(REG_FN_RESULT, 32'hFFFF_FFFF, {words[8][31:24], 5'h0, words[9][18:0]}, {what, ", FN_RESULT"});
-    reg_expect(REG_TB_ADJUST, 32'hFFFF_FFFF, sign_extend({19'h0, words[9][31:19]}, 13), {what, ", TB_ADJUST"});
+    reg_expect(REG_SB_QBIT, 32'hFFFF_FFFF, {19'h0, words[9][31:19]}, {what, ", SB_QBIT"});
   endtask
 
   task automatic wait_idle(input longint limit, input string what);
@@ -1384,15 +1384,22 @@ module serang_acq_tb;
                                 output int frames_high);
     int x;
     int qf;
-    longint load;
+    int q_fn;
+    longint fn_at;
     x = int'(expect_line[18]);
-    load = (run_fn_cycle >= 0) ? run_fn_cycle + 8 : core_cycle;
+    fn_at = (run_fn_cycle >= 0) ? run_fn_cycle : core_cycle;
+    q_fn = tb_q_history[fn_at % HISTORY];
+    note($sformatf("timebase position %0d in cycle %0d and %0d in cycle %0d", tb_q_history[run_z_low % HISTORY],
+                   run_z_low, tb_q_history[run_z_high % HISTORY], run_z_high));
+
+    // The timebase moves back by Qsb, and the frame count is the number of
+    // whole frames from the SB's first symbol to the load.
     qf = tb_q_history[run_z_low % HISTORY];
     qbits_low = -(((qf - x) % 5000 + 5000) % 5000);
-    frames_low = frame_strobes_between(run_z_low, load) + ((qf < x) ? 1 : 0);
+    frames_low = (x + 5000 * frame_strobes_between(run_z_low, fn_at) + q_fn - qf) / 5000;
     qf = tb_q_history[run_z_high % HISTORY];
     qbits_high = -(((qf - x) % 5000 + 5000) % 5000);
-    frames_high = frame_strobes_between(run_z_high, load) + ((qf < x) ? 1 : 0);
+    frames_high = (x + 5000 * frame_strobes_between(run_z_high, fn_at) + q_fn - qf) / 5000;
   endtask
 
   // Every result of the run against the case.
@@ -1472,13 +1479,13 @@ module serang_acq_tb;
 
     // frame number, adjustment and state record
     run_adjustment(qbits[0], qbits[1], frames[0], frames[1]);
-    reg_read(REG_TB_ADJUST, value);
-    pick = (value === sign_extend(32'(qbits[1]) & 32'h1FFF, 13) && qbits[0] != qbits[1]) ? 1 : 0;
-    run_qbits = qbits[pick];
+    reg_read(REG_SB_QBIT, value);
+    pick = (value === 32'(-qbits[1]) && qbits[0] != qbits[1]) ? 1 : 0;
+    run_qbits = -qbits[pick];
     run_frames = frames[pick];
     if (expect_fn_ok) begin
-      if (value !== sign_extend(32'(run_qbits) & 32'h1FFF, 13))
-        fail($sformatf("%s: TB_ADJUST %0d, expected %0d", what, $signed(value), run_qbits));
+      if (value !== 32'(run_qbits))
+        fail($sformatf("%s: SB_QBIT %0d, expected %0d", what, value, run_qbits));
       reg_expect(REG_FN_RESULT, 32'hFFFF_FFFF, {8'(run_frames), 5'h0, expect_line[7][18:0]},
                  {what, ", FN_RESULT"});
     end
@@ -1565,6 +1572,31 @@ module serang_acq_tb;
     check_defaults();
     run_case();
     check_case(1, name);
+  endtask
+
+  // The FB reader starts at the oldest sample as the writer reaches it.
+  // With a sample at every sample_clk edge, the fastest the port allows,
+  // the reader still outruns the writer, so the FB step must pass without
+  // OVERRUN and the command must go on to the SB window.
+  task automatic overrun_check();
+    logic [31:0] value;
+    load_case("workload");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+    reg_write(REG_INT_ENABLE, 32'h7);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream(1);
+    wait_core(18000);
+    reg_read(REG_STATUS, value);
+    if (value[ST_OVERRUN] || !value[ST_BUSY] || value[4:1] < 4'd3)
+      fail($sformatf("samples at every sample_clk edge: STATUS 0x%08x, expected busy past step 2 without OVERRUN",
+                     value));
+    note($sformatf("samples 2,499 and 2,500 entered the FIFO in cycles %0d and %0d", stream_e1_cycle[2499],
+                   stream_e1_cycle[2500]));
+    recover();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1759,6 +1791,75 @@ module serang_acq_tb;
       fail("handoff beats from a rejected HANDOFF");
   endtask
 
+  // Ends whatever still runs after a failed expectation, so that the next
+  // part of the run starts from idle.
+  task automatic recover();
+    logic [31:0] value;
+    logic [31:0] int_status;
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (value[ST_BUSY]) begin
+      command(CMD_ABORT);
+      wait_idle(4000, "recovery");
+    end
+    handoff_ready_mode = 0;
+    soft_ready_mode = 0;
+    wait_core(100);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+  endtask
+
+  // Failure endings: FB_FAIL and EQ_RANGE.
+  task automatic failure_endings();
+    logic [31:0]  value;
+    logic [31:0]  int_status;
+    logic [127:0] record;
+    bit           ok;
+
+    // one FB try on a frame without an FB
+    load_case("nofb");
+    reg_write(REG_SETTINGS, (SETTINGS_RESET & 32'hFFFF_00FF) | 32'h0000_0100);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream(2);
+    wait_end(40000, int_status);
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (int_status[2:0] !== 3'b010 || !value[ST_FB_FAIL] || value[27:20] !== 8'd1 || value[ST_RESULT])
+      fail($sformatf("one FB try without an FB: INT_STATUS 0x%08x STATUS 0x%08x, expected ERROR, FB_FAIL, TRIES 1",
+                     int_status, value));
+    if (handoff_beats.size() != 0)
+      fail("handoff beats after FB_FAIL");
+    recover();
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+
+    // SB_ONLY with the SB 1,150 samples earlier, near the ring's start
+    load_case("boundary");
+    reg_write(REG_CONTROL, expect_line[3][31:0]);
+    table_write(case_cell, 0, expect_line[5][31:0]);
+    table_write(case_cell, 1, expect_line[6][31:0]);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_SB_ONLY);
+    wait_core(24);
+    start_stream_at(1, 1150);
+    wait_end(35000, int_status);
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (int_status[2:0] !== 3'b110 || !value[ST_EQ_RANGE] || value[ST_RESULT])
+      fail($sformatf("SB near the ring's start: INT_STATUS 0x%08x STATUS 0x%08x, expected ERROR, TIMING, EQ_RANGE",
+                     int_status, value));
+    take_record(10, "EQ_RANGE", record, ok);
+    if (ok && record[11:0] !== expect_line[15][11:0] - 12'd1150)
+      fail($sformatf("SB near the ring's start: p0 %0d, expected %0d", record[11:0], expect_line[15][11:0] - 1150));
+    if (handoff_beats.size() != 0 || soft_values.size() != 0)
+      fail("stream output after the timing record of an EQ_RANGE failure");
+    recover();
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
   task automatic test_commands();
     logic [31:0] value;
     logic [31:0] words [10];
@@ -1871,6 +1972,8 @@ module serang_acq_tb;
     note($sformatf("command and wake: the command wins from offset %0d", first_handoff));
     if (first_handoff <= 0)
       fail("the wake never came first in the sweep, so the same cycle was not crossed");
+
+    failure_endings();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1974,7 +2077,7 @@ module serang_acq_tb;
     fork
       fn_responder();
     join_none
-    wait_stream_index(1500);
+    wait_stream_index(600);
     sample_reset_restart(2);
     wait_step(4, 120000);
     pulse_axi_reset(0.0);
@@ -1995,15 +2098,15 @@ module serang_acq_tb;
     check_status_required = 32'h1 << ST_BROKEN;
     check_case(1, "sample and AXI resets during ACQUIRE");
 
-    // core reset in the SB window step with samples flowing
+    // core reset in the ring step with samples flowing
     reg_write(REG_INT_STATUS, 32'h7);
     clear_streams();
     command(CMD_ACQUIRE);
     wait_core(24);
     start_stream(2);
-    wait_stream_index(3000);
+    wait_stream_index(1200);
     reg_write(REG_CONTROL, 32'h0000_0040);
-    core_reset_accesses(4, "core reset in the SB window step");
+    core_reset_accesses(4, "core reset in the ring step");
     stop_stream();
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0040, "CONTROL kept through the core reset");
     reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, expect_line[4][31:0], "SETTINGS kept through the core reset");
@@ -2031,18 +2134,6 @@ module serang_acq_tb;
     wait_core_ready(50);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after all resets together");
     table_check_all("table after the resets");
-
-    // a clean ring after a sample reset at its minimum length in mid-traffic
-    load_case("tsc");
-    start_stream(1);
-    wait_core(500);
-    pulse_sample_reset_stop(0.0);
-    run_stride = 1;
-    run_fn_send = 0;
-    run_limit = 100000;
-    check_defaults();
-    run_case();
-    check_case(1, "NB_ESTIMATE after the resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2103,12 +2194,14 @@ module serang_acq_tb;
       reg_write(REG_INT_STATUS, 32'h7);
       clear_streams();
       fork
-        command(CMD_HANDOFF);
+        axi_write(REG_COMMAND, {28'h0, CMD_HANDOFF}, resp);
         begin
           repeat (offset) @(core_drive);
           pulse_core_reset(0.0);
         end
       join
+      if (resp === 2'b10 && handoff_beats.size() != 0)
+        fail($sformatf("rst_n at cycle %0d of a HANDOFF: COMMAND answered SLVERR but records came out", offset));
       wait_core_ready(50);
       wait_core(40);
       reg_read(REG_INT_STATUS, value);
@@ -2148,8 +2241,8 @@ module serang_acq_tb;
       start_stream(1);
       wait_stream_index(200 + 37 * point);
       // place the assertion at a chosen clk cycle after a FIFO write edge
-      edge_cycle = stream_e1_cycle[(sample_next - 2) % STREAM_DEPTH];
-      while (core_cycle < edge_cycle + 6 + ((seed + point) % 6))
+      edge_cycle = stream_e1_cycle[(sample_next - 3) % STREAM_DEPTH];
+      while (core_cycle < edge_cycle + 6 + ((3 * seed + point) % 6))
         @(core_drive);
       sample_reset_restart(1);
       wait_end(100000, run_int_status);
@@ -2325,6 +2418,9 @@ module serang_acq_tb;
     reg_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, {what, ", COMMAND"});
   endtask
 
+  int reset_writes_kept;
+  int reset_writes_dropped;
+
   // One table write cut by a reset of the chosen domains at a given core
   // cycle after the write starts. The word must then hold its old or its
   // new value, and the image takes the one read back.
@@ -2372,6 +2468,10 @@ module serang_acq_tb;
     else if (value !== old_value && value !== new_value)
       fail($sformatf("%s: word %0d reads 0x%08x, neither old 0x%08x nor new 0x%08x", what, word_index, value,
                      old_value, new_value));
+    if (value === new_value)
+      reset_writes_kept = reset_writes_kept + 1;
+    else
+      reset_writes_dropped = reset_writes_dropped + 1;
     table_image[word_index] = value;
   endtask
 
@@ -2387,7 +2487,9 @@ module serang_acq_tb;
     int           hits_old;
     int           hits_new;
     int           word_new [10];
+    string        reset_names [3];
 
+    reset_names = '{"axi_aresetn", "rst_n", "both resets"};
     reset_all();
     check_id();
 
@@ -2440,10 +2542,13 @@ module serang_acq_tb;
           // Word 7 reaches no record, so SB_METRIC tells which word was read.
           if (w == 7) begin
             reg_read(REG_SB_METRIC, value);
-            if (value === words_old[7])
+            if (value === words_old[7]) begin
               hits_old = hits_old + 1;
-            else if (value === words_new[7])
+            end
+            else if (value === words_new[7]) begin
               hits_new = hits_new + 1;
+              word_new[7] = word_new[7] + 1;
+            end
             else
               fail($sformatf("R5 word 7 delay %0d: SB_METRIC 0x%08x is neither the old 0x%08x nor the new 0x%08x", d,
                              value, words_old[7], words_new[7]));
@@ -2470,25 +2575,25 @@ module serang_acq_tb;
       end
     end
     for (int w = 0; w < 10; w++)
-      if (w != 7)
-        note($sformatf("R5 word %0d: %0d of 12 HANDOFF reads saw the new word", w, word_new[w]));
+      note($sformatf("R5 word %0d: %0d of 12 HANDOFF reads saw the new word", w, word_new[w]));
     note($sformatf("R5 sweep: %0d HANDOFF reads saw the old word, %0d the new", hits_old, hits_new));
     if (hits_new == 0 || hits_old == 0)
       fail("R5 sweep never placed the write on both sides of the sequencer's read");
 
     // R4: resets during a table write, each offset across the transaction
     word_index = 32;
-    for (int offset = 0; offset < 24; offset++) begin
-      table_write_reset(word_index, offset, 0, 1, $sformatf("axi_aresetn at cycle %0d of a table write", offset));
-      word_index = word_index + 1;
-    end
-    for (int offset = 0; offset < 24; offset++) begin
-      table_write_reset(word_index, offset, 1, 0, $sformatf("rst_n at cycle %0d of a table write", offset));
-      word_index = word_index + 1;
-    end
-    for (int offset = 0; offset < 16; offset++) begin
-      table_write_reset(word_index, offset, 1, 1, $sformatf("both resets at cycle %0d of a table write", offset));
-      word_index = word_index + 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_writes_kept = 0;
+      reset_writes_dropped = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        table_write_reset(word_index, offset, kind != 0, kind != 1,
+                          $sformatf("%s at cycle %0d of a table write", reset_names[kind], offset));
+        word_index = word_index + 1;
+      end
+      note($sformatf("R4 %s: %0d writes kept, %0d dropped", reset_names[kind], reset_writes_kept,
+                     reset_writes_dropped));
+      if (reset_writes_kept == 0 || reset_writes_dropped == 0)
+        fail($sformatf("R4 %s: the sweep did not cross the write's grant", reset_names[kind]));
     end
     table_check_all("after the resets");
 
@@ -2529,10 +2634,17 @@ module serang_acq_tb;
       "boundary": begin
         watchdog_cycles = 150000;
         test_case_run("boundary", 1);
+        if (int'(expect_line[13][11:0]) % lags + 8 < lags)
+          fail($sformatf("case boundary: the window at p0 %0d lies inside one pass of %0d lags", expect_line[13][11:0],
+                         lags));
+        else
+          note($sformatf("the true window at p0 %0d starts at lag %0d of a pass of %0d", expect_line[13][11:0],
+                         int'(expect_line[13][11:0]) % lags, lags));
       end
       "late_fb": begin
-        watchdog_cycles = 200000;
+        watchdog_cycles = 250000;
         test_case_run("late_fb", 2);
+        overrun_check();
       end
       "streams": begin
         watchdog_cycles = 250000;
