@@ -1,0 +1,365 @@
+=====================================
+Serang-ACQ Verification Plan
+=====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb/serang_acq_tb.sv`` drives ``serang_acq`` at its
+ports and checks what it sees there against the interface datasheet, the
+specification and the test frames of the acquisition model in
+``tests/cases/``. It was written from those documents and from the
+top-level port list alone, and it does not look inside the design. It builds
+with Verilator (``--binary --timing``) together with the SRAM models in
+``tb/models/``, and a plusarg ``+test=NAME`` selects the run. The last line
+of a run is ``BENCH PASS``, or ``BENCH FAIL`` after one line for each
+mismatch, which gives the core cycle, the port or register, the value seen
+and the value expected. Every run has a watchdog on the core cycle count, and
+a run stops after 20 failures.
+
+1.1 Clocks
+----------
+
+The clocks are generated as listed below. ``+period_ns`` sets the core
+period, and the other two follow from it.
+
+==============  ===================================  ================================================
+Clock           Period                               Phase
+==============  ===================================  ================================================
+``clk``         ``+period_ns`` (12.820 ns)           first rising edge at half a period
+``axi_clk``     two ``clk`` periods                  rises with every second rising edge of ``clk``,
+                                                     set in the same step as ``clk``
+``sample_clk``  six ``clk`` periods plus 37 ppm      random start from ``+seed``, so its edges drift
+                (76.923 ns)                          across the ``clk`` cycle by 2.8 ps a cycle
+==============  ===================================  ================================================
+
+The workload run uses exactly six ``clk`` periods for ``sample_clk``, with
+each rising edge 4 ns after a rising edge of ``clk``, so that no edge of the
+two clocks meets in that run.
+
+Inputs are changed at each falling edge of ``clk``, and the monitors then
+read inputs and outputs in the same time step. A transfer is counted in the
+cycle before the rising edge that makes it. Because every output of the
+design comes from a flip-flop, a driver may read the outputs right after it
+has changed its inputs. The transceiver inputs change at the falling edges
+of ``sample_clk``.
+
+1.2 Samples
+-----------
+
+Line k of a case's ``samples.hex`` is sent as the k-th sample written after
+``ring_start``. The bench therefore starts the stream 24 ``clk`` cycles after
+the response to the command write, when the ring has been restarted, and
+sends zeros past the end of the file.
+
+The transceiver strobes ``rx_valid`` once every 24 ``sample_clk`` cycles.
+The runs send samples faster, which the capture unit accepts at every edge
+(specification, section 5.1.2). ACQUIRE gets a sample every second
+``sample_clk`` cycle, one every 12 ``clk`` cycles. At that rate the FB reader
+has issued about seven reads when the writer writes the first new sample, so
+the distance rule of section 5.7.4 holds. SB_ONLY and NB_ESTIMATE get a
+sample at every edge, since their readers run only on the frozen ring. The
+interface datasheet states that the ring readers rely on 130 cycles between
+samples, and the runs do not meet that figure. The case results do not
+depend on the rate, except the quarter-bit adjustment and the frame count,
+which the bench derives from the timebase position at the freeze.
+
+1.3 Resets
+----------
+
+Every reset port starts deasserted, so that each asynchronous clear in the
+design sees a falling edge, and all three are then asserted together at a
+random point of a ``clk`` cycle. The minimum length of each reset is 410.24
+ns, 32 ``clk`` cycles, which covers the 4 ``sample_clk`` cycles of ``rst_n``
+and ``sample_rst_n`` and the 16 ``axi_clk`` cycles of ``axi_aresetn``. The
+bench holds every reset for exactly that length plus 10 ps unless a run says
+otherwise, and releases each port at a random point of a ``clk`` cycle.
+
+2 Start Event and Figures
+=========================
+
+The start event Z of a search is located from the ``sample_clk`` edge E1 that
+writes the last sample of the frozen window into the FIFO, one edge after the
+one that takes it. With e1 the ``clk`` cycle in which E1 falls, the capture
+section places Z after two or three cycles of crossing, the FIFO read and the
+count, which reads as e1 + 4 or e1 + 5. It also admits a reading in which
+the word leaves the FIFO in the cycle in which the crossing completes, which
+gives e1 + 3. The bench therefore takes Z as e1 + 3 to e1 + 5.
+
+The figures use the earliest Z, so they are the largest that the ports
+allow. They are defined as follows, with P = ceil(2,500 / LAGS) and LAGS read
+from ``ID``.
+
+=================================  =========================================================================
+Figure                             Definition
+=================================  =========================================================================
+``handoff_latency_cycles``         cycle in which beat 1 of the timing record is first on ``handoff_data``,
+                                   less the cycle of the search's last read, Z + 4 + P(LAGS + 130) - 5
+``search_cycles``                  cycles from the search's first read, Z + 4, to the cycle in which beat 1
+                                   of the timing record is on the port, both included
+=================================  =========================================================================
+
+``search_cycles`` contains the handoff latency, so it bounds the search time
+of P(LAGS + 130) cycles from above. The workload run prints both as ``FIGURE``
+lines. Every run with ``handoff_ready`` high checks them against 14,000 and
+16 cycles.
+
+The timebase position Qf at Z is counted from the strobes. With X the value
+of line 18 of the case, the bench expects ``TB_ADJUST`` = -((Qf - X) mod
+5,000) and a frame count of the frame strobes between Z and the load, plus
+one when Qf < X. Where a quarter-bit strobe falls inside the window of Z,
+either position is accepted, and the first slot strobe after the correction
+decides between them.
+
+3 Checks in Every Run
+=====================
+
+The monitors below run throughout every run.
+
+==================  ===========================================================================================
+Monitor             Rule
+==================  ===========================================================================================
+AXI4-Lite           no READY or VALID output while ``axi_aresetn`` is low; BVALID and BRESP, and RVALID, RDATA
+                    and RRESP, held until accepted; no response before its address is accepted; OKAY on every
+                    access that the run does not expect to fail
+interrupt           ``irq`` low from the fourth ``axi_clk`` edge of an AXI reset
+handoff, soft bits  no VALID while ``rst_n`` is low; a beat held unchanged until accepted; ``handoff_last``
+                    on beat 1 alone; ``soft_last`` on the 78th value alone
+frame number        ``fn_ready`` low while ``rst_n`` is low
+timebase            quarter-bit strobes 72 cycles apart and none in the 72 cycles after reset; a slot strobe
+                    only with a quarter-bit strobe at a position that is a multiple of 625, and a frame
+                    strobe only with a slot strobe at position 0, also after every expected correction
+watchdog            the run ends within its cycle limit
+==================  ===========================================================================================
+
+A case run also compares every result that the case gives bit for bit: the
+end event, ``STATUS`` with its flags and ``TRIES``, the result registers
+``FB_POS``, ``FB_FREQ``, ``FREEZE``, ``SB_POS``, ``SB_METRIC``, ``TAP0`` to
+``TAP4``, ``EQ_RESULT``, ``FN_RESULT`` and ``TB_ADJUST``, both beats of the
+timing and state records, the 78 soft values, and neighbor-table words 0 to 9
+of the cell.
+
+4 Runs
+======
+
+The runs are listed below. Times are wall-clock seconds of the Verilator
+build on the project's build machine with clock-gate and multiplexer models
+derived from the kit's Liberty, as sign-off builds them, 34.3 s for all ten
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 68 10
+
+   * - Run (plusargs)
+     - Content
+     - Time (s)
+   * - ``+test=workload``
+     - ACQUIRE of case workload (FB in frame 0, SB in frame 1), full
+       comparison, both figures, then the next slot strobe after the timebase
+       correction. Its activity is the one used for power.
+     - 3.6
+   * - ``+test=boundary``
+     - SB_ONLY of case boundary with the cell's stored frequency, the true
+       window starting at lag 25 of a 29-lag pass.
+     - 1.5
+   * - ``+test=late_fb``
+     - ACQUIRE of case late_fb (FB near the end of frame 0, ring frozen in
+       frame 2), then ACQUIRE with a sample at every ``sample_clk`` edge, which
+       must end with OVERRUN.
+     - 5.3
+   * - ``+test=streams``
+     - ACQUIRE of case nofb (the first FB try fails) with ``handoff_ready`` low
+       for 3,000 cycles from the first beat and random after, ``soft_ready``
+       random with 300-cycle stalls, a frame number early, the used one 3,000
+       cycles late, one more after it, and one while idle.
+     - 5.6
+   * - ``+test=commands``
+     - Register rules (read-only, unlisted, strobes, unused bits), a write and
+       a read of one address in the same cycle for three registers and two
+       table words, HANDOFF, NB_ESTIMATE of case tsc with HANDOFF, an unknown
+       code and a wake while it runs, ABORT in the ring step, wake while idle,
+       a COMMAND write and a wake swept across each other, FB_FAIL after one
+       try, and EQ_RANGE with the SB 1,150 samples earlier.
+     - 4.3
+   * - ``+test=table``
+     - Every table word written and read back, byte strobes, an AXI write of
+       each of words 0 to 9 swept across the HANDOFF reads of that cell (12
+       delays, one with back-to-back writes), a table write cut by
+       ``axi_aresetn``, ``rst_n`` and both at 24 offsets each, then every word
+       read back.
+     - 1.5
+   * - ``+test=events``
+     - 48 HANDOFF commands with an ``INT_STATUS`` clear swept across the TIMING
+       and DONE events, 8 ABORTs with the timing record held in the port (ERROR
+       events), and ABORT and an unknown code while idle.
+     - 0.8
+   * - ``+test=resets +seed=1``
+     - ACQUIRE of case workload with ``sample_rst_n`` at sample 600 and the
+       stream restarted from line 0, and ``axi_aresetn`` in the search; ACQUIRE
+       cut by ``rst_n`` after 1,200 samples (step 1), with accesses during the
+       reset and HANDOFF in the first cycle after it; each reset alone and all
+       together at the minimum length, then every table word read back.
+     - 4.5
+   * - ``+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2``
+     - Random start state, then ``axi_aresetn`` at 12 offsets of a CONTROL
+       write and of a SETTINGS read, ``rst_n`` at 24 offsets of a COMMAND write
+       and its HANDOFF, and three NB_ESTIMATE runs of case tsc with
+       ``sample_rst_n`` asserted in the first, second and third ``clk`` cycle
+       after a FIFO write edge.
+     - 3.6
+   * - ``+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
+     - The same with another start state, and the sample resets in the fourth,
+       fifth and sixth cycle after a FIFO write edge.
+     - 3.5
+
+The runs read the files below.
+
+* ``tests/cases/workload/samples.hex`` and ``expect.hex``
+* ``tests/cases/boundary/samples.hex`` and ``expect.hex``
+* ``tests/cases/late_fb/samples.hex`` and ``expect.hex``
+* ``tests/cases/nofb/samples.hex`` and ``expect.hex``
+* ``tests/cases/tsc/samples.hex`` and ``expect.hex``
+
+5 Review Findings
+=================
+
+The findings of the design review that the testbench covers are listed
+below with the runs and checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - Id
+     - Run
+     - Check
+   * - R1
+     - workload, streams
+     - Latency figure against 16 cycles in every run with ``handoff_ready``
+       high. The timing record is held unchanged for 3,000 cycles with
+       ``handoff_ready`` low and then delivered whole.
+   * - R3
+     - resets, reset_sweep
+     - A sample reset in mid-capture, with the stream started again from line
+       0, gives the case's results bit for bit, so the FIFO was empty on both
+       sides and the first sample after the reset was the first written. The
+       same holds with the reset in each of the six ``clk`` cycles after a FIFO
+       write edge, which span one write-pointer crossing.
+   * - R4
+     - table
+     - ``axi_aresetn``, ``rst_n`` and both at each of 24 cycles of a table
+       write. The word holds its old or new value (the new one when OKAY was
+       answered), both outcomes occur, and every word of the table reads back
+       as expected.
+   * - R5
+     - table
+     - The AXI write of a word is swept across the HANDOFF read of it. Each
+       record carries the old or the new word whole, the result registers
+       agree, and both outcomes occur for words 3 to 9, so the write's grant
+       crosses each of those reads.
+   * - R6
+     - workload, late_fb, streams
+     - FB in one frame and SB in the next, FB near a frame end, and an FB
+       reader that starts at the oldest sample while samples arrive at every
+       ``sample_clk`` edge, which must end with OVERRUN.
+   * - R7
+     - boundary
+     - True window at lag 25 of 29, across a pass boundary. The run fails if
+       the case no longer places it there.
+   * - R14
+     - events, commands
+     - No TIMING or DONE event is lost before a clear or repeated after it, one
+       ERROR comes for each ABORT, exactly two records for each HANDOFF, and a
+       COMMAND write and a wake in neighbouring cycles start exactly one
+       command.
+   * - S1
+     - boundary
+     - SB_ONLY with the frequency stored in the table.
+   * - S2
+     - late_fb
+     - FB near the end of a frame.
+   * - S3
+     - workload, late_fb
+     - Frequency offsets of +320 Hz and -250 Hz with the ring's oldest sample
+       at addresses 2,104 and 1,076.
+
+6 Four-State Check
+==================
+
+``scripts/xcheck.sh`` runs ``tb/xcheck_tb.sv`` in Icarus Verilog. Icarus
+reads only part of the RTL's SystemVerilog, so Yosys elaborates the RTL from
+the file list of ``design.json`` and writes it back as plain Verilog, with
+the SRAM macros and kit cells left as instances. Icarus then simulates it
+with the kit's functional cell models and the SRAM models from ``tb/models/``.
+In the written-back RTL an unknown condition selects X through a
+multiplexer, where the RTL's own ``if`` would take the else branch, so the
+check is stricter than the RTL's semantics.
+
+The bench holds all resets for 40 cycles from power-up and then releases
+them, and afterwards resets each domain alone. From the last 8 cycles of the
+first reset onwards, and in every window after each reset, every VALID,
+READY and LAST output, ``irq``, the three timebase strobes and ``scan_out``
+are read before each rising edge of ``clk``, and any X or Z fails the check.
+The script ends with ``XCHECK PASS`` and exit status 0.
+
+``scripts/xcheck.sh --undriven irq`` runs the same check on a copy of the top
+level in ``build/xcheck/undriven/`` in which the ``irq`` connection of the AXI
+slave is removed. That run reports ``irq is x`` in every checked cycle and
+``XCHECK FAIL``, which the script requires, so it exits with status 0 only
+when the undriven output is caught.
+
+7 Results
+=========
+
+The runs were made by ``signoff run signoff/serang_acq.toml --only
+lock,design,bench`` on commit 20cb49d with ``LAGS`` = 29. Every run
+ends in BENCH PASS, and the ten runs took 36.1 s of simulation together. The
+results are given below.
+
+================================  ======
+Run                               Result
+================================  ======
+workload                          pass
+boundary                          pass
+late_fb                           pass
+streams                           pass
+commands                          pass
+table                             pass
+events                            pass
+resets, seed 1                    pass
+reset_sweep, seeds 2 and 7        pass
+================================  ======
+
+The workload run gives ``FIGURE search_cycles 13845`` and ``FIGURE
+handoff_latency_cycles 16``. Every result of the cases agrees with the model
+bit for bit, in every run, including after the resets.
+
+An earlier version of the bench compared ``0x054`` with a negative
+adjustment, the frame count with the uncorrected frame boundaries, and
+expected OVERRUN with a sample at every ``sample_clk`` edge. The interface
+datasheet gives ``SB_QBIT`` as the SB's quarter bit before the correction,
+the frame count as whole frames from the SB to the load, and an OVERRUN rule
+that samples at the port's fastest rate cannot reach, so the bench was
+brought to the datasheet. The late_fb run now checks that an acquisition
+with a sample at every edge passes the FB step without OVERRUN.
+
+8 Not Covered
+=============
+
+The items below are not covered by the testbench.
+
+* The FN_TIMEOUT ending. The time-out counts frame ticks, and the first
+  comes 360,000 cycles after reset, which is about 15 s of simulation.
+* Samples at the field rate of one every 24 ``sample_clk`` cycles. An
+  acquisition would take about 920,000 cycles.
+* ``SB_FRAMES`` above 1, ``FB_TRIES`` above 2, and the dedicated-mode case of
+  an SB 52 frames after the FB.
+* The frame counters after a frame-number load, which no port shows beyond
+  ``FN_RESULT``.
+* The exact cycle of a collision between an AXI table write and a sequencer
+  read. The ports do not show it, so the table run sweeps the write across
+  the reads and requires both outcomes.
+* Metastability. The simulations have no delays, so a synchronizer never
+  takes its extra cycle.
+* Scan shift and ``test_mode``, which a separate shift simulation covers.
