@@ -171,7 +171,8 @@ A second reading of the plan found the cases below.
      - The SB_ONLY command captures the idle frame that software selects and
        runs the full-frame search with the frequency stored for the cell in
        the neighbor table.
-     - ``test=commands`` (SB_ONLY with a stored frequency).
+     - ``test=boundary`` (SB_ONLY on a fresh frame with the cell's stored
+       frequency).
    * - S2
      - An SB near the ring's oldest sample was overwritten during the 12,798
        cycles of the search, and training near the ring's end needed samples

@@ -166,7 +166,7 @@ together.
    * - ``+test=late_fb``
      - ACQUIRE of case late_fb (FB near the end of frame 0, ring frozen in
        frame 2), then ACQUIRE with a sample at every ``sample_clk`` edge, which
-       must end with OVERRUN.
+       must pass the FB step without OVERRUN.
      - 5.3
    * - ``+test=streams``
      - ACQUIRE of case nofb (the first FB try fails) with ``handoff_ready`` low
@@ -262,7 +262,7 @@ below with the runs and checks that cover them.
      - workload, late_fb, streams
      - FB in one frame and SB in the next, FB near a frame end, and an FB
        reader that starts at the oldest sample while samples arrive at every
-       ``sample_clk`` edge, which must end with OVERRUN.
+       ``sample_clk`` edge, which must pass without OVERRUN.
    * - R7
      - boundary
      - True window at lag 25 of 29, across a pass boundary. The run fails if
