@@ -98,8 +98,8 @@
       "+test=table",
       "+test=events",
       "+test=resets +seed=1",
-      "+test=reset_sweep +seed=2",
-      "+test=reset_sweep +seed=7"
+      "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
