@@ -344,6 +344,33 @@ that samples at the port's fastest rate cannot reach, so the bench was
 brought to the datasheet. The late_fb run now checks that an acquisition
 with a sample at every edge passes the FB step without OVERRUN.
 
+7.1 Mutants
+-----------
+
+``signoff run signoff/serang_acq.toml --only lock,design,bench,mutants`` on
+commit 20cb49d passed both bars. Seventeen mutants were set aside by rule
+(idle RAM pins, unused reads, order of words or scan mode) and redrawn. The
+seven survivors are listed below with the reason each was not caught. They
+wait for better tests.
+
+=====  ========================================================  ====================================================
+No.    Mutant                                                    Why no run catches it
+=====  ========================================================  ====================================================
+1      ``u_fb.u_result`` slice 2 bit 5 stuck at 0                the cases never set that result bit
+8      lag 19 preload constant bit 2 inverted                    a change of 4 in one lag's sum is lost in rounding
+21     core reset removed from the FIFO write-pointer            the pointer holds 0 through any reset of the
+       synchronizer                                              stated length, so the synchronizer settles anyway
+24     read-pointer synchronizer first stage inverted            it only moves the write side's full flag, and the
+                                                                 FIFO never fills while the core clock runs
+104    ``u_axi.u_regs.armed_q`` without reset                    no run checks the first access after a random start
+106    ``u_axi.ar_full_q`` without reset                         as above
+110    ``sb_pos_q > POS_MAX`` stuck at 0                         no case places the SB late enough for EQ_RANGE
+=====  ========================================================  ====================================================
+
+The reset sweeps were given Verilator's random-reset plusargs after this run,
+which is aimed at survivors 104 and 106.
+
+
 8 Not Covered
 =============
 

@@ -17,9 +17,10 @@ channel decoder.
 ## Status
 
 The design is **not signed off**. It has been taken to a placed database on
-its L-shaped floorplan; no clock tree, routing, GDS or sign-off timing exists
-yet. RTL freeze has not been declared. The table below gives each target
-against its measured figure and the run that measured it.
+its L-shaped floorplan with scan chains stitched, and a first clock tree and
+global route have been tried; no detailed route, GDS or sign-off timing
+exists yet. RTL freeze has not been declared. The table below gives each
+target against its measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,15 +29,22 @@ against its measured figure and the run that measured it.
 | Placed WNS within 5% of the period | -0.64 ns | -0.036 ns | runs/02, eeb5589 |
 | Full-frame search | 14,000 cycles | 13,845 cycles | bench test=workload, 20cb49d |
 | Handoff latency | 16 cycles | 16 cycles | bench test=workload, 20cb49d |
+| Bench | every run passes | 10 of 10 runs, 36 s | signoff bench, 20cb49d |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 7 survivors | signoff mutants, 20cb49d |
 | Cells | 38,000 planned, 76,000 ceiling | 71,225 at LAGS = 29 | runs/01, 52a92d2 |
 | Start utilization of the L | 46% | 45.93% (46.92% placed) | runs/02, eeb5589 |
-| Clock insertion, skew, clock slew | 3.5 ns, 0.6 ns, 0.45 ns | not built yet | - |
+| Scan | 8 chains within one flip-flop | 887 to 888 flip-flops, 2 lockups, shift passes | scan stage, 356a582 |
+| Clock insertion | 3.5 ns | 5.23 ns at ss (estimate) | runs/03, a37c4d8 |
+| Clock skew | 0.6 ns | 2.39 ns at ss (estimate) | runs/03, a37c4d8 |
+| Clock slew | 0.45 ns | 0.76 ns at ss, 109 pins over (estimate) | runs/03, a37c4d8 |
 | Static IR drop | 2% per rail | not run | - |
 | DRC, LVS, antennas | clean | not run | - |
 
 The cell count is far above the planned 38,000 even at the bottom of the
 `LAGS` range, because the trellis, FB detector and derotator came out at two
-to three times their estimates (runs/01). `LAGS` is 29.
+to three times their estimates (runs/01). `LAGS` is 29. The clock figures
+rest on placement estimates and typical-only SRAM views. The mutant
+survivors are listed in `doc/verification.rst`.
 
 ## Layout of the repository
 
