@@ -180,7 +180,8 @@ together.
        table words, HANDOFF, NB_ESTIMATE of case tsc with HANDOFF, an unknown
        code and a wake while it runs, ABORT in the ring step, wake while idle,
        a COMMAND write and a wake swept across each other, FB_FAIL after one
-       try, and EQ_RANGE with the SB 1,150 samples earlier.
+       try, and EQ_RANGE with the SB 1,150 samples earlier and 1,150 samples
+       later.
      - 4.3
    * - ``+test=table``
      - Every table word written and read back, byte strobes, an AXI write of
@@ -364,12 +365,14 @@ No.    Mutant                                                    Why no run catc
                                                                  FIFO never fills while the core clock runs
 104    ``u_axi.u_regs.armed_q`` without reset                    no run checks the first access after a random start
 106    ``u_axi.ar_full_q`` without reset                         as above
-110    ``sb_pos_q > POS_MAX`` stuck at 0                         no case places the SB late enough for EQ_RANGE
 =====  ========================================================  ====================================================
 
-The reset sweeps were given Verilator's random-reset plusargs after this run,
-which is aimed at survivors 104 and 106.
-
+The reset sweeps were then given Verilator's random-reset plusargs, and the
+commands run an SB_ONLY with the SB 1,150 samples later, which must end with
+EQ_RANGE. The mutant run after that change caught survivor 110 (the late
+EQ_RANGE bound) and left the other six, renumbered 105 and 107 for the two
+registers without reset, so a random start state alone does not reach them.
+The ten runs then took 44 s of simulation together, over the 40 s aimed at.
 
 8 Not Covered
 =============

@@ -755,7 +755,7 @@ module serang_acq_tb;
     if (sample_enable && sample_phase == 0) begin
       rx_valid = 1'b1;
       rx_index = sample_next;
-      if (sample_next + sample_skip < sample_loaded) begin
+      if (sample_next + sample_skip >= 0 && sample_next + sample_skip < sample_loaded) begin
         rx_i = sample_words[sample_next + sample_skip][11:0];
         rx_q = sample_words[sample_next + sample_skip][23:12];
       end
@@ -1857,6 +1857,25 @@ module serang_acq_tb;
     if (handoff_beats.size() != 0 || soft_values.size() != 0)
       fail("stream output after the timing record of an EQ_RANGE failure");
     recover();
+
+    // SB_ONLY with the SB 1,150 samples later, past p0 = 2,281 near the ring's end
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_SB_ONLY);
+    wait_core(24);
+    start_stream_at(1, -1150);
+    wait_end(35000, int_status);
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (int_status[2:0] !== 3'b110 || !value[ST_EQ_RANGE] || value[ST_RESULT])
+      fail($sformatf("SB near the ring's end: INT_STATUS 0x%08x STATUS 0x%08x, expected ERROR, TIMING, EQ_RANGE",
+                     int_status, value));
+    take_record(10, "EQ_RANGE late", record, ok);
+    if (ok && record[11:0] !== expect_line[15][11:0] + 12'd1150)
+      fail($sformatf("SB near the ring's end: p0 %0d, expected %0d", record[11:0], expect_line[15][11:0] + 1150));
+    if (handoff_beats.size() != 0 || soft_values.size() != 0)
+      fail("stream output after the timing record of a late EQ_RANGE failure");
+    recover();
     reg_write(REG_CONTROL, 32'h0);
   endtask
 
@@ -2620,19 +2639,19 @@ module serang_acq_tb;
     join_none
     case (test_name)
       "resets": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 150000;
         test_resets();
       end
       "reset_sweep": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 120000;
         test_reset_sweep();
       end
       "commands": begin
-        watchdog_cycles = 200000;
+        watchdog_cycles = 150000;
         test_commands();
       end
       "boundary": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 60000;
         test_case_run("boundary", 1);
         if (int'(expect_line[13][11:0]) % lags + 8 < lags)
           fail($sformatf("case boundary: the window at p0 %0d lies inside one pass of %0d lags", expect_line[13][11:0],
@@ -2642,24 +2661,24 @@ module serang_acq_tb;
                          int'(expect_line[13][11:0]) % lags, lags));
       end
       "late_fb": begin
-        watchdog_cycles = 250000;
+        watchdog_cycles = 150000;
         test_case_run("late_fb", 2);
         overrun_check();
       end
       "streams": begin
-        watchdog_cycles = 250000;
+        watchdog_cycles = 160000;
         test_streams();
       end
       "workload": begin
-        watchdog_cycles = 250000;
+        watchdog_cycles = 150000;
         test_workload();
       end
       "table": begin
-        watchdog_cycles = 600000;
+        watchdog_cycles = 60000;
         test_table();
       end
       "events": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 40000;
         test_events();
       end
       default: begin
