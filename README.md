@@ -29,8 +29,8 @@ target against its measured figure and the run that measured it.
 | Placed WNS within 5% of the period | -0.64 ns | -0.036 ns | runs/02, eeb5589 |
 | Full-frame search | 14,000 cycles | 13,845 cycles | bench test=workload, 20cb49d |
 | Handoff latency | 16 cycles | 16 cycles | bench test=workload, 20cb49d |
-| Bench | every run passes | 10 of 10 runs, 36 s | signoff bench, 20cb49d |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 7 survivors | signoff mutants, 20cb49d |
+| Bench | every run passes, 40 s aim | 10 of 10 runs, 44 s | signoff bench, cecdbb2 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | signoff mutants, cecdbb2 |
 | Cells | 38,000 planned, 76,000 ceiling | 71,225 at LAGS = 29 | runs/01, 52a92d2 |
 | Start utilization of the L | 46% | 45.93% (46.92% placed) | runs/02, eeb5589 |
 | Scan | 8 chains within one flip-flop | 887 to 888 flip-flops, 2 lockups, shift passes | scan stage, 356a582 |
