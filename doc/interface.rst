@@ -572,7 +572,7 @@ the ``clk`` cycle in which it occurs.
 The outcome wherever two requests meet is given below.
 
 =====================================================  ==============================================================
-Meeting                                                Outcome
+Requests                                               Outcome
 =====================================================  ==============================================================
 AXI read and AXI write ready in the same cycle         the write is performed first, so a read of the same address
                                                        returns the new value
