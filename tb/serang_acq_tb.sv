@@ -707,13 +707,13 @@ module serang_acq_tb;
     rst_n_previous = rst_n;
   end
 
-  // Expected correction of the timebase position, landing within the 40
-  // cycles after cycle first. Where the start event leaves the position at
-  // the freeze open by one quarter bit, the first slot strobe after the
-  // correction may settle on the other value.
+  // Expected correction of the timebase position, landing within the 300
+  // cycles after cycle first, since it may wait out a frame boundary. Where
+  // the start event leaves the position at the freeze open by one quarter
+  // bit, the first slot strobe after the correction settles on either.
   function automatic void expect_correction(input int qbits, input longint first, input int other);
     tb_q = ((tb_q + qbits) % 5000 + 5000) % 5000;
-    correction_until = first + 40;
+    correction_until = first + 300;
     correction_other = other;
   endfunction
 
@@ -1254,6 +1254,7 @@ module serang_acq_tb;
   bit          run_fn_taken;
   int          run_qbits;
   int          run_frames;
+  bit          run_frames_open;
   int          run_latency;
   int          run_search_cycles;
 
@@ -1394,12 +1395,18 @@ module serang_acq_tb;
 
     // The timebase moves back by Qsb, and the frame count is the number of
     // whole frames from the SB's first symbol to the load.
+    // The load follows the frame number by at most about 240 cycles, so a
+    // frame boundary of the corrected timebase within 4 quarter bits after
+    // it leaves the count open by one.
     qf = tb_q_history[run_z_low % HISTORY];
     qbits_low = -(((qf - x) % 5000 + 5000) % 5000);
     frames_low = (x + 5000 * frame_strobes_between(run_z_low, fn_at) + q_fn - qf) / 5000;
+    run_frames_open = (x + 5000 * frame_strobes_between(run_z_low, fn_at) + q_fn - qf) % 5000 >= 4995;
     qf = tb_q_history[run_z_high % HISTORY];
     qbits_high = -(((qf - x) % 5000 + 5000) % 5000);
     frames_high = (x + 5000 * frame_strobes_between(run_z_high, fn_at) + q_fn - qf) / 5000;
+    run_frames_open = run_frames_open
+                      || (x + 5000 * frame_strobes_between(run_z_high, fn_at) + q_fn - qf) % 5000 >= 4995;
   endtask
 
   // Every result of the run against the case.
@@ -1483,6 +1490,12 @@ module serang_acq_tb;
     pick = (value === 32'(-qbits[1]) && qbits[0] != qbits[1]) ? 1 : 0;
     run_qbits = -qbits[pick];
     run_frames = frames[pick];
+    if (run_frames_open) begin
+      logic [31:0] fn_result;
+      reg_read(REG_FN_RESULT, fn_result);
+      if (fn_result[31:24] == 8'(run_frames + 1))
+        run_frames = run_frames + 1;
+    end
     if (expect_fn_ok) begin
       if (value !== 32'(run_qbits))
         fail($sformatf("%s: SB_QBIT %0d, expected %0d", what, value, run_qbits));
@@ -2280,16 +2293,18 @@ module serang_acq_tb;
   // --------------------------------------------------------------------------
 
   // Judges a sticky event bit after a W1C write whose response was first
-  // valid in core cycle written. The bit is set 3 to 5 axi_clk cycles after
-  // the event, so it must survive a clear that came before that window and
-  // must be gone after a clear that came after it. Slack widens the window
-  // for an event whose own cycle is known only within that many cycles.
+  // valid in core cycle written, so that the write took effect at the edge
+  // that ended cycle written - 2. The event sets its bit at the first
+  // axi_clk edge after its cycle, so the bit must survive a clear at or
+  // before that edge and must be gone after a later one. Slack widens the
+  // window for an event whose own cycle is known only within that many
+  // cycles.
   function automatic void judge_event_bit(input logic seen, input longint event_cycle, input int slack,
                                           input longint written, input string what);
-    if (written <= event_cycle + 3 && seen !== 1'b1)
+    if (written <= event_cycle + 2 && seen !== 1'b1)
       fail($sformatf("%s event of cycle %0d lost: cleared by the write answered in cycle %0d", what, event_cycle,
                      written));
-    if (written > event_cycle + slack + 14 && seen !== 1'b0)
+    if (written > event_cycle + slack + 4 && seen !== 1'b0)
       fail($sformatf("%s event of cycle %0d seen again after the clear answered in cycle %0d", what, event_cycle,
                      written));
   endfunction
