@@ -49,19 +49,21 @@ set trunk_segment 1100.0
 # group buffers of a region on its first-level buffer. A gate whose
 # registers are many or far apart drives leaf buffers and hangs on a group
 # buffer. Each level is split until its estimated load fits the column
-# below, which keeps every slew under 0.45 ns at ss.
+# below, which keeps every slew under 0.45 ns at ss. Leaves and mids drive
+# register clock pins, so their loads keep those pins under 0.15 ns at tt.
 #   level   cell          loads  load (pF)
 set tree_levels {
-  leaf    clkbuf_4        16     0.05
-  mid     clkbuf_16       20     0.12
+  leaf    clkbuf_8        16     0.05
+  mid     clkbuf_16       20     0.10
   area    clkbuf_16       8      0.20
   group   clkbuf_16       0      0.22
 }
 
-# A clock gate drives up to gate_fanout registers itself, if their load
-# stays within a mid's, and leaf buffers otherwise.
-set gate_fanout 20
-set gate_cap    0.07
+# A clock gate drives up to gate_fanout registers itself, and leaf buffers
+# otherwise. The sdlclkp_4 output reaches 0.15 ns at tt near 0.045 pF, so
+# its own load stays under 0.04 pF.
+set gate_fanout 12
+set gate_cap    0.04
 
 # The first-level buffer drives the group buffers of the four quarters of
 # its region, and of more parts where a quarter would load its group buffer
