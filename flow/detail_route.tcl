@@ -20,15 +20,20 @@ foreach net [[ord::get_db_block] getNets] {
 set input  [open [file join $build_dir 7_global_route.guide]]
 set output [open [file join $build_dir 8_detail_route.guide] w]
 set moved 0
+set trunk_boxes {}
 set net_name ""
 while {[gets $input line] >= 0} {
   set fields [split [string trim $line]]
   if {[llength $fields] == 1 && $line ni {( )}} {
     set net_name [lindex $fields 0]
     set is_trunk [expr {[lsearch -exact $trunk_names $net_name] >= 0}]
-  } elseif {[llength $fields] == 5 && [lindex $fields 4] eq "met5" && !$is_trunk} {
-    set line [join [lreplace $fields 4 4 met3]]
-    incr moved
+  } elseif {[llength $fields] == 5 && [lindex $fields 4] eq "met5"} {
+    if {$is_trunk} {
+      lappend trunk_boxes [lrange $fields 0 3]
+    } else {
+      set line [join [lreplace $fields 4 4 met3]]
+      incr moved
+    }
   }
   puts $output $line
 }
@@ -73,7 +78,7 @@ set ratio_margin 30
 # One pass only. After its incremental reroute the global router works from
 # the routes stored in the database, which show many times the violations
 # of the guide file, and further passes would place diodes for those. The
-# rounds after detailed routing judge the real wires.
+# antenna stage after detailed routing judges the real wires.
 repair_antennas $diode_cell -iterations 1 -ratio_margin $ratio_margin
 check_placement -verbose
 global_connect
@@ -85,8 +90,8 @@ note "antenna repair on global routes"
 
 # The detailed router reads only the signal range of set_routing_layers
 # and stops on a guide above it, so the range is opened to met5 for the
-# trunk nets that the global router put there. Every other net keeps to
-# the layers of its guides.
+# trunk nets that the global router put there. Every other net is kept off
+# met5 by obstructions beside the trunks' guides.
 set_routing_layers -signal met1-met5 -clock $trunk_layers
 set route_end_iter 40
 set route_args [list \
@@ -94,65 +99,22 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose 1]
 
+source flow/met5_keepout.tcl
+set keepout [met5_keepout_create $trunk_boxes]
 detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] {*}$route_args
+met5_keepout_remove $keepout
 note "detailed route"
-
-# The routed database is kept before the antenna rounds, which can stop in
-# the global router (GRT-0183 after 2,966 diodes in the first full run).
-write_stage_db 8_detail_route
-
-# ----------------------------------------------------------------------------
-# Antenna rounds
-# ----------------------------------------------------------------------------
-
-# Diodes go in only where the routed wires still break the rule, and each
-# round routes again around them.
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
-  note "antenna check $round: $violations nets"
-  if {$violations == 0} break
-  if {[catch {
-    repair_antennas $diode_cell -ratio_margin $ratio_margin
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc [file join $report_dir 8_route_drc_round_$round.rpt] {*}$route_args
-  } message]} {
-    note "antenna round $round stopped: $message"
-    puts "The database of the detailed route stands, with its antenna violations."
-    exit 1
-  }
-  note "antenna repair and route $round"
-}
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-set drc_file [file join $report_dir 8_route_drc.rpt]
-if {[info exists round] && [file exists [file join $report_dir 8_route_drc_round_[expr {$round - 1}].rpt]]} {
-  set drc_file [file join $report_dir 8_route_drc_round_[expr {$round - 1}].rpt]
-}
-set channel [open $drc_file]
+set channel [open [file join $report_dir 8_route_drc.rpt]]
 set drc_count [regexp -all {violation type} [read $channel]]
 close $channel
-note "router violations left: $drc_count ([file tail $drc_file])"
+note "router violations left: $drc_count"
 
 set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_antennas.txt]]
-set diodes [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $diode_cell]]
-note "after routing: $antenna_nets antenna nets, $diodes diodes"
+note "after routing: $antenna_nets antenna nets"
 
 write_stage_db 8_detail_route
-
-# Parasitics of the routed wires. Guides read from a file give no estimate,
-# so the stage is timed on an extraction, which the final stage repeats.
-set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir 8_detail_route.spef]
-read_spef [file join $build_dir 8_detail_route.spef]
-
-set stage_report [file join $report_dir 8_detail_route_timing.txt]
-report_stage 8_detail_route_timing
-tee -file $stage_report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-note "reports"

@@ -16,7 +16,12 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# The constant on test_mode keeps buffer_ports and repair off its net,
+# which runs from the south edge to the clock muxes and reset bypasses, so
+# the net is repaired with the pin free.
+unset_case_analysis [get_ports test_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Setup repair

@@ -1,0 +1,130 @@
+# ============================================================================
+# met5_keepout.tcl : met5 keep-out and rerouting on a routed database
+# ============================================================================
+
+# The detailed router needs met5 in its signal range for the trunks, and
+# then takes met5 for a few signal and tree nets despite their guides. While
+# it works, met5 is obstructed everywhere except in corridors along the
+# trunks, each box widened by keepout_margin.
+set keepout_margin 4.0
+set keepout_band   20.0
+
+# Boxes are {x0 y0 x1 y1} in database units.
+proc met5_keepout_create {trunk_boxes} {
+  global keepout_margin keepout_band
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer met5]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($keepout_margin * $units)}]
+  set band   [expr {round($keepout_band * $units)}]
+  set core   [$block getCoreArea]
+  set obstructions {}
+  for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $band} {
+    set y1 [expr {min($y0 + $band, [$core yMax])}]
+    set cuts {}
+    foreach box $trunk_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 + $margin <= $y0 || $by0 - $margin >= $y1} continue
+      lappend cuts [list [expr {$bx0 - $margin}] [expr {$bx1 + $margin}]]
+    }
+    set x [$core xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if {$cx0 > $x} {
+        lappend obstructions [odb::dbObstruction_create $block $layer $x $y0 $cx0 $y1]
+      }
+      set x [expr {max($x, $cx1)}]
+    }
+    if {$x < [$core xMax]} {
+      lappend obstructions [odb::dbObstruction_create $block $layer $x $y0 [$core xMax] $y1]
+    }
+  }
+  puts "met5 keep-out: [llength $obstructions] obstructions beside [llength $trunk_boxes] trunk boxes"
+  return $obstructions
+}
+
+proc met5_keepout_remove {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# met5 boxes of a net's routed wires, in database units
+proc met5_wire_boxes {net} {
+  set boxes {}
+  if {[$net getWire] eq "NULL"} {
+    return $boxes
+  }
+  set iterator   [odb::new_dbWirePathItr]
+  set path       [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $iterator
+  return $boxes
+}
+
+proc met5_trunk_wire_boxes {} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend boxes {*}[met5_wire_boxes $net]
+    }
+  }
+  return $boxes
+}
+
+# Nets other than trunks and straps that hold met5 wires
+proc met5_stray_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
+    if {[llength [met5_wire_boxes $net]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route on a routed database
+# ----------------------------------------------------------------------------
+
+# Reading back its own wires, the detailed router stops with DRT-1010 on a
+# few dozen nets whose segments carry an end extension. Those nets lose
+# their wires and the route starts again.
+proc route_again {name args} {
+  global report_dir
+  set block [ord::get_db_block]
+  set log [file join $report_dir ${name}_route.log]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set command [list detailed_route -output_drc [file join $report_dir ${name}_drc.rpt] {*}$args]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set channel [open $log]
+    set nets [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $channel]]
+    close $channel
+    set names [lsort -unique [lmap {match net} $nets {set net}]]
+    if {![llength $names]} {
+      error $message
+    }
+    puts "detailed route stopped on [llength $names] nets with extended segments, their wires are removed"
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route stopped again after removing the wires of extended segments"
+}
