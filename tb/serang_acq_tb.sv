@@ -2156,7 +2156,11 @@ module serang_acq_tb;
 
     reset_all();
     check_id();
-    table_fill(4);
+
+    // Every table word is written first, because the closing check reads
+    // all 256 and the SRAM starts with unknown contents.
+    for (int c = 0; c < 16; c++)
+      table_fill(c);
 
     // sample reset in the ring step and AXI reset in the search, in one ACQUIRE
     load_case("workload");
