@@ -65,7 +65,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set_routing_layers -signal met1-met5 -clock met4-met5
   set keepout [met5_keepout_create [met5_trunk_wire_boxes]]
-  route_again 8_3_antenna_$round -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1
+  if {$round == 1} {
+    clear_extended_wires
+  }
+  detailed_route -output_drc [file join $report_dir 8_3_antenna_drc_$round.rpt] \
+    -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1
   met5_keepout_remove $keepout
   note "detailed route $round"
 }

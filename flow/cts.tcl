@@ -61,16 +61,24 @@ set tree_levels {
 
 # A clock gate drives up to gate_fanout registers itself, and leaf buffers
 # otherwise. The sdlclkp_4 output reaches 0.15 ns at tt near 0.045 pF, so
-# its own load stays under 0.04 pF.
-set gate_fanout 12
-set gate_cap    0.04
+# its own load stays under 0.04 pF. Leaves spread over a wide bank loaded
+# some gates to 0.15 pF and 1.0 ns at ss, so they move toward their gate
+# until it sees gate_leaf_cap (about 0.6 ns at ss), by at most leaf_reach
+# um. That adds about 0.02 pF to a leaf and keeps its registers near
+# 0.23 ns at ss.
+set gate_fanout   12
+set gate_cap      0.04
+set gate_leaf_cap 0.07
+set leaf_reach    100.0
 
 # The first-level buffer drives the group buffers of the four quarters of
 # its region, and of more parts where a quarter would load its group buffer
 # with more than the limit. The group buffers then move toward it until its
-# estimated load is within tap_cap (pF).
+# estimated load is within tap_cap (pF). The hub's first-level buffer
+# reached 0.46 ns of slew at ss with 0.20 pF estimated, so the estimate
+# keeps a 10% margin.
 set group_parts 4
-set tap_cap     0.20
+set tap_cap     0.18
 
 # Region seeds in um from the core's southwest corner. Loads go to the
 # nearest seed, and each seed moves to the weighted centre of its loads.
@@ -181,6 +189,35 @@ proc centre {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
+# Moves each load's buffer toward the driver at (x, y) along the line to it,
+# by one scale for all, until the estimated load is within cap, and returns
+# the scale and the load before the move. No buffer moves more than reach
+# um, since the wire it leaves behind loads its own output.
+proc pull_toward {x y loads cap {reach 1e9}} {
+  global pin_cap_pf
+  set xs   [concat $x [lmap load $loads {lindex $load 1}]]
+  set ys   [concat $y [lmap load $loads {lindex $load 2}]]
+  set pins [expr {[llength $xs] * $pin_cap_pf}]
+  set load [group_cap $xs $ys]
+  set scale [expr {$load > $cap ? max(0.0, ($cap - $pins) / ($load - $pins)) : 1.0}]
+  set far 0.0
+  foreach load_x $xs load_y $ys {
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$far > $reach} {
+    set scale [expr {max($scale, 1.0 - $reach / $far)}]
+  }
+  foreach item $loads {
+    lassign $item iterm load_x load_y
+    set inst  [$iterm getInst]
+    set width [um [[$inst getMaster] getWidth]]
+    set load_x [expr {$x + $scale * ($load_x - $x)}]
+    set load_y [expr {$y + $scale * ($load_y - $y)}]
+    $inst setLocation [dbu [expr {$load_x - $width / 2.0}]] [dbu $load_y]
+  }
+  return [list $scale $load]
+}
+
 # Buffer inputs start on placeholder nets, which are removed once the input
 # is joined to its driver.
 proc join_load {iterm net} {
@@ -237,11 +274,12 @@ proc gate_registers {inst} {
   return [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
 }
 
+# The gate's own pin counts, since a gate placed away from its registers
+# drives the wire to them as well.
 proc gate_load {inst} {
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
     lassign [pin_location $iterm] x y
     lappend xs $x
     lappend ys $y
@@ -291,21 +329,45 @@ foreach load [concat $flop_loads $gate_loads $large_gates $macro_pins $mux_pins]
 # Free registers of the port net
 set area_loads [buffer_groups clk mid $flop_loads]
 
-# Registers behind a large gate hang on leaf buffers below the gate.
+# Registers behind a large gate hang on leaf buffers below the gate, and
+# gates behind it hang on it directly. Where the leaves still load the gate
+# past gate_leaf_cap, a buffer beside the gate drives them.
 proc buffer_gate {inst} {
-  global gate_index
+  global gate_index gate_leaf_cap leaf_reach pin_cap_pf branch_cell
   set gclk_net [[$inst findITerm GCLK] getNet]
-  set loads {}
+  set loads  {}
+  set nested {}
   foreach iterm [$gclk_net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[is_gate [$iterm getInst]]} {
+      lappend nested [$iterm getInst]
+      continue
+    }
     lassign [pin_location $iterm] x y
     lappend loads [list $iterm $x $y 1]
     $iterm disconnect
   }
-  foreach leaf [buffer_groups clk_gate$gate_index leaf $loads] {
-    join_load [lindex $leaf 0] $gclk_net
-  }
+  set index $gate_index
   incr gate_index
+
+  set leaves [buffer_groups clk_gate$index leaf $loads]
+  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
+  lassign [pull_toward $gate_x $gate_y $leaves $gate_leaf_cap $leaf_reach] scale load
+  set pins [expr {([llength $leaves] + 1) * $pin_cap_pf}]
+  set leaf_net $gclk_net
+  if {$pins + $scale * ($load - $pins) > $gate_leaf_cap} {
+    set driver [add_buffer clk_gate${index}_driver $branch_cell $gate_x $gate_y $gclk_net]
+    set leaf_net [[$driver findITerm X] getNet]
+  }
+  foreach leaf $leaves {
+    join_load [lindex $leaf 0] $leaf_net
+  }
+
+  foreach gate $nested {
+    if {[is_large_gate $gate]} {
+      buffer_gate $gate
+    }
+  }
 }
 
 set gate_index 0
@@ -455,19 +517,9 @@ dict for {region list} $members {
   # Group buffers at their groups' centres loaded the first-level buffer of
   # a wide region to 0.5 pF and 0.77 ns of slew. They move toward it along
   # the line to their centres, so that the group nets take that wire.
-  set xs   [concat $tap_x [lmap group $groups {lindex $group 1}]]
-  set ys   [concat $tap_y [lmap group $groups {lindex $group 2}]]
-  set pins [expr {[llength $xs] * $pin_cap_pf}]
-  set tap_load [group_cap $xs $ys]
-  set scale [expr {$tap_load > $tap_cap ? max(0.0, ($tap_cap - $pins) / ($tap_load - $pins)) : 1.0}]
+  lassign [pull_toward $tap_x $tap_y $groups $tap_cap] scale tap_load
   foreach group $groups {
-    lassign $group iterm x y
-    set inst  [$iterm getInst]
-    set width [um [[$inst getMaster] getWidth]]
-    set x [expr {$tap_x + $scale * ($x - $tap_x)}]
-    set y [expr {$tap_y + $scale * ($y - $tap_y)}]
-    $inst setLocation [dbu [expr {$x - $width / 2.0}]] [dbu $y]
-    join_load $iterm $tap_net
+    join_load [lindex $group 0] $tap_net
   }
   set registers 0
   foreach load $list {
@@ -521,11 +573,11 @@ foreach net $trunk_nets {
 # axi_clk and sample_clk trees
 # ----------------------------------------------------------------------------
 
-# Below each clock multiplexer, free registers hang on mids, and mids and
-# small gates on area buffers as in the core tree. A buffer beside the
-# multiplexer drives the area buffers, since its own output is weak, and
-# stands where the core tree has its group buffer. Large gates hang on that
-# buffer beside the area buffers, as on a group buffer in the core tree.
+# Below each clock multiplexer, free registers hang on mids, mids and small
+# gates on area buffers, and area buffers and large gates on group buffers,
+# as in the core tree. A buffer beside the multiplexer drives the group
+# buffers, since its own output is weak. Area buffers and large gates on
+# that buffer alone loaded it to 0.6 ns of slew at ss.
 foreach {mux prefix} {u_axi_clk_mux.u_cell clk_axi_domain u_smp_clk_mux.u_cell clk_sample_domain} {
   set mux_net [[[$block findInst $mux] findITerm X] getNet]
   set loads {}
@@ -553,11 +605,11 @@ foreach {mux prefix} {u_axi_clk_mux.u_cell clk_axi_domain u_smp_clk_mux.u_cell c
   lassign [[$block findInst $mux] getLocation] x y
   set root [add_buffer ${prefix}_root sky130_fd_sc_hd__clkbuf_16 [um $x] [um $y] $mux_net]
   set root_net [[$root findITerm X] getNet]
-  foreach area [buffer_groups $prefix area [concat $mids $gates]] {
-    join_load [lindex $area 0] $root_net
-  }
-  foreach gate $large_loads {
-    [lindex $gate 0] connect $root_net
+  set areas  [buffer_groups $prefix area [concat $mids $gates]]
+  set groups [buffer_groups $prefix group [concat $areas $large_loads] $group_parts]
+  pull_toward [um $x] [um $y] $groups $tap_cap
+  foreach group $groups {
+    join_load [lindex $group 0] $root_net
   }
   puts "[$mux_net getName]: [llength $loads] registers on mids, [llength $gates] small gates, [llength $large_loads] large gates"
 }
@@ -691,26 +743,33 @@ proc mean_arrival {names} {
 
 # Regions with short branches arrive early. Buffers ahead of their
 # first-level buffers bring each region's mean register arrival to within
-# one step of the slowest region's.
+# one step of the slowest region's, unless the region's latest register
+# would then pass the latest of the tree. A buffer there adds up to 0.4 ns
+# at ss.
 set region_sinks [dict create]
 foreach region [dict keys $members] {
   dict set region_sinks $region [tree_sinks [[[$block findInst clk_tap_$region] findITerm X] getNet]]
 }
-set balance_cell sky130_fd_sc_hd__clkbuf_8
-set balance_step 0.15
+set balance_cell  sky130_fd_sc_hd__clkbuf_8
+set balance_step  0.15
+set balance_delay 0.40
 set slowest ""
 for {set round 0} {$round < 8} {incr round} {
   set means [dict create]
+  set lates [dict create]
   dict for {region pins} $region_sinks {
-    dict set means $region [mean_arrival $pins]
+    set values [lmap pin $pins {get_property [find_pin $pin] arrival_max_rise}]
+    dict set means $region [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+    dict set lates $region [tcl::mathfunc::max {*}$values]
   }
+  set latest [tcl::mathfunc::max {*}[dict values $lates]]
   if {$slowest eq ""} {
     set slowest [tcl::mathfunc::max {*}[dict values $means]]
   }
   puts "region balance $round: [join [lmap {region mean} $means {format "%s %.3f" $region $mean}] {, }]"
   set moved 0
   dict for {region mean} $means {
-    if {$slowest - $mean < $balance_step} continue
+    if {$slowest - $mean < $balance_step || [dict get $lates $region] + $balance_delay > $latest} continue
     set tap [$block findInst clk_tap_$region]
     lassign [$tap getLocation] x y
     insert_buffer -buffer_cell $balance_cell -net [[[$tap findITerm A] getNet] getName] \
@@ -757,7 +816,9 @@ puts "crossing registers: [llength $core_side] on core_clk, [llength $axi_side] 
 set axi_port_net [[$block findBTerm axi_clk] getNet]
 lassign [[$block findInst u_axi_clk_mux.u_cell] getLocation] axi_x axi_y
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
-set fine_step   0.15
+
+# The clkbuf_2 adds about 0.2 ns, so it goes in from half of that.
+set fine_step   0.10
 
 # The delay cell adds about 0.95 ns at ss. It goes in only where the gap is
 # larger, since below that it leaves axi_clk later than core_clk.
@@ -773,6 +834,87 @@ for {set step 0} {$step < 16} {incr step} {
     -buffer_name clk_axi_delay_$step
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Group balance
+# ----------------------------------------------------------------------------
+
+# Group buffers at different distances from their first-level buffer differ
+# by up to 0.3 ns within a region, and the axi_clk groups differ in the same
+# way once the delay cells are in. A group still one step earlier than the
+# slowest region gets a buffer of its own ahead of it, unless its latest
+# register would then pass the latest of the tree.
+set group_drivers [lmap region [dict keys $members] {string cat clk_tap_ $region}]
+lappend group_drivers clk_axi_domain_root
+set group_sinks [dict create]
+foreach driver $group_drivers {
+  foreach iterm [[[[$block findInst $driver] findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    dict set group_sinks [$inst getName] [tree_sinks [[$inst findITerm X] getNet]]
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  set arrivals [dict create]
+  dict for {name pins} $group_sinks {
+    dict set arrivals $name [lmap pin $pins {get_property [find_pin $pin] arrival_max_rise}]
+  }
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $arrivals]]]
+  set added 0
+  dict for {name values} $arrivals {
+    set mean [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+    set late [tcl::mathfunc::max {*}$values]
+    if {$slowest - $mean < $balance_step || $late + $balance_delay > $latest} continue
+    set group [$block findInst $name]
+    lassign [$group getLocation] x y
+    set buffer [add_buffer clk_balance_${name}_$round $balance_cell [expr {[um $x] - 10.0}] [um $y] [[$group findITerm A] getNet]]
+    [$group findITerm A] disconnect
+    [$group findITerm A] connect [[$buffer findITerm X] getNet]
+    incr added
+  }
+  puts [format "group balance %d: %d buffers, latest register %.3f ns" $round $added $latest]
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+# A branch whose earliest register still arrives more than skew_window
+# before the latest register of the tree gets a buffer ahead of it, under
+# the same condition. Where its own latest register stands in the way, its
+# branches one level down are looked at instead.
+proc lift_branches {net} {
+  global latest skew_window balance_delay balance_cell lifted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set output [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set values [lmap pin [tree_sinks [$output getNet]] {get_property [find_pin $pin] arrival_max_rise}]
+    if {![llength $values] || [tcl::mathfunc::min {*}$values] > $latest - $skew_window} continue
+    if {[tcl::mathfunc::max {*}$values] + $balance_delay > $latest} {
+      lift_branches [$output getNet]
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set buffer [add_buffer clk_lift_$lifted $balance_cell [expr {$x - 6.0}] $y [$iterm getNet]]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+    incr lifted
+  }
+}
+
+# A buffer ahead of a lightly loaded branch adds only 0.25 ns, so a second
+# round follows the first.
+set skew_window 0.55
+set lifted 0
+for {set round 0} {$round < 2} {incr round} {
+  foreach name [dict keys $group_sinks] {
+    lift_branches [[[$block findInst $name] findITerm X] getNet]
+  }
+  puts [format "branches lifted after round %d: %d, latest register %.3f ns" $round $lifted $latest]
+  estimate_parasitics -placement
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -164,7 +164,9 @@ dict for {name rule} $trunk_rules {
 # detailed route stage, and met5 is obstructed beside them.
 set_routing_layers -signal met1-met5 -clock met4-met5
 set keepout [met5_keepout_create [met5_trunk_wire_boxes]]
-route_again $output -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1
+clear_extended_wires
+detailed_route -output_drc [file join $report_dir ${output}_drc.rpt] \
+  -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1
 met5_keepout_remove $keepout
 write_stage_db $output
 

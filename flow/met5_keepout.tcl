@@ -99,32 +99,25 @@ proc met5_stray_nets {} {
 # Detailed route on a routed database
 # ----------------------------------------------------------------------------
 
-# Reading back its own wires, the detailed router stops with DRT-1010 on a
-# few dozen nets whose segments carry an end extension. Those nets lose
-# their wires and the route starts again.
-proc route_again {name args} {
-  global report_dir
-  set block [ord::get_db_block]
-  set log [file join $report_dir ${name}_route.log]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set command [list detailed_route -output_drc [file join $report_dir ${name}_drc.rpt] {*}$args]
-    if {![catch {tee -file $log $command} message]} {
-      return
-    }
-    set channel [open $log]
-    set nets [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} [read $channel]]
-    close $channel
-    set names [lsort -unique [lmap {match net} $nets {set net}]]
-    if {![llength $names]} {
-      error $message
-    }
-    puts "detailed route stopped on [llength $names] nets with extended segments, their wires are removed"
-    foreach net_name $names {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Reading back a routed database, the detailed router joins a segment that
+# ends in a wire extension to the segment before it, and stops with DRT-1010
+# on the diagonal that results. Every net with an extended segment loses its
+# wires before the router first reads the database, and is routed again.
+proc clear_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+      if {$op == 5} {
+        odb::dbWire_destroy $wire
+        incr cleared
+        break
       }
     }
   }
-  error "detailed route stopped again after removing the wires of extended segments"
+  puts "nets with extended segments routed again: $cleared"
+  return $cleared
 }
