@@ -200,7 +200,7 @@ check-trunk: $(BUILD_DIR)/7_global_route.odb
 # Routing, final database and views
 # ----------------------------------------------------------------------------
 
-.PHONY: detail_route eco antenna final gds views netlist spef sdc lef lib
+.PHONY: detail_route final gds views netlist spef sdc lef lib
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
@@ -210,29 +210,7 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum
 
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
-# Timing repair of each mode on the routed wires, then antenna repair
-$(STAMPS)/eco_func.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/met5_keepout.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
-
-$(BUILD_DIR)/8_1_eco_func.odb: $(STAMPS)/eco_func.sum
-	ECO_MODE=func ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco_func $(RUN) $(OPENROAD) flow/eco.tcl
-
-$(STAMPS)/eco_shift.sum: $(BUILD_DIR)/8_1_eco_func.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/met5_keepout.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
-
-$(BUILD_DIR)/8_2_eco_shift.odb: $(STAMPS)/eco_shift.sum
-	ECO_MODE=shift ECO_INPUT=8_1_eco_func ECO_OUTPUT=8_2_eco_shift $(RUN) $(OPENROAD) flow/eco.tcl
-
-$(STAMPS)/antenna.sum: $(BUILD_DIR)/8_2_eco_shift.odb FORCE
-	@$(STAMP) $@ flow/antenna.tcl flow/met5_keepout.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
-
-$(BUILD_DIR)/8_3_antenna.odb: $(STAMPS)/antenna.sum
-	$(RUN) $(OPENROAD) flow/antenna.tcl
-
-eco: $(BUILD_DIR)/8_2_eco_shift.odb
-antenna: $(BUILD_DIR)/8_3_antenna.odb
-
-$(STAMPS)/final.sum: $(BUILD_DIR)/8_3_antenna.odb FORCE
+$(STAMPS)/final.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 $(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : antenna repair and detailed routing
+# detail_route.tcl : detailed routing, shift repair and antennas
 # ============================================================================
 
 source flow/common.tcl
@@ -41,9 +41,6 @@ close $input
 close $output
 puts "met5 guides moved to met3: $moved"
 read_guides [file join $build_dir 8_detail_route.guide]
-set ::clock_tree_built 1
-read_mode func
-free_test_pins
 set_dont_use $dont_use_cells
 
 set trunk_layers met4-met5
@@ -105,16 +102,177 @@ detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] {*}$route_arg
 met5_keepout_remove $keepout
 note "detailed route"
 
+# The database of the route stands before the repairs below.
+write_stage_db 8_0_route
+
+# ----------------------------------------------------------------------------
+# Shift repair on the routed wires
+# ----------------------------------------------------------------------------
+
+# The earlier stages repair func alone, since a session holds one mode's
+# constraints. Shift hold and removal are repaired here on the extracted
+# wires, in the router's own session: a router that reads back a routed
+# database in a new session joins segments that end in a wire extension to
+# the segment before them and stops with DRT-1010 on the diagonal.
+set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
+define_process_corner -ext_model_index 0 nom
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir 8_0_route.spef]
+set ::clock_tree_built 1
+read_mode shift
+foreach corner $flow_corners {
+  read_spef -corner $corner [file join $build_dir 8_0_route.spef]
+}
+report_stage 8_0_route_shift
+note "extraction and shift timing"
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+set block [ord::get_db_block]
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# The trunk rule stops the global router's incremental maze stage with
+# GRT-0183, so the trunks lose it while the global router works and get it
+# back before each detailed route.
+proc trunk_rules_off {} {
+  global block trunk_rules
+  set trunk_rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set trunk_rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+proc trunk_rules_on {} {
+  global block trunk_rules
+  dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+}
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+trunk_rules_off
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# Cells that kept their master are locked, so that legalization moves only
+# new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# A net is routed again where its pins changed, or where a cell on it is
+# new, resized or moved.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+foreach name [dict keys $changed] {
+  if {[dict exists $trunk_rules $name]} {
+    error "a trunk net changed in the shift repair: $name"
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+trunk_rules_on
+note "shift repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
+
+set_routing_layers -signal met1-met5 -clock $trunk_layers
+set keepout [met5_keepout_create $trunk_boxes]
+detailed_route -output_drc [file join $report_dir 8_route_drc_shift.rpt] {*}$route_args
+met5_keepout_remove $keepout
+note "detailed route after the shift repair"
+
+# ----------------------------------------------------------------------------
+# Antenna rounds on the routed wires
+# ----------------------------------------------------------------------------
+
+# Diodes go in only where the routed wires still break the rule, and each
+# round routes again around them.
+set drc_file [file join $report_dir 8_route_drc_shift.rpt]
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
+  note "antenna check $round: $violations nets"
+  if {$violations == 0} break
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  trunk_rules_off
+  repair_antennas $diode_cell -ratio_margin $ratio_margin
+  trunk_rules_on
+  check_placement -verbose
+  global_connect
+  set_routing_layers -signal met1-met5 -clock $trunk_layers
+  set keepout [met5_keepout_create $trunk_boxes]
+  set drc_file [file join $report_dir 8_route_drc_antenna_$round.rpt]
+  detailed_route -output_drc $drc_file {*}$route_args
+  met5_keepout_remove $keepout
+  note "antenna repair and route $round"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-set channel [open [file join $report_dir 8_route_drc.rpt]]
+set channel [open $drc_file]
 set drc_count [regexp -all {violation type} [read $channel]]
 close $channel
-note "router violations left: $drc_count"
+note "router violations left: $drc_count ([file tail $drc_file])"
 
 set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_antennas.txt]]
-note "after routing: $antenna_nets antenna nets"
+set stray [llength [met5_stray_nets]]
+set diodes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $diode_cell]]
+note "after routing: $antenna_nets antenna nets, $diodes diodes, $stray other nets on met5"
 
 write_stage_db 8_detail_route
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir 8_detail_route.spef]
+foreach corner $flow_corners {
+  read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
+}
+report_stage 8_detail_route_shift

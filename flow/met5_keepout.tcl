@@ -1,5 +1,5 @@
 # ============================================================================
-# met5_keepout.tcl : met5 keep-out and rerouting on a routed database
+# met5_keepout.tcl : met5 obstructions beside the clock trunks
 # ============================================================================
 
 # The detailed router needs met5 in its signal range for the trunks, and
@@ -93,31 +93,4 @@ proc met5_stray_nets {} {
     }
   }
   return $nets
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route on a routed database
-# ----------------------------------------------------------------------------
-
-# Reading back a routed database, the detailed router joins a segment that
-# ends in a wire extension to the segment before it, and stops with DRT-1010
-# on the diagonal that results. Every net with an extended segment loses its
-# wires before the router first reads the database, and is routed again.
-proc clear_extended_wires {} {
-  set decoder [odb::dbWireDecoder]
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 12} {
-      if {$op == 5} {
-        odb::dbWire_destroy $wire
-        incr cleared
-        break
-      }
-    }
-  }
-  puts "nets with extended segments routed again: $cleared"
-  return $cleared
 }

@@ -245,10 +245,7 @@ place         ``flow/place.tcl``         ``5_place.odb``         ``repair_design
 scan          ``flow/scan.tcl``          ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
 clock tree    ``flow/cts.tcl``           ``6_cts.odb``           trunk and clustered tree (clock tree document), region and ``axi_clk`` balance, setup and hold repair
 global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics, the design routed again
-detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  one antenna pass on the guides, met5 obstructed beside the trunks, detailed routing
-ECO, func     ``flow/eco.tcl``           ``8_1_eco_func.odb``    OpenRCX extraction, ``repair_design``, setup and hold repair in ``func``, incremental global and detailed route
-ECO, shift    ``flow/eco.tcl``           ``8_2_eco_shift.odb``   the same in ``shift``, hold and removal only
-antenna       ``flow/antenna.tcl``       ``8_3_antenna.odb``     up to three rounds of diodes on the routed wires and detailed routing
+detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  one antenna pass on the guides, detailed routing with met5 obstructed beside the trunks, ``shift`` repair on the extracted wires, up to three antenna rounds
 final         ``flow/final.tcl``         ``9_final.odb``         fill, netlists, OpenRCX extraction, abstract LEF
 GDS           ``flow/gds.py``            ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 ============  =========================  ======================  =========================================================================================================================================
@@ -262,21 +259,24 @@ one-period bound of the reset ports. The placement stage frees it for its
 electrical repair alone, since the constant keeps both port buffering and
 repair off its net. Signals are routed on met1 to met4, and met5 carries only
 power straps and clock trunks. Hold is repaired after the clock tree, again
-on routed parasitics, and once more in each mode on the extracted routed
-database.
+on routed parasitics. Hold and removal in ``shift`` are repaired only after
+detailed routing, on OpenRCX parasitics, since one session holds the
+constraints of one mode. The repair runs in the router's own session and
+is routed incrementally there, together with the antenna rounds. A router
+that reads back a routed database in a new session joins a segment that ends
+in a wire extension to the segment before it and stops with DRT-1010 on the
+resulting diagonal, and in a trial on the database of run 06 the incremental
+route that followed reported over 500,000 violations after its first
+iteration.
 
 The detailed router needs met5 in its signal range for the trunks, and the
 first routed run still put 24 other nets there despite their guides. Each
 detailed route therefore runs with met5 obstructions everywhere except in
 corridors 4 um either side of the trunks, and the obstructions are removed
-before the database is written. When the router reads back a routed
-database, it joins a segment that ends in a wire extension to the segment
-before it and stops with DRT-1010 on the resulting diagonal. The ECO and
-antenna stages therefore clear the wires of every net with an extended
-segment before their first detailed route, and those nets are routed again.
-The global router's incremental maze stage stops with GRT-0183 on the trunk
-rule, so the trunks lose the rule while the global router works in these
-stages and get it back before the detailed route.
+before the database is written. The global router's incremental maze stage
+stops with GRT-0183 on the trunk rule, so the trunks lose the rule while the
+global router works after detailed routing and get it back before each
+detailed route.
 
 3.2 Make Targets
 ~~~~~~~~~~~~~~~~
@@ -300,9 +300,7 @@ Target               Action
 ``test-floorplan``   ``check_floorplan`` on settings with a macro in the notch must fail
 ``scan``             the scan stage, ``check-floorplan-scan`` and ``check-scan`` check it
 ``global_route``     every stage through global route
-``detail_route``     detailed routing
-``eco``              timing repair of ``func`` and then ``shift`` on the routed database
-``antenna``          antenna rounds on the routed wires
+``detail_route``     detailed routing, ``shift`` repair and the antenna rounds
 ``final``            fill, netlists, extraction and abstract
 ``gds``, ``views``   the GDS, and the GDS with netlist, SPEF, LEF, SDC of each mode and Liberty of each corner
 ``signoff``          the views, the sign-off command and every project script (sign-off document)
