@@ -289,7 +289,16 @@ notch by an obstruction on every routing layer.
 The RTL is frozen at commit 99c4912, with the outline above. After freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The outline stays as it is across
-such a change.
+such a change. The changes made after freeze are listed below.
+
+=========  ==============================================================  ================================================================
+Unit       Change                                                          Reason
+=========  ==============================================================  ================================================================
+derotator  the x rounding constant of cycle 7 holds only its 3-bit count,  the sign-off rtl check started the two constant register bits
+           and its bits 4:3 are wired as 10                                from 0, a value that they never hold once loaded, and found six
+                                                                           end_x_8 bits different. Synthesis had already replaced both
+                                                                           bits by constants, and the function is unchanged
+=========  ==============================================================  ================================================================
 
 10 Implementation
 =================

@@ -314,7 +314,7 @@ module derotator (
   logic [11:7] dir_next_6;
   logic [2:0]  count_6;
   logic [11:7] dir_7;
-  logic [4:0]  round_x_7;
+  logic [2:0]  count_7;
   logic [4:0]  round_y_7;
 
   always_comb begin
@@ -337,10 +337,12 @@ module derotator (
     end
   end
 
-  // Rounding constants of cycle 7, with one carry for each subtracted term
+  // Rounding constants of cycle 7, with one carry for each subtracted term.
+  // The x constant is 16 plus a count of at most 5, so only the count is
+  // held and bits 4:3 are wired as 10.
   always_ff @(posedge phase_clk[12]) begin
     dir_7     <= dir_next_6;
-    round_x_7 <= 5'd16 + {2'b00, count_6};
+    count_7   <= count_6;
     round_y_7 <= 5'd21 - {2'b00, count_6};
   end
 
@@ -581,7 +583,7 @@ module derotator (
     end
   end
 
-  assign round_x = 18'(round_x_7);
+  assign round_x = {13'd0, 2'b10, count_7};
   assign round_y = 18'(round_y_7);
 
   logic [35:0] end_x_a;
