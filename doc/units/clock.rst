@@ -92,36 +92,47 @@ group   area buffers and large clock gates of a quarter  ``clkbuf_16``
 area    mid buffers, clock gates, SRAM clock buffers     ``clkbuf_16``
 mid     free registers                                   ``clkbuf_16``
 gate    its own registers, in a mid's place              ``sdlclkp_4``
-leaf    registers behind a large clock gate              ``clkbuf_4``
+leaf    registers behind a large clock gate              ``clkbuf_8``
 SRAM    one macro clock pin                              ``clkbuf_8``
 ======  ===============================================  ===================
 
 The first-level buffer drives the group buffers of the four quarters of its
 region. Where those at their groups' centres would load it with more than
-0.20 pF, they move toward it along the lines to their centres until the
-estimate is met, so that the group nets take that wire (design review S7). Below that, the loads of a level are split in two at the median of
+0.18 pF, they move toward it along the lines to their centres until the
+estimate is met, so that the group nets take that wire (design review S7).
+The hub's first-level buffer reached 0.46 ns of slew at 0.20 pF, hence the
+margin. Below that, the loads of a level are split in two at the median of
 their longer side until each group has few enough loads and an estimated
 load within the limit listed below. The estimate counts 3 fF for each pin
 and a Steiner estimate of the wire from the group's bounding box,
 (W + H)(0.5 + 0.25 sqrt(n)) for n pins, at the kit's 0.215 fF/um clock wire.
-Each buffer is placed at the centre of its group.
+Each buffer is placed at the centre of its group. The mid and leaf limits
+keep register clock pins under 0.15 ns at tt, the limit of the sign-off
+command.
 
 ======  ==========  ===========
 Level   Loads       Load limit
 ======  ==========  ===========
 area    8           0.20 pF
-mid     20          0.12 pF
+mid     20          0.10 pF
 leaf    16          0.05 pF
 ======  ==========  ===========
 
-A clock gate with more than 20 registers, or whose registers load it with
-more than 0.09 pF, is a large gate. Its registers hang on leaf buffers below
-it, and it hangs on a group buffer, so that its registers stay three levels
-below the first-level buffer. Below each clock multiplexer a ``clkbuf_16``
-beside the multiplexer drives area buffers, which drive the mids and small
-gates of the ``axi_clk`` or ``sample_clk`` registers in the same way, and
-the large gates, as a group buffer does in the core tree (design review
-S4).
+A clock gate with more than 12 registers, or whose pins, its own included,
+make more than 0.04 pF, is a large gate. The ``sdlclkp_4`` output reaches
+0.15 ns at tt near 0.045 pF. The registers of a large gate hang on leaf
+buffers below it, and it hangs on a group buffer, so that its registers stay
+three levels below the first-level buffer. Gates clocked by a large gate
+hang on it directly. The leaves of a gate whose registers spread over a
+wide bank loaded it with up to 0.15 pF, so they move toward the gate until
+it sees 0.07 pF, by at most 100 um, and where that is not enough a
+``clkbuf_16`` beside the gate drives them (16 gates in run 07).
+
+Below each clock multiplexer a ``clkbuf_16`` beside the multiplexer drives
+group buffers, which drive the area buffers and large gates of the
+``axi_clk`` or ``sample_clk`` registers in the same way as in the core tree
+(design review S4). With the area buffers on the ``clkbuf_16`` alone, its
+slew reached 0.6 ns at ss.
 
 2.2 Balance
 ~~~~~~~~~~~
@@ -129,16 +140,27 @@ S4).
 The regions arrive apart, since their trunk branches and sizes differ. The
 mean register arrival of each region is measured at the slow corner, and a
 ``clkbuf_8`` is placed ahead of the first-level buffer of each region that is
-more than 0.15 ns earlier than the slowest region, until none is. The added
-nets carry the trunk rule.
+more than 0.15 ns earlier than the slowest region, until none is. A region
+whose latest register would then pass the latest register of the tree is
+left as it is, since such a buffer adds up to 0.4 ns at ss. The added nets
+carry the trunk rule.
 
 ``axi_clk`` arrives with ``core_clk`` at the ports, and its tree is
 shallower. The core_clk and axi_clk registers that exchange data are found
 from the timing paths between the two clocks, and delay cells
-(``clkdlybuf4s50_2`` while the gap exceeds 0.6 ns, ``clkbuf_2`` after) are
+(``clkdlybuf4s50_2`` while the gap exceeds 0.9 ns, ``clkbuf_2`` after) are
 placed ahead of the ``axi_clk`` mux input until the axi_clk mean is within
-0.15 ns of the core_clk mean. They sit on the functional input only, so the
+0.10 ns of the core_clk mean. They sit on the functional input only, so the
 shift path through the mux is unchanged.
+
+Group buffers at different distances from their first-level buffer still
+differ by up to 0.3 ns within a region. In two rounds, a group more than
+0.15 ns earlier than the slowest region gets a ``clkbuf_8`` ahead of it, under
+the same condition on its latest register. Last, every branch below a group
+whose earliest register arrives more than 0.55 ns before the latest register
+of the tree gets a ``clkbuf_8`` ahead of it, or, where its own latest register
+stands in the way, its branches one level down do. This runs twice, since a
+buffer ahead of a lightly loaded branch adds only 0.25 ns.
 
 2.3 Repair
 ~~~~~~~~~~
