@@ -219,7 +219,9 @@ section 7, where the coverage and mutant checks ran beside them.
        stream restarted from line 0, and ``axi_aresetn`` in the search; ACQUIRE
        cut by ``rst_n`` after 1,200 samples (step 1), with accesses during the
        reset and HANDOFF in the first cycle after it; each reset alone and all
-       together at the minimum length, then every table word read back.
+       together at the minimum length, then every table word read back. Every
+       table word is written first, since the SRAM starts with unknown
+       contents at the gate level.
      - 2.3
    * - ``+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2``
      - Random start state, then ``axi_aresetn`` at 12 offsets of a CONTROL
