@@ -230,8 +230,11 @@ parasitics, so they are estimates. The cases found are listed below.
      - Hang the large gates of the ``axi_clk`` and ``sample_clk`` trees on
        the domain root, in an area buffer's place, as the core tree hangs
        them on its group buffers.
-     - ``make check-clocks`` (port registers to their mean). Not run on
-       these databases. Hold in ``shift`` is not covered yet.
+     - Fixed at commit 2ed522e: a group level below each multiplexer.
+       ``make clock-report`` on run 07 puts the ``axi_clk`` port registers
+       within 0.182 ns of their mean at ss in ``func``, and ``scan_clk``
+       port registers 0.723 ns from theirs in ``shift``, which is still
+       open.
    * - S5
      - The global route stops the ``axi_clk`` tree at
        ``clk_axi_domain_root`` by its exact name, but the clone step gave
@@ -266,7 +269,8 @@ parasitics, so they are estimates. The cases found are listed below.
      - Derive the segment length from the load with the pins at its end
        (under about 980 um for seven root drivers), or feed the two
        multiplexer branches from a repeater.
-     - ``make check-trunk`` (trunk driver load).
+     - ``make trunk-report``. Open: 0.216 pF on the extracted wires of
+       run 07.
    * - S7
      - The first-level buffers switch about 1.9 ns after ``clk`` at ss
        (``clk_tap_west`` at 1.93 ns, one balance cell included), and group,
@@ -282,8 +286,9 @@ parasitics, so they are estimates. The cases found are listed below.
      - The tree needs about 0.8 ns less. Drop the group level where the
        first-level buffer can drive the area buffers within 0.2 pF, and
        shorten the ``nw_arm`` branch instead of delaying the other regions.
-     - ``make check-clocks`` (insertion delay). Not run on these
-       databases.
+     - ``make clock-report``. Open: the balance of commit 2ed522e gives
+       3.805 ns of ``core_clk`` insertion and 0.898 ns of skew on the
+       extracted wires of run 07.
    * - S8
      - The flow now keeps ``test_mode`` at 0 in every repair, so no stage
        times ``shift``, in which the scan clock reaches the ``axi_clk`` and
@@ -296,7 +301,10 @@ parasitics, so they are estimates. The cases found are listed below.
      - medium
      - Repair hold with the ``shift`` constraints as a second scenario after
        the ``func`` repair, in the tree and global route stages.
-     - The sign-off timing check in ``shift`` at ff and ss. Not run yet.
+     - The sign-off timing check in ``shift``. The routing stage of commit
+       7c5cb2a repairs ``shift`` on the extracted wires, but run 07 was
+       signed off on the route before that repair, where removal misses by
+       1.571 ns at ss.
    * - S9
      - The derotator's datasheet (section 5.2.1) requires every consumer to
        register ``out_i`` and ``out_q`` without logic, but the equalizer's

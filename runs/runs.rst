@@ -20,10 +20,14 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 04   global route         c42d052     -0.269   -3.049    +0.038     0         -     -            ``04_clustered_clock_tree.rst``
 05   detailed route       c42d052     -        -         -          -         0     -            ``05_first_detailed_route.rst``
 06   sign-off             9998748     +0.174   0.000     -0.666     -         0     608,371      ``06_first_signoff.rst``
+07   clock tree           2ed522e     +0.085   0.000     +0.046     -         -     -            ``07_second_pass.rst``
+07   global route         2ed522e     -0.294   -3.917    +0.041     0         -     -            ``07_second_pass.rst``
+07   sign-off             7c5cb2a     +0.075   0.000     -1.571     -         0     620,454      ``07_second_pass.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
 
 (1) Cell area after the scan swap, before placement repair.
 
-Run 06's hold figure is the worst hold or removal slack of both modes, which
-lies in ``shift``. In ``func`` the worst hold slack is +0.020 ns at ff. Its
+The hold figures of runs 06 and 07 are the worst hold or removal slack of
+both modes, which lies in ``shift``. In run 07 the worst func hold slack is
++0.00002 ns at ff. In ``func`` the worst hold slack is +0.020 ns at ff. Its
 area is the sign-off command's cell area.

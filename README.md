@@ -16,39 +16,42 @@ channel decoder.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit 99c4912) and the
-outline is fixed. The flow takes it through scan stitching, a clock tree
-built by the flow's own clustering below the planned trunk, global routing
-with repair on routed parasitics, detailed routing, fill, extraction and the
-GDS, and the sign-off command has run on the routed database in both modes
-at every corner (runs/06). Every miss stands in `signoff/pending` with its
-figure. The table below gives each target against its measured figure and
-the run that measured it.
+The design is **not signed off**. The RTL is frozen (commit 99c4912, with
+one later change listed in specification section 9.2) and the outline is
+fixed. The flow takes it through scan stitching, a clock tree built by the
+flow's own clustering below the planned trunk, global routing with repair on
+routed parasitics, detailed routing with a `shift` repair and antenna rounds
+in the router's session, fill, extraction and the GDS. The sign-off command
+has run on the routed database of run 07 in both modes at every corner.
+That database is the route before the routing stage's `shift` repair and
+antenna rounds, which had not finished. Every miss stands in
+`signoff/pending` with its figure. The table below gives each target
+against its measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.174 ns (ss) | signoff slack, runs/06 |
-| Hold, func, every corner | >= 0 with 50 ps uncertainty | pass, ss +0.151 ns, tt +0.063 ns | signoff slack, timing report, runs/06 |
-| Hold and removal, shift | >= 0 | removal -0.666 ns, hold -0.177 ns at ss | signoff slack, runs/06 |
-| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, 45d06f9 |
-| Handoff latency | 16 cycles | 16 cycles | signoff bench, 45d06f9 |
-| Bench | every run passes, 40 s aim | 11 of 11 runs, 27 s | signoff bench, 45d06f9 |
-| Gate-level bench | every run on both netlists | 20 of 22, `test=resets` fails | signoff gatesim, runs/06 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, 45d06f9 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | signoff mutants, 45d06f9 |
-| Equivalence, structure, crossings | pass | pass; final netlist against RTL fails on 6 derotator bits | signoff, runs/06 |
-| Cells | 38,000 planned, 76,000 ceiling | 73,513 at LAGS = 29 | synthesis, 99c4912 |
+| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.075 ns (ss) | signoff slack, runs/07 |
+| Hold, func, every corner | >= 0 with 50 ps uncertainty | pass, ff +0.00002 ns, tt +0.061 ns | signoff slack, runs/07 |
+| Hold and removal, shift | >= 0 | removal -1.571 ns, hold -0.720 ns at ss (before the shift repair) | signoff slack, runs/07 |
+| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/07 |
+| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/07 |
+| Bench | every run passes, 40 s aim | 11 of 11 runs, 26.2 s | signoff bench, runs/07 |
+| Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim, runs/07 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/07 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | signoff mutants, runs/07 |
+| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/07 |
+| Cells | 38,000 planned, 76,000 ceiling | 73,545 at LAGS = 29 | signoff size, runs/07 |
 | Start utilization of the L | 46% | 45.99% | floorplan, 9998748 |
-| Scan | 8 chains within one flip-flop | 8 chains of 887 to 888, 2 lockups, shift passes | CI scan checks |
-| Clock insertion | 3.5 ns | 4.31 ns at ss, extracted | clock report, runs/06 |
-| Clock skew | 0.6 ns | 1.62 ns at ss, extracted | clock report, runs/06 |
-| Clock slew | 0.45 ns | 118 tree pins over at ss; registers 0.32 ns worst | clock report, runs/06 |
-| Trunk on met4 and met5 at double width | every segment | six short single-width segments; trunk driver 0.269 pF of 0.2 | trunk report, runs/06 |
-| Detailed route | no violation | 0 violations, 18 iterations | runs/05 and 06 |
-| Routing and layers | clean | signoff routing passes; 24 signal nets with met5 wires | runs/06 |
-| Antennas | clean | 694 nets over the ratio | signoff antenna, runs/06 |
-| Static IR drop | 2% per rail | pass | signoff ir, runs/06 |
-| Power | - | 82.6 mW on the workload run | signoff power, runs/06 |
+| Scan | 8 chains within one flip-flop | 8 chains of 914 to 915, 2 lockups, shift passes | scan stage, runs/07; CI scan checks |
+| Clock insertion | 3.5 ns | core_clk 3.805 ns, axi_clk 3.617 ns at ss, extracted | clock report, runs/07 |
+| Clock skew | 0.6 ns | 0.898 ns at ss, extracted | clock report, runs/07 |
+| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | 3 tree pins over at ss; registers 120 ps at tt | clock report and signoff clocks, runs/07 |
+| Trunk on met4 and met5 at double width | every segment | short single-width segments on two trunk nets; trunk driver 0.216 pF of 0.2 | trunk report, runs/07 |
+| Detailed route | no violation | 0 violations | signoff routing, runs/07 |
+| Routing and layers | clean, signals on met1 to met4 | signoff routing passes; 20 signal nets with met5 wires across the SRAMs | runs/07 |
+| Antennas | clean | 690 nets over the ratio (before the antenna rounds) | signoff antenna, runs/07 |
+| Static IR drop | 2% per rail | 0.04% | signoff ir, runs/07 |
+| Power | - | 84.8 mW on the workload run | signoff power, runs/07 |
 | LVS | clean | pass, 12 of 12 | signoff lvs, runs/06 |
 | DRC | clean | pass, 3 of 3 | signoff drc, runs/06 |
 
@@ -100,7 +103,8 @@ failed`.
 
 `make place image` builds the placed database and its picture under
 `build/serang_acq/`, and `make global_route`, `detail_route`, `final`, `gds`
-and `views` take it further. Each stage keeps a database and is rerun only
+and `views` take it further. `make signoff` has not yet run whole from a
+clean checkout; run 07 ran its steps by hand, as its record says. Each stage keeps a database and is rerun only
 when the content of its inputs changes. `THREADS` sets the thread count
 (default 8). `make signoff` builds the views, runs `signoff run
 signoff/serang_acq.toml` and every project script, and fails at the end if
