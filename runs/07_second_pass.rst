@@ -119,10 +119,24 @@ slack        fail (pending)  42 of 48, every miss in ``shift``; func setup +0.07
 clocks       pass            every item; register clock slew 120 ps at tt                   13 of 16
 electrical   fail (pending)  9 of 19, slew 327 pins at ss, capacitance 8 pins               7 of 19
 sdc          pass            24 of 24                                                       pass
+lvs          pass            12 of 12                                                       pass
 constrained  pass            19 of 19                                                       pass
 exceptions   pass            3 of 3                                                         pass
 goals        pass            2 of 2                                                         -
 ===========  ==============  =============================================================  ===============
+
+The derated timing report (``scripts/timing_report.tcl`` on the command's
+own extraction) agrees with the command::
+
+    func  ss_100C_1v60  setup WNS    0.075 TNS      0.000  hold WNS    0.191 TNS      0.000
+    func  tt_025C_1v80  setup WNS    3.654 TNS      0.000  hold WNS    0.061 TNS      0.000
+    func  ff_n40C_1v95  setup WNS    4.295 TNS      0.000  hold WNS    0.000 TNS      0.000
+    shift ss_100C_1v60  setup WNS   18.632 TNS      0.000  hold WNS   -1.490 TNS    -48.730
+    shift tt_025C_1v80  setup WNS   22.068 TNS      0.000  hold WNS   -0.917 TNS    -36.950
+    shift ff_n40C_1v95  setup WNS   22.885 TNS      0.000  hold WNS   -0.540 TNS    -16.732
+
+LVS passed 12 of 12 items on the GDS of this run, with the SRAMs as the
+kit's black boxes.
 
 The clocks check failed only on its pending row, which no longer had a miss
 under it, and the row was removed. The ``shift`` misses are larger than in

@@ -52,7 +52,7 @@ against its measured figure and the run that measured it.
 | Antennas | clean | 690 nets over the ratio (before the antenna rounds) | signoff antenna, runs/07 |
 | Static IR drop | 2% per rail | 0.04% | signoff ir, runs/07 |
 | Power | - | 84.8 mW on the workload run | signoff power, runs/07 |
-| LVS | clean | pass, 12 of 12 | signoff lvs, runs/06 |
+| LVS | clean | pass, 12 of 12 | signoff lvs, runs/07 |
 | DRC | clean | pass, 3 of 3 | signoff drc, runs/06 |
 
 The cell count is far above the planned 38,000 even at the bottom of the
