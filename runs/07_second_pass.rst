@@ -120,6 +120,7 @@ clocks       pass            every item; register clock slew 120 ps at tt       
 electrical   fail (pending)  9 of 19, slew 327 pins at ss, capacitance 8 pins               7 of 19
 sdc          pass            24 of 24                                                       pass
 lvs          pass            12 of 12                                                       pass
+drc          pass            3 of 3                                                         pass
 constrained  pass            19 of 19                                                       pass
 exceptions   pass            3 of 3                                                         pass
 goals        pass            2 of 2                                                         -
@@ -135,8 +136,10 @@ own extraction) agrees with the command::
     shift tt_025C_1v80  setup WNS   22.068 TNS      0.000  hold WNS   -0.917 TNS    -36.950
     shift ff_n40C_1v95  setup WNS   22.885 TNS      0.000  hold WNS   -0.540 TNS    -16.732
 
-LVS passed 12 of 12 items on the GDS of this run, with the SRAMs as the
-kit's black boxes.
+LVS passed 12 of 12 items on the GDS of this run after 1,217 s, with the
+SRAMs as the kit's black boxes, and the kit's DRC deck passed 3 of 3 items
+after 2,371 s. As in run 06 the deck did not look inside the SRAMs and did
+not check density.
 
 The clocks check failed only on its pending row, which no longer had a miss
 under it, and the row was removed. The ``shift`` misses are larger than in

@@ -53,7 +53,7 @@ against its measured figure and the run that measured it.
 | Static IR drop | 2% per rail | 0.04% | signoff ir, runs/07 |
 | Power | - | 84.8 mW on the workload run | signoff power, runs/07 |
 | LVS | clean | pass, 12 of 12 | signoff lvs, runs/07 |
-| DRC | clean | pass, 3 of 3 | signoff drc, runs/06 |
+| DRC | clean | pass, 3 of 3 | signoff drc, runs/07 |
 
 The cell count is far above the planned 38,000 even at the bottom of the
 `LAGS` range, because the trellis, FB detector and derotator came out at two
