@@ -172,7 +172,7 @@ CTS_INPUT   ?= 5_1_scan
 CLOCK_STAGE ?= 6_cts
 export CTS_INPUT
 
-.PHONY: cts global_route check-clocks check-trunk
+.PHONY: cts shift_hold global_route check-clocks check-trunk
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/$(CTS_INPUT).odb FORCE
 	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< -- $(CTS_INPUT)
@@ -182,7 +182,15 @@ $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sum
 
 cts: $(BUILD_DIR)/6_cts.odb
 
-$(STAMPS)/global_route.sum: $(BUILD_DIR)/6_cts.odb FORCE
+$(STAMPS)/shift_hold.sum: $(BUILD_DIR)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/shift_hold.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+
+$(BUILD_DIR)/6_1_shift.odb: $(STAMPS)/shift_hold.sum
+	$(RUN) $(OPENROAD) flow/shift_hold.tcl
+
+shift_hold: $(BUILD_DIR)/6_1_shift.odb
+
+$(STAMPS)/global_route.sum: $(BUILD_DIR)/6_1_shift.odb FORCE
 	@$(STAMP) $@ flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 $(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum

@@ -440,10 +440,10 @@ set trunk_nets [list $clock_net]
 
 # Repeaters split a run from (x0, y0) to (x1, y1), vertical leg first, so
 # that no driver sees more than one segment.
-proc add_run {prefix x0 y0 x1 y1 input_net} {
+proc add_run {prefix x0 y0 x1 y1 input_net {min_pieces 1}} {
   global trunk_segment trunk_nets trunk_cell
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set pieces [expr {max(1, int(ceil($length / $trunk_segment)))}]
+  set pieces [expr {max($min_pieces, int(ceil($length / $trunk_segment)))}]
   set net $input_net
   for {set piece 1} {$piece < $pieces} {incr piece} {
     set along [expr {$length * $piece / $pieces}]
@@ -466,7 +466,10 @@ set pin_x [um $pin_x]
 set drive_y [expr {$core_y0 + 5.0}]
 set trunk_net [[[add_buffer clk_trunk_0 $trunk_cell $pin_x $drive_y $clock_net] findITerm X] getNet]
 lappend trunk_nets $trunk_net
-set trunk_net [add_run clk_trunk $pin_x $drive_y $root_x $root_y $trunk_net]
+# The run from the clk pin to the root also carries the root drivers. In one
+# piece it was estimated at 0.192 pF and extracted at 0.216 pF in run 07,
+# over the plan's 0.2 pF, so it always gets a repeater halfway.
+set trunk_net [add_run clk_trunk $pin_x $drive_y $root_x $root_y $trunk_net 2]
 
 # One driver at the root for each branch and one first-level buffer at the
 # centre of each region. The area buffers below it follow the region's

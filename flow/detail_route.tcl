@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : detailed routing, shift repair and antennas
+# detail_route.tcl : detailed routing, repair on the extracted wires and antennas
 # ============================================================================
 
 source flow/common.tcl
@@ -126,25 +126,42 @@ note "detailed route"
 write_stage_db 8_0_route
 
 # ----------------------------------------------------------------------------
-# Shift repair on the routed wires
+# Repair on the routed wires
 # ----------------------------------------------------------------------------
 
-# The earlier stages repair func alone, since a session holds one mode's
-# constraints. Shift hold and removal are repaired here on the extracted
-# wires, in the router's own session: a router that reads back a routed
-# database in a new session joins segments that end in a wire extension to
-# the segment before them and stops with DRT-1010 on the diagonal.
+# The stages before repair the functional mode on their own estimates, and
+# the shift stage its hold and removal. The extracted wires decide whether
+# a round is needed here: functional hold with under 20 ps left, or a slew
+# or capacitance limit. The round runs in the router's own session: a
+# router that reads back a routed database in a new session joins segments
+# that end in a wire extension to the segment before them and stops with
+# DRT-1010 on the diagonal. A session holds one mode's constraints, since
+# reading the other mode's over them stopped the timer with a segmentation
+# fault, so shift is judged at sign-off alone.
 set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
 define_process_corner -ext_model_index 0 nom
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $build_dir 8_0_route.spef]
 set ::clock_tree_built 1
-read_mode shift
+read_mode func
+free_test_pins
 foreach corner $flow_corners {
   read_spef -corner $corner [file join $build_dir 8_0_route.spef]
 }
-report_stage 8_0_route_shift
-note "extraction and shift timing"
+
+proc hold_slack {} {
+  global flow_corners
+  return [tcl::mathfunc::min {*}[lmap corner $flow_corners {
+    expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}
+  }]]
+}
+
+report_stage 8_0_route
+set func_hold  [hold_slack]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+set need_repair [expr {$func_hold < 0.02 || $slew_count > 0 || $cap_count > 0}]
+note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins" $func_hold $slew_count $cap_count]
 
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
@@ -185,69 +202,75 @@ proc trunk_rules_on {} {
   }
 }
 
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-trunk_rules_off
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+if {$need_repair} {
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  trunk_rules_off
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 0.05
 
-# Cells that kept their master are locked, so that legalization moves only
-# new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# A net is routed again where its pins changed, or where a cell on it is
-# new, resized or moved.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] 1
+  # Cells that kept their master are locked, so that legalization moves only
+  # new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set changed $name 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-foreach name [dict keys $changed] {
-  if {[dict exists $trunk_rules $name]} {
-    error "a trunk net changed in the shift repair: $name"
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-trunk_rules_on
-note "shift repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
+  check_placement -verbose
+  global_connect
 
-set_routing_layers -signal met1-met5 -clock $trunk_layers
-set keepout [met5_keepout_create $trunk_boxes]
-detailed_route -output_drc [file join $report_dir 8_route_drc_shift.rpt] {*}$route_args
-met5_keepout_remove $keepout
-note "detailed route after the shift repair"
+  # A net is routed again where its pins changed, or where a cell on it is
+  # new, resized or moved.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach name [dict keys $changed] {
+    if {[dict exists $trunk_rules $name]} {
+      error "a trunk net changed in the repair: $name"
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  trunk_rules_on
+  note "repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
+
+  set_routing_layers -signal met1-met5 -clock $trunk_layers
+  set keepout [met5_keepout_create $trunk_boxes]
+  detailed_route -output_drc [file join $report_dir 8_route_drc_repair.rpt] {*}$route_args
+  met5_keepout_remove $keepout
+  note "detailed route after the repair"
+  set drc_file [file join $report_dir 8_route_drc_repair.rpt]
+} else {
+  set drc_file [file join $report_dir 8_route_drc.rpt]
+  note "no repair round"
+}
 
 # ----------------------------------------------------------------------------
 # Antenna rounds on the routed wires
@@ -255,8 +278,7 @@ note "detailed route after the shift repair"
 
 # Diodes go in only where the routed wires still break the rule, and each
 # round routes again around them.
-set drc_file [file join $report_dir 8_route_drc_shift.rpt]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
   note "antenna check $round: $violations nets"
   if {$violations == 0} break
@@ -295,4 +317,4 @@ write_spef [file join $build_dir 8_detail_route.spef]
 foreach corner $flow_corners {
   read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
 }
-report_stage 8_detail_route_shift
+report_stage 8_detail_route

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_stage_db 6_cts
+read_stage_db 6_1_shift
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -118,11 +118,18 @@ clocks_whole
 # 1.3 ns of setup between the tree and global route. Setup and hold are
 # repaired again with the routes' parasitics, the cells legalized, and the
 # design routed again.
-set hold_margin 0.05
+#
+# Extracted wires load more than the global routes: in run 07 a register
+# output estimated at 1.87 ns of slew here was 2.28 ns at sign-off, and the
+# functional hold margin of 0.05 ns left 20 fs at the fast corner. The slew
+# and capacitance limits get a margin, and hold a larger one.
+set hold_margin 0.10
+set slew_margin 20
+set cap_margin  20
 
 estimate_parasitics -global_routing
 report_stage 7_global_route_before_repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -138,6 +145,45 @@ global_route \
   -allow_congestion \
   -verbose
 clocks_whole
+
+# The second route detours some nets near the trunk root, where run 07 had
+# nets of 0.13 pF and 1.0 to 1.9 ns of slew that no repair saw. Electrical
+# limits and functional hold are repaired once more on these routes, with
+# an incremental route of the changed nets. The trunk rule stops the
+# incremental maze stage with GRT-0183, so the trunks lose it meanwhile.
+# The changed nets are routed with the tree below the trunks marked as
+# signal, as in the full routes.
+proc trunk_rules_off {} {
+  global block trunk_rules
+  set trunk_rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set trunk_rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+proc trunk_rules_on {} {
+  global block trunk_rules
+  dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+}
+
+estimate_parasitics -global_routing
+report_stage 7_global_route_second
+trunk_rules_off
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+clocks_to_trunks
+global_route -end_incremental -allow_congestion
+clocks_whole
+trunk_rules_on
 
 estimate_parasitics -global_routing
 
