@@ -176,10 +176,13 @@ workload = "test=workload"
 mode = "func"
 
 # The last flip-flop of chain 7 is a sample_clk FIFO word bit, and its output
-# is scan_out[7], which the func SDC times on core_clk.
+# is scan_out[7], which the func SDC times on core_clk. The chains are
+# stitched by location, so which word bit ends the chain follows the
+# placement (g_entry[0].entry_hi[11] in run 07, g_entry[2].entry_hi[6] in
+# run 08), and the entry names every FIFO word bit.
 [[crossing]]
 scheme = "other"
-from = ["u_capture.u_fifo.g_entry[0].entry_hi[11]_reg"]
+from = ["u_capture.u_fifo.g_entry*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out[7] carries the last bit of chain 7 and is read only by the tester in shift, where every register runs on scan_clk; in func the port is idle"
