@@ -244,8 +244,9 @@ global place  ``flow/global_place.tcl``  ``4_global_place.odb``  port buffers, o
 place         ``flow/place.tcl``         ``5_place.odb``         ``repair_design``, ``repair_timing -setup``, detailed placement
 scan          ``flow/scan.tcl``          ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
 clock tree    ``flow/cts.tcl``           ``6_cts.odb``           trunk and clustered tree (clock tree document), region and ``axi_clk`` balance, setup and hold repair
-global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics, the design routed again
-detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  one antenna pass on the guides, detailed routing with met5 obstructed beside the trunks, ``shift`` repair on the extracted wires, up to three antenna rounds
+shift hold    ``flow/shift_hold.tcl``    ``6_1_shift.odb``       ``shift`` constraints alone, hold and removal repair with a 0.10 ns margin, detailed placement
+global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round
+detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  one antenna pass on the guides, detailed routing with met5 obstructed beside the trunks, a ``func`` repair round on the extracted wires where needed, up to two antenna rounds
 final         ``flow/final.tcl``         ``9_final.odb``         fill, netlists, OpenRCX extraction, abstract LEF
 GDS           ``flow/gds.py``            ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 ============  =========================  ======================  =========================================================================================================================================
@@ -259,10 +260,15 @@ one-period bound of the reset ports. The placement stage frees it for its
 electrical repair alone, since the constant keeps both port buffering and
 repair off its net. Signals are routed on met1 to met4, and met5 carries only
 power straps and clock trunks. Hold is repaired after the clock tree, again
-on routed parasitics. Hold and removal in ``shift`` are repaired only after
-detailed routing, on OpenRCX parasitics, since one session holds the
-constraints of one mode. The repair runs in the router's own session and
-is routed incrementally there, together with the antenna rounds. A router
+on routed parasitics. Hold and removal in ``shift`` are repaired in a stage
+of their own after the clock tree, on placement estimates, since one session
+holds the constraints of one mode: reading the ``shift`` constraints over
+the ``func`` ones in one session stopped the timer with a segmentation
+fault. Every later stage times ``func`` alone, and ``shift`` is judged at
+sign-off. The routing stage extracts the routed wires and runs a ``func``
+repair round only where hold at either corner is under 20 ps or a slew or
+capacitance limit is broken. That round and the antenna rounds run in the
+router's own session and are routed incrementally there. A router
 that reads back a routed database in a new session joins a segment that ends
 in a wire extension to the segment before it and stops with DRT-1010 on the
 resulting diagonal, and in a trial on the database of run 06 the incremental
@@ -299,8 +305,9 @@ Target               Action
 ``test-derates``     ``check_derates`` on an SDC without the aging derate must fail
 ``test-floorplan``   ``check_floorplan`` on settings with a macro in the notch must fail
 ``scan``             the scan stage, ``check-floorplan-scan`` and ``check-scan`` check it
+``shift_hold``       every stage through the ``shift`` hold repair
 ``global_route``     every stage through global route
-``detail_route``     detailed routing, ``shift`` repair and the antenna rounds
+``detail_route``     detailed routing, the repair round where needed and the antenna rounds
 ``final``            fill, netlists, extraction and abstract
 ``gds``, ``views``   the GDS, and the GDS with netlist, SPEF, LEF, SDC of each mode and Liberty of each corner
 ``signoff``          the views, the sign-off command and every project script (sign-off document)
