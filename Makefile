@@ -211,7 +211,7 @@ check-trunk: $(BUILD_DIR)/7_global_route.odb
 .PHONY: detail_route final gds views netlist spef sdc lef lib
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
+	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/net_names.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl
@@ -219,7 +219,7 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
 $(STAMPS)/final.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+	@$(STAMP) $@ flow/final.tcl flow/net_names.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 $(BUILD_DIR)/9_final.odb: $(STAMPS)/final.sum
 	$(RUN) $(OPENROAD) flow/final.tcl

@@ -138,6 +138,14 @@ write_stage_db 8_0_route
 # DRT-1010 on the diagonal. A session holds one mode's constraints, since
 # reading the other mode's over them stopped the timer with a segmentation
 # fault, so shift is judged at sign-off alone.
+#
+# Nets named after an instance are renamed first, since their SPEF nodes
+# would otherwise read as that instance's pins: in run 08 the timer warned
+# 1,001 times (STA-1652) and put func hold at -0.155 ns at ff, where the
+# same route with the nets renamed gives +0.020 ns and the sign-off
+# command's extraction +0.047 ns.
+source flow/net_names.tcl
+puts "nets renamed: [rename_instance_nets]"
 set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
 define_process_corner -ext_model_index 0 nom
 extract_parasitics -ext_model_file $rcx_rules

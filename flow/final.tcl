@@ -30,15 +30,12 @@ check_placement -verbose
 # Database, DEF and netlists
 # ----------------------------------------------------------------------------
 
-# The clock tree names each buffer's output net after the buffer, and Verilog
-# keeps one name space for nets and instances, so such nets take a suffix.
+# Nets named after an instance take a suffix (flow/net_names.tcl). The
+# routing stage has renamed them already, and this covers a database that
+# comes from elsewhere.
+source flow/net_names.tcl
+puts "nets renamed: [rename_instance_nets]"
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_clk
-  }
-}
 
 # Written before extraction, which drops the router's patches.
 write_stage_db 9_final
