@@ -269,8 +269,12 @@ parasitics, so they are estimates. The cases found are listed below.
      - Derive the segment length from the load with the pins at its end
        (under about 980 um for seven root drivers), or feed the two
        multiplexer branches from a repeater.
-     - ``make trunk-report``. Open: 0.216 pF on the extracted wires of
-       run 07.
+     - ``make trunk-report``. The first run gets a repeater since commit
+       52e4649, and ``clk_trunk_0`` loads 0.084 pF on the extracted wires
+       of run 08 (0.216 pF in run 07). Open: in run 08 the root drivers
+       ``clk_root_nw_arm`` (0.223 pF) and ``clk_root_equalizer``
+       (0.206 pF) are over, since their balance cells stand at the far end
+       of the branch run.
    * - S7
      - The first-level buffers switch about 1.9 ns after ``clk`` at ss
        (``clk_tap_west`` at 1.93 ns, one balance cell included), and group,
@@ -288,7 +292,8 @@ parasitics, so they are estimates. The cases found are listed below.
        shorten the ``nw_arm`` branch instead of delaying the other regions.
      - ``make clock-report``. Open: the balance of commit 2ed522e gives
        3.805 ns of ``core_clk`` insertion and 0.898 ns of skew on the
-       extracted wires of run 07.
+       extracted wires of run 07, and with the trunk repeater of commit
+       52e4649 run 08 gives 4.809 ns and 0.961 ns.
    * - S8
      - The flow now keeps ``test_mode`` at 0 in every repair, so no stage
        times ``shift``, in which the scan clock reaches the ``axi_clk`` and
@@ -301,10 +306,12 @@ parasitics, so they are estimates. The cases found are listed below.
      - medium
      - Repair hold with the ``shift`` constraints as a second scenario after
        the ``func`` repair, in the tree and global route stages.
-     - The sign-off timing check in ``shift``. The routing stage of commit
-       7c5cb2a repairs ``shift`` on the extracted wires, but run 07 was
-       signed off on the route before that repair, where removal misses by
-       1.571 ns at ss.
+     - The sign-off timing check in ``shift``. Fixed at commit 52e4649: a
+       stage after the tree (``flow/shift_hold.tcl``) repairs ``shift``
+       hold and removal with its constraints alone, and in run 08 the
+       sign-off command passes every ``shift`` timing item (hold +0.047 ns
+       at ff, removal met at ss), where run 07 missed removal by
+       1.571 ns.
    * - S9
      - The derotator's datasheet (section 5.2.1) requires every consumer to
        register ``out_i`` and ``out_q`` without logic, but the equalizer's

@@ -23,11 +23,18 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 07   clock tree           2ed522e     +0.085   0.000     +0.046     -         -     -            ``07_second_pass.rst``
 07   global route         2ed522e     -0.294   -3.917    +0.041     0         -     -            ``07_second_pass.rst``
 07   sign-off             7c5cb2a     +0.075   0.000     -1.571     -         0     620,454      ``07_second_pass.rst``
+08   clock tree           52e4649     +0.080   0.000     +0.044     -         -     -            ``08_whole_flow.rst``
+08   global route         52e4649     -0.179   -1.074    +0.102     0         -     -            ``08_whole_flow.rst``
+08   antenna round        52e4649     -        -         -          -         5002  -            ``08_whole_flow.rst``
+08   sign-off             52e4649     +0.200   0.000     +0.047     -         0     634,225      ``08_whole_flow.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
 
 (1) Cell area after the scan swap, before placement repair.
 
 The hold figures of runs 06 and 07 are the worst hold or removal slack of
-both modes, which lies in ``shift``. In run 07 the worst func hold slack is
+both modes, which lies in ``shift``. In run 08 both modes pass, and the
+figure is the worst of both. Its antenna round row gives the router's
+violations when that route was stopped, and its sign-off row is the route
+before that round. In run 07 the worst func hold slack is
 +0.00002 ns at ff. In ``func`` the worst hold slack is +0.020 ns at ff. Its
 area is the sign-off command's cell area.

@@ -22,9 +22,14 @@ trunk runs from it to the root at the centroid of the L, where one
 ``clkbuf_16`` (``clk_root_REGION``) drives the branch of each region to that
 region's first-level buffer (``clk_tap_REGION``). A run longer than 1,100 um
 is split by ``clkbuf_16`` repeaters (``clk_trunk_N``, ``clk_branch_REGION_N``)
-at equal distances along its path, vertical leg first. At about 0.15 fF/um for
+at equal distances along its path, vertical leg first. The run from
+``clk_trunk_0`` to the root, which also carries the inputs of the root
+drivers, is always split at least once (``clk_trunk_1``), since in one piece
+it extracted at 0.216 pF in run 07. At about 0.15 fF/um for
 the double-width wire and 7.5 fF for each ``clkbuf_16`` input, each driver then
-sees less than 0.2 pF.
+sees less than 0.2 pF, with the exception that run 08 found: a root driver
+whose branch balance cells stand at the far end of its run carries the
+whole run (0.223 pF at ``clk_root_nw_arm``).
 
 The root lies at the centroid of the core's L, which is given below for the
 core of ``W`` x ``H`` with the northeast quarter removed.

@@ -265,7 +265,10 @@ of their own after the clock tree, on placement estimates, since one session
 holds the constraints of one mode: reading the ``shift`` constraints over
 the ``func`` ones in one session stopped the timer with a segmentation
 fault. Every later stage times ``func`` alone, and ``shift`` is judged at
-sign-off. The routing stage extracts the routed wires and runs a ``func``
+sign-off. The routing stage renames the nets that carry an instance's name
+(the tree names each buffer's output net after the buffer), since their SPEF
+nodes would read as that instance's pins, then extracts the routed wires and
+runs a ``func``
 repair round only where hold at either corner is under 20 ps or a slew or
 capacitance limit is broken. That round and the antenna rounds run in the
 router's own session and are routed incrementally there. A router
