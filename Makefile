@@ -191,7 +191,7 @@ $(BUILD_DIR)/6_1_shift.odb: $(STAMPS)/shift_hold.sum
 shift_hold: $(BUILD_DIR)/6_1_shift.odb
 
 $(STAMPS)/global_route.sum: $(BUILD_DIR)/6_1_shift.odb FORCE
-	@$(STAMP) $@ flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+	@$(STAMP) $@ flow/global_route.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 $(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum
 	$(RUN) $(OPENROAD) flow/global_route.tcl
@@ -211,7 +211,7 @@ check-trunk: $(BUILD_DIR)/7_global_route.odb
 .PHONY: detail_route final gds views netlist spef sdc lef lib
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/net_names.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
+	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/net_names.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl

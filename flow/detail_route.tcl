@@ -191,24 +191,7 @@ foreach net [$block getNets] {
 # The trunk rule stops the global router's incremental maze stage with
 # GRT-0183, so the trunks lose it while the global router works and get it
 # back before each detailed route.
-proc trunk_rules_off {} {
-  global block trunk_rules
-  set trunk_rules [dict create]
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set trunk_rules [$net getName] $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-}
-
-proc trunk_rules_on {} {
-  global block trunk_rules
-  dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-  }
-}
+source flow/trunk_rules.tcl
 
 if {$need_repair} {
   set_routing_layers -signal $signal_layers -clock $trunk_layers

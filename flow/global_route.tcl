@@ -150,27 +150,10 @@ clocks_whole
 # nets of 0.13 pF and 1.0 to 1.9 ns of slew that no repair saw. Electrical
 # limits and functional hold are repaired once more on these routes, with
 # an incremental route of the changed nets. The trunk rule stops the
-# incremental maze stage with GRT-0183, so the trunks lose it meanwhile.
-# The changed nets are routed with the tree below the trunks marked as
-# signal, as in the full routes.
-proc trunk_rules_off {} {
-  global block trunk_rules
-  set trunk_rules [dict create]
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set trunk_rules [$net getName] $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-}
-
-proc trunk_rules_on {} {
-  global block trunk_rules
-  dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-  }
-}
+# incremental maze stage with GRT-0183, so the trunks lose it meanwhile
+# (flow/trunk_rules.tcl). The changed nets are routed with the tree below
+# the trunks marked as signal, as in the full routes.
+source flow/trunk_rules.tcl
 
 estimate_parasitics -global_routing
 report_stage 7_global_route_second
