@@ -217,6 +217,13 @@ this run, for the next pass:
   to the router, which did not converge. Diodes placed in free sites
   beside the pins, with only their nets routed again, and fewer met3
   antennas from the moved met5 guides, are the next things to try.
+- Runs 06 and 07 found that a router reading back a routed database in a
+  new session stopped with DRT-1010. A probe on ``8_0_route`` in a new
+  session (``detailed_route -droute_end_iter 1`` at 4 threads, met1 to met5
+  open, no keep-out) gave no DRT-1010 and 1 violation after its first
+  iteration (158 s), and was then stopped. So an ECO stage on the routed
+  database, for the antennas and the last electrical pins, may be possible
+  in a session of its own; the probe did not check the wires it kept.
 - The tree needs a shallower structure (review S7), a limit on the
   first-level buffers' load (``clk_tap_hub``), and balance cells at the
   root drivers' end of each branch (review S6). The tree stage's balance
