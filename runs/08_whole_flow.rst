@@ -88,17 +88,21 @@ capacitance pins and added no hold buffer (RSZ-0064), and its incremental
 route took 518 s.
 
 The first antenna check on the routed wires found 631 nets, 520 of their
-751 violations on met3 side area, mostly between 400 and 550 against 400.
+751 violations on met3 side area. The side-area ratios over the limit have
+a median of 1.81 times it (the worst 33.8 times), and 244 of the 745 are
+under 1.4 times.
 The global router's repair had found 63 on the guides and placed 82 diodes
-before routing. The met5 guides moved to met3 add met3 that the repair on
-the guides did not see. The first antenna round placed 2,800 diodes on 999
-nets.
+before routing, after the met5 guides had been moved to met3 and read
+back. Why the routed wires break the rule ten times as often is not traced
+yet. The first antenna round found 999 violations from the routed wires and
+placed 2,800 diodes.
 
 The route after that round started from 26,629 violations and stood at
 5,002 after its sixth iteration, 66 minutes after the check, where the
-first route had been at 753. Placing the diodes had moved 358 cells
-(``Total cells: 358`` in the legalizer's summary), and the global router
-rerouted every net that they touched. The route was not converging in
+first route had been at 753. The legalizer's summary after the diodes
+counts 358 cells (``Total cells: 358``), and a probe with every placed cell
+locked (section 5) counts the same 358, so those are diodes, not the cells
+around them. The route was not converging in
 the time left in the session and was stopped, so ``make signoff`` did not
 reach the final stage. The sign-off below therefore ran on the database of
 the route before the repair round and the antenna rounds (``8_0_route``),
@@ -213,10 +217,20 @@ this run, for the next pass:
   slew and 2 capacitance pins, so the repair round would still run on the
   electrical pins. The final stage on this route, with the rename moved to
   a shared file, wrote the same netlist and DEF as before (``cmp``).
-- The antenna round's diodes moved 358 cells and sent about 1,000 nets back
-  to the router, which did not converge. Diodes placed in free sites
-  beside the pins, with only their nets routed again, and fewer met3
-  antennas from the moved met5 guides, are the next things to try.
+- The antenna round placed 2,800 diodes on about 1,000 nets, and the route
+  after it did not converge. A probe in a new session on ``8_0_route``,
+  with every placed cell locked around ``repair_antennas`` (629 antenna
+  nets before, 998 violations found, 2,805 diodes inserted), started its
+  route from 11,796 violations after the first iteration at 6 threads, so
+  locking the cells does not help, and the number of diodes is the
+  likelier cause. Fewer antennas before the route are the next thing to
+  try. A larger ratio margin on the guides alone will not do, since the
+  routed ratios stand at a median of 1.81 times the limit where the
+  guides' check found 63 nets at a margin of 30%. That points to the
+  router's wires lying on other layers than the guides (the moved met5
+  guides among them), which is not traced yet.
+  ``repair_antennas -jumper_only``, which this OpenROAD offers, is another
+  way that adds no cell.
 - Runs 06 and 07 found that a router reading back a routed database in a
   new session stopped with DRT-1010. A probe on ``8_0_route`` in a new
   session (``detailed_route -droute_end_iter 1`` at 4 threads, met1 to met5
