@@ -168,6 +168,31 @@ global_route -end_incremental -allow_congestion
 clocks_whole
 trunk_rules_on
 
+# ----------------------------------------------------------------------------
+# Antenna repair on the routes of this session
+# ----------------------------------------------------------------------------
+
+# The global router judges antennas on the routes that it holds. Read back
+# from the guide file in a new session, the routes of run 08 showed 51 nets
+# over the rule; the same stage's routes in their own session show 709, and
+# the detailed routes of run 08 showed 631. So the repair runs here, ahead of
+# writing the guides, with a margin for the detailed router's longer wires.
+# Diodes only: a jumper lifts a wire to the layer above, which is met5 for a
+# met4 wire, and the routing stage moves signal guides off met5.
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set cells_before [llength [$block getInsts]]
+trunk_rules_off
+clocks_to_trunks
+repair_antennas $diode_cell -iterations 3 -ratio_margin $antenna_margin -diode_only
+clocks_whole
+trunk_rules_on
+check_placement -verbose
+global_connect
+set antenna_nets [check_antennas -report_file [file join $report_dir 7_antennas.txt]]
+puts [format "antenna repair: %d diodes, %d nets over the rule on the routes" \
+  [expr {[llength [$block getInsts]] - $cells_before}] $antenna_nets]
+
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
