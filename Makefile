@@ -211,10 +211,17 @@ check-trunk: $(BUILD_DIR)/7_global_route.odb
 .PHONY: detail_route final gds views netlist spef sdc lef lib
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/net_names.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
+	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
 
-$(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/detail_route.sum
+$(BUILD_DIR)/8_0_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl
+
+$(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb FORCE
+	@$(STAMP) $@ flow/route_repair.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
+	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_detail_route.guide
+
+$(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
+	$(RUN) $(OPENROAD) flow/route_repair.tcl
 
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
@@ -282,6 +289,7 @@ views: gds netlist spef lef sdc lib
 # of them failed.
 FINAL_STAGE   := 9_final
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 SPEF_DIR      ?= $(SIGNOFF_OUT)/parasitics
 CASES_DIR     := $(BUILD_DIR)/cases
 TRUNK_STAGE   ?= 7_global_route
@@ -311,7 +319,7 @@ signoff:
 signoff-build: views
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Derated timing of every mode and corner on the final layout
 timing-report: $(BUILD_DIR)/$(FINAL_STAGE).odb

@@ -245,8 +245,8 @@ place         ``flow/place.tcl``         ``5_place.odb``         ``repair_design
 scan          ``flow/scan.tcl``          ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
 clock tree    ``flow/cts.tcl``           ``6_cts.odb``           trunk and clustered tree (clock tree document), region and ``axi_clk`` balance, setup and hold repair
 shift hold    ``flow/shift_hold.tcl``    ``6_1_shift.odb``       ``shift`` constraints alone, hold and removal repair with a 0.10 ns margin, detailed placement
-global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round
-detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  one antenna pass on the guides, detailed routing with met5 obstructed beside the trunks, a ``func`` repair round on the extracted wires where needed, up to two antenna rounds
+global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin
+detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  detailed routing with met5 obstructed beside the trunks, a ``func`` repair round on the extracted wires where needed, up to two antenna rounds (10% margin)
 final         ``flow/final.tcl``         ``9_final.odb``         fill, netlists, OpenRCX extraction, abstract LEF
 GDS           ``flow/gds.py``            ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 ============  =========================  ======================  =========================================================================================================================================
@@ -277,6 +277,15 @@ in a wire extension to the segment before it and stops with DRT-1010 on the
 resulting diagonal, and in a trial on the database of run 06 the incremental
 route that followed reported over 500,000 violations after its first
 iteration.
+
+Antenna diodes go in at the end of the global route stage, on the routes that
+the global router holds in that session. Read back from the guide file in a
+new session, the same routes showed 51 nets over the rule, where they show
+709 in their own session and run 08's detailed wires showed 631; the
+routing stage of run 08 repaired on the guides and left 631 nets for its
+antenna rounds (probe on run 08's ``7_global_route.odb``, runs/09). The
+routing stage's rounds use a margin of 10%, since each diode placed on a
+routed design disturbs the wires around it.
 
 The detailed router needs met5 in its signal range for the trunks, and the
 first routed run still put 24 other nets there despite their guides. Each

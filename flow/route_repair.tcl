@@ -1,0 +1,273 @@
+# ============================================================================
+# route_repair.tcl : repair and antenna rounds on the routed database
+# ============================================================================
+
+source flow/common.tcl
+
+read_stage_db 8_0_route
+read_guides [file join $build_dir 8_detail_route.guide]
+set_dont_use $dont_use_cells
+
+set trunk_layers met4-met5
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+source flow/step_notes.tcl
+notes_begin 8_route_steps.txt a
+
+# ----------------------------------------------------------------------------
+# Trunk corridors
+# ----------------------------------------------------------------------------
+
+# met5 stays open beside the trunks' met5 guides and over the SRAMs, as in
+# the routing stage.
+set block [ord::get_db_block]
+set trunk_names {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_names [$net getName]
+  }
+}
+set trunk_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend trunk_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set input [open [file join $build_dir 8_detail_route.guide]]
+set is_trunk 0
+while {[gets $input line] >= 0} {
+  set fields [split [string trim $line]]
+  if {[llength $fields] == 1 && $line ni {( )}} {
+    set is_trunk [expr {[lsearch -exact $trunk_names [lindex $fields 0]] >= 0}]
+  } elseif {$is_trunk && [llength $fields] == 5 && [lindex $fields 4] eq "met5"} {
+    lappend trunk_boxes [lrange $fields 0 3]
+  }
+}
+close $input
+
+source flow/met5_keepout.tcl
+set route_args [list -droute_end_iter 40 -drc_report_iter_step 5 -verbose 1]
+
+# A router reading a routed database in a new session can stop with
+# DRT-1231 on a pin without an access point, on a net that the round did
+# not touch (run 09: u_seq.evt_toggle[0]_reg/RESET_B). That net's wires are
+# removed and the route is started again, at most three times.
+set route_log [file join $build_dir logs 8_detail_route.odb.log]
+
+proc route_again {drc_file} {
+  global block route_args trunk_boxes trunk_layers route_log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log_start [file size $route_log]
+    set_routing_layers -signal met1-met5 -clock $trunk_layers
+    set keepout [met5_keepout_create $trunk_boxes]
+    set failed [catch {detailed_route -output_drc $drc_file {*}$route_args} message]
+    met5_keepout_remove $keepout
+    if {!$failed} return
+
+    set channel [open $route_log]
+    seek $channel $log_start
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed route failed at a pin not found: $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "no access point at $pin: wires of [$net getName] removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route failed after three attempts"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+
+# The stages before repair the functional mode on their own estimates, and
+# the shift stage its hold and removal. The extracted wires decide whether
+# a round is needed here: functional hold with under 20 ps left, or a slew
+# or capacitance limit. A session holds one mode's constraints, since
+# reading the other mode's over them stopped the timer with a segmentation
+# fault, so shift is judged at sign-off alone.
+#
+# Nets named after an instance are renamed first, since their SPEF nodes
+# would otherwise read as that instance's pins (STA-1652, 1,001 warnings and
+# func hold at -0.155 ns at ff in run 08, against +0.047 ns at sign-off).
+source flow/net_names.tcl
+puts "nets renamed: [rename_instance_nets]"
+set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
+define_process_corner -ext_model_index 0 nom
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir 8_0_route.spef]
+set ::clock_tree_built 1
+read_mode func
+free_test_pins
+foreach corner $flow_corners {
+  read_spef -corner $corner [file join $build_dir 8_0_route.spef]
+}
+
+proc hold_slack {} {
+  global flow_corners
+  return [tcl::mathfunc::min {*}[lmap corner $flow_corners {
+    expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}
+  }]]
+}
+
+report_stage 8_0_route
+set func_hold  [hold_slack]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+set need_repair [expr {$func_hold < 0.02 || $slew_count > 0 || $cap_count > 0}]
+note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins" $func_hold $slew_count $cap_count]
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# The trunk rule stops the global router's incremental maze stage with
+# GRT-0183, so the trunks lose it while the global router works and get it
+# back before each detailed route.
+source flow/trunk_rules.tcl
+
+if {$need_repair} {
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  trunk_rules_off
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 0.05
+
+  # Cells that kept their master are locked, so that legalization moves only
+  # new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # A net is routed again where its pins changed, or where a cell on it is
+  # new, resized or moved.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach name [dict keys $changed] {
+    if {[dict exists $trunk_rules $name]} {
+      error "a trunk net changed in the repair: $name"
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  trunk_rules_on
+  note "repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
+
+  route_again [file join $report_dir 8_route_drc_repair.rpt]
+  note "detailed route after the repair"
+  set drc_file [file join $report_dir 8_route_drc_repair.rpt]
+} else {
+  set drc_file [file join $report_dir 8_route_drc.rpt]
+  note "no repair round"
+}
+
+# ----------------------------------------------------------------------------
+# Antenna rounds on the routed wires
+# ----------------------------------------------------------------------------
+
+# Diodes go in only where the routed wires still break the rule, and each
+# round routes again around them. The global route stage placed diodes with
+# a margin of 30%; here the margin is smaller, since every diode placed on a
+# routed design disturbs the wires around it: run 08's first round placed
+# 2,800 diodes at 30% and its route stood at 5,002 violations after six
+# iterations.
+set diode_cell   sky130_fd_sc_hd__diode_2
+set ratio_margin 10
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
+  note "antenna check $round: $violations nets"
+  if {$violations == 0} break
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  trunk_rules_off
+  repair_antennas $diode_cell -ratio_margin $ratio_margin
+  trunk_rules_on
+  check_placement -verbose
+  global_connect
+  set drc_file [file join $report_dir 8_route_drc_antenna_$round.rpt]
+  route_again $drc_file
+  note "antenna repair and route $round"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set channel [open $drc_file]
+set drc_count [regexp -all {violation type} [read $channel]]
+close $channel
+note "router violations left: $drc_count ([file tail $drc_file])"
+
+set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_antennas.txt]]
+set stray [llength [met5_stray_nets]]
+set diodes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $diode_cell]]
+note "after routing: $antenna_nets antenna nets, $diodes diodes, $stray other nets on met5"
+
+write_stage_db 8_detail_route
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir 8_detail_route.spef]
+foreach corner $flow_corners {
+  read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
+}
+report_stage 8_detail_route
