@@ -216,9 +216,15 @@ $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
 $(BUILD_DIR)/8_0_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl
 
-$(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb FORCE
+$(STAMPS)/route_extract.sum: $(BUILD_DIR)/8_0_route.odb FORCE
+	@$(STAMP) $@ flow/route_extract.tcl flow/net_names.tcl $(FLOW_COMMON) $<
+
+$(BUILD_DIR)/8_0_route.spef: $(STAMPS)/route_extract.sum
+	$(RUN) $(OPENROAD) flow/route_extract.tcl
+
+$(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(BUILD_DIR)/8_0_route.spef FORCE
 	@$(STAMP) $@ flow/route_repair.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
-	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_detail_route.guide
+	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 	$(RUN) $(OPENROAD) flow/route_repair.tcl

@@ -107,12 +107,9 @@ proc route_again {drc_file} {
 # Nets named after an instance are renamed first, since their SPEF nodes
 # would otherwise read as that instance's pins (STA-1652, 1,001 warnings and
 # func hold at -0.155 ns at ff in run 08, against +0.047 ns at sign-off).
+# The extraction runs in a session of its own (flow/route_extract.tcl).
 source flow/net_names.tcl
 puts "nets renamed: [rename_instance_nets]"
-set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir 8_0_route.spef]
 set ::clock_tree_built 1
 read_mode func
 free_test_pins
@@ -265,7 +262,8 @@ note "after routing: $antenna_nets antenna nets, $diodes diodes, $stray other ne
 
 write_stage_db 8_detail_route
 
-extract_parasitics -ext_model_file $rcx_rules
+define_process_corner -ext_model_index 0 nom
+extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
 write_spef [file join $build_dir 8_detail_route.spef]
 foreach corner $flow_corners {
   read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
