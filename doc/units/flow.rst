@@ -234,22 +234,24 @@ sees the nets into the macros.
 Each stage reads the database of the stage before it and writes its own. The
 stages are listed below.
 
-============  =========================  ======================  =========================================================================================================================================
-Stage         Script                     Output                  Main settings
-============  =========================  ======================  =========================================================================================================================================
-synthesis     ``flow/synth.tcl``         ``1_synth.v``           ss Liberty, ABC delay target 7,000 ps (3,000 ps for the derotator), clock and delay cells barred, units counted before flattening, registers named after their signals
-floorplan     ``flow/floorplan.tcl``     ``2_floorplan.odb``     scan swap, L outline, macros, halos, channels, pins, taps
-power grid    ``flow/pdn.tcl``           ``3_pdn.odb``           met1 rails, met4 and met5 straps, SRAM rings joined on met5
-global place  ``flow/global_place.tcl``  ``4_global_place.odb``  port buffers, one tie cell for each tie load, timing driven at the slow and fast corners, density 0.60
-place         ``flow/place.tcl``         ``5_place.odb``         ``repair_design``, ``repair_timing -setup``, detailed placement
-scan          ``flow/scan.tcl``          ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
-clock tree    ``flow/cts.tcl``           ``6_cts.odb``           trunk and clustered tree (clock tree document), region and ``axi_clk`` balance, setup and hold repair
-shift hold    ``flow/shift_hold.tcl``    ``6_1_shift.odb``       ``shift`` constraints alone, hold and removal repair with a 0.10 ns margin, detailed placement
-global route  ``flow/global_route.tcl``  ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin
-detail route  ``flow/detail_route.tcl``  ``8_detail_route.odb``  detailed routing with met5 obstructed beside the trunks, a ``func`` repair round on the extracted wires where needed, up to two antenna rounds (10% margin)
-final         ``flow/final.tcl``         ``9_final.odb``         fill, netlists, OpenRCX extraction, abstract LEF
-GDS           ``flow/gds.py``            ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
-============  =========================  ======================  =========================================================================================================================================
+=============  ==========================  ======================  =======================================================================================================================================================================================================
+Stage          Script                      Output                  Main settings
+=============  ==========================  ======================  =======================================================================================================================================================================================================
+synthesis      ``flow/synth.tcl``          ``1_synth.v``           ss Liberty, ABC delay target 7,000 ps (3,000 ps for the derotator), clock and delay cells barred, units counted before flattening, registers named after their signals
+floorplan      ``flow/floorplan.tcl``      ``2_floorplan.odb``     scan swap, L outline, macros, halos, channels, pins, taps
+power grid     ``flow/pdn.tcl``            ``3_pdn.odb``           met1 rails, met4 and met5 straps, SRAM rings joined on met5
+global place   ``flow/global_place.tcl``   ``4_global_place.odb``  port buffers, one tie cell for each tie load, timing driven at the slow and fast corners, density 0.60
+place          ``flow/place.tcl``          ``5_place.odb``         ``repair_design``, ``repair_timing -setup``, detailed placement
+scan           ``flow/scan.tcl``           ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
+clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk and clustered tree (clock tree document), region and ``axi_clk`` balance, setup and hold repair
+shift hold     ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` constraints alone, hold and removal repair with a 0.10 ns margin, detailed placement
+global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks alone on met5, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin
+detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       detailed routing with met5 obstructed beside the trunks
+route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
+route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed, up to two antenna rounds (10% margin)
+final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction, abstract LEF
+GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
+=============  ==========================  ======================  =======================================================================================================================================================================================================
 
 Both OpenROAD corners, ``ss_100C_1v60`` and ``ff_n40C_1v95``, read the kit
 Liberty of their corner and the typical SRAM views. The placement stages read
@@ -265,18 +267,23 @@ of their own after the clock tree, on placement estimates, since one session
 holds the constraints of one mode: reading the ``shift`` constraints over
 the ``func`` ones in one session stopped the timer with a segmentation
 fault. Every later stage times ``func`` alone, and ``shift`` is judged at
-sign-off. The routing stage renames the nets that carry an instance's name
-(the tree names each buffer's output net after the buffer), since their SPEF
-nodes would read as that instance's pins, then extracts the routed wires and
-runs a ``func``
-repair round only where hold at either corner is under 20 ps or a slew or
-capacitance limit is broken. That round and the antenna rounds run in the
-router's own session and are routed incrementally there. A router
-that reads back a routed database in a new session joins a segment that ends
-in a wire extension to the segment before it and stops with DRT-1010 on the
-resulting diagonal, and in a trial on the database of run 06 the incremental
-route that followed reported over 500,000 violations after its first
-iteration.
+sign-off. After detailed routing, the nets that carry an instance's name
+(the tree names each buffer's output net after the buffer) are renamed,
+since their SPEF nodes would read as that instance's pins, and the routed
+wires are extracted. The repair stage then runs a ``func`` repair round
+only where hold at either corner is under 20 ps or a slew or capacitance
+limit is broken, followed by the antenna rounds. The extraction runs in a
+session of its own, ahead of the repair stage's session. OpenRCX orders
+the wires of every net that it extracts, and a detailed router that then
+reads those wires stops with DRT-1010 on segments that join at a wire
+extension. On run 09's route, extraction alone followed by a route gave
+DRT-1010 on 76 nets, and the same route without the extraction gave none.
+The routing stage's own repair route stopped the same way in run 09, as
+did run 07's trial on run 06's routed database, for which it was not
+checked whether that database had been extracted before it was written.
+A route in a new session can stop on a pin without an access point
+(DRT-1231, on a net that the round did not touch), so the stage then
+removes that net's wires and starts the route again, at most three times.
 
 Antenna diodes go in at the end of the global route stage, on the routes that
 the global router holds in that session. Read back from the guide file in a
@@ -284,7 +291,7 @@ new session, the same routes showed 51 nets over the rule, where they show
 709 in their own session and run 08's detailed wires showed 631; the
 routing stage of run 08 repaired on the guides and left 631 nets for its
 antenna rounds (probe on run 08's ``7_global_route.odb``, runs/09). The
-routing stage's rounds use a margin of 10%, since each diode placed on a
+repair stage's rounds use a margin of 10%, since each diode placed on a
 routed design disturbs the wires around it.
 
 The detailed router needs met5 in its signal range for the trunks, and the
