@@ -293,7 +293,21 @@ parasitics, so they are estimates. The cases found are listed below.
      - ``make clock-report``. Open: the balance of commit 2ed522e gives
        3.805 ns of ``core_clk`` insertion and 0.898 ns of skew on the
        extracted wires of run 07, and with the trunk repeater of commit
-       52e4649 run 08 gives 4.809 ns and 0.961 ns.
+       52e4649 run 08 gives 4.809 ns and 0.961 ns. Four tree-stage probes
+       on run 08's scan database (placement estimates, one thread, not
+       routed and not in the flow yet) found two faults: the AXI
+       first-level buffer stands exactly one segment (1,100 um) from the
+       root and a rounding error splits that run with a repeater
+       (``clk_branch_axi_1``, 0.46 ns), and the group buffers are pulled
+       toward their first-level buffer on an estimate that counts 3 fF a
+       pin where a ``clkbuf_16`` input has 7.45 fF, so ``clk_tap_axi`` and
+       ``clk_tap_hub`` carry 0.39 and 0.38 pF. The AXI region then sets the
+       insertion of every region through the balance. With both fixed, a
+       900 um segment and a 0.22 pF first-level limit checked on the
+       timer's estimate, the estimates go from 4.809 to 3.948 ns of
+       ``core_clk`` insertion and from 0.634 to 0.551 ns of skew, with no
+       tree pin over 0.45 ns, but ``scan_clk`` skew in ``shift`` rises from
+       1.199 to 1.563 ns at ss, and 3.5 ns needs one tree level fewer.
    * - S8
      - The flow now keeps ``test_mode`` at 0 in every repair, so no stage
        times ``shift``, in which the scan clock reaches the ``axi_clk`` and

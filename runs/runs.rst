@@ -7,9 +7,9 @@ worst slack at ss 1.60 V 100 C and hold the worst at ff 1.95 V -40 C, with
 ideal clocks before the clock tree and propagated clocks after it. DRC
 counts wait for detailed routing. Area is standard cells without macros.
 
-===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DRC   Area um2     Record
-===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 01   synthesis, LAGS 32   5462b27     -        -         -          -         -     478,600      ``01_first_synthesis.rst``
 01   synthesis, LAGS 29   52a92d2     -        -         -          -         -     470,000      ``01_first_synthesis.rst``
 02   global placement     eeb5589     -0.365   -1.473    +0.075     -         -     -            ``02_first_placement.rst``
@@ -27,7 +27,11 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 08   global route         52e4649     -0.179   -1.074    +0.102     0         -     -            ``08_whole_flow.rst``
 08   antenna round        52e4649     -        -         -          -         5002  -            ``08_whole_flow.rst``
 08   sign-off             52e4649     +0.200   0.000     +0.047     -         0     634,225      ``08_whole_flow.rst``
-===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ===============================
+09   global route         77e7af5     -0.182   -0.960    +0.060     0         -     -            ``09_antennas_and_repair_stage.rst``
+09   detailed route       77e7af5     +0.377   0.000     +0.032     -         0     -            ``09_antennas_and_repair_stage.rst``
+09   repair stage         bc96ceb     -        -         -          -         316   -            ``09_antennas_and_repair_stage.rst``
+09   sign-off             77e7af5     +0.236   0.000     +0.050     -         0     645,120      ``09_antennas_and_repair_stage.rst``
+===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
 
@@ -38,3 +42,7 @@ violations when that route was stopped, and its sign-off row is the route
 before that round. In run 07 the worst func hold slack is
 +0.00002 ns at ff. In ``func`` the worst hold slack is +0.020 ns at ff. Its
 area is the sign-off command's cell area.
+
+Run 09's detailed route row gives the repair stage's extraction of that
+route. Its repair stage row gives the router's violations at the end of
+the repair route, and its sign-off row is the route before that stage.

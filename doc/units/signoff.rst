@@ -15,11 +15,11 @@ GDS and the hand-off views. It then runs the sign-off command and every
 project script in the order below. Each step runs even when an earlier one
 failed, and the target fails at the end if any step failed.
 
-=========================  ======================================================
+=========================  ==========================================================================
 Step                       Action
-=========================  ======================================================
+=========================  ==========================================================================
 ``signoff-build``          the ``views`` target, which builds the routed layout
-``signoff-run``            ``signoff run`` into ``build/signoff/serang_acq``
+``signoff-run``            ``signoff run`` into ``build/signoff/serang_acq``, with ``SIGNOFF_FLAGS``
 ``timing-report``          ``scripts/timing_report.tcl`` on ``9_final``
 ``clock-report``           ``scripts/clock_report.tcl`` on ``9_final``
 ``trunk-report``           ``scripts/trunk_report.tcl`` on ``9_final``
@@ -28,7 +28,7 @@ Step                       Action
 ``check-scan``             the shift through every chain of ``5_1_scan.v``
 ``xcheck``                 the four-state check of the control outputs
 ``test-*``                 each script above on its bad input, which must fail
-=========================  ======================================================
+=========================  ==========================================================================
 
 The timing, clock and trunk scripts read the sign-off run's own extraction
 of each corner (``build/signoff/serang_acq/parasitics/CORNER.spef``), so

@@ -20,50 +20,49 @@ The design is **not signed off**. The RTL is frozen (commit 99c4912, with
 one later change listed in specification section 9.2) and the outline is
 fixed. The flow takes it through scan stitching, a clock tree built by the
 flow's own clustering below the planned trunk, a `shift` hold and removal
-repair, global routing with repair on routed parasitics, detailed routing
-with a repair round and antenna rounds in the router's session, fill,
-extraction and the GDS. In run 08 the whole flow ran from an empty build
-folder, but the routing stage's first antenna round did not converge and
-was stopped, so `make signoff` did not reach the final stage. The sign-off
-command then ran on the route before that round, in both modes at every
-corner, and timing passes in both. Every miss stands in `signoff/pending`
-with its figure. The table below gives each target against its measured
-figure and the run that measured it.
+repair, global routing with repair on routed parasitics and antenna
+repair, detailed routing, a stage of repair and
+antenna rounds on the routed database, fill, extraction and the GDS. In
+run 09 the antenna repair at global route took the routed design from 631
+to 79 antenna nets, but the repair stage's route did not converge (316
+violations after 40 iterations), so `make signoff` did not reach the final
+stage. The sign-off command then ran on the detailed route before that
+stage, in both modes at every corner, and timing passes in both. Every
+miss stands in `signoff/pending` with its figure. The table below gives
+each target against its measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.200 ns (ss) | timing report and signoff slack, runs/08, 52e4649 |
-| Hold, func, every corner | >= 0 with 50 ps uncertainty | ff +0.047 ns, tt +0.095 ns, ss +0.186 ns | timing report and signoff slack, runs/08 |
-| Setup, hold and removal, shift | >= 0 | setup +17.620 ns (ss), hold +0.047 ns (ff) | timing report and signoff slack, runs/08 |
-| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/07 |
-| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/07 |
-| Bench | every run passes, 40 s aim | 11 of 11 runs, 26.2 s | signoff bench, runs/07 |
-| Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim, runs/08 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/07 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | signoff mutants, runs/07 |
-| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/08 |
-| Cells | 38,000 planned, 76,000 ceiling | 73,484 at LAGS = 29 | signoff size, runs/08 |
+| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.236 ns (ss) | timing report and signoff slack, runs/09, 77e7af5 |
+| Hold, func, every corner | >= 0 with 50 ps uncertainty | ff +0.050 ns, tt +0.104 ns, ss +0.189 ns | timing report and signoff slack, runs/09 |
+| Setup, hold and removal, shift | >= 0 | setup +16.927 ns (ss), hold +0.050 ns (ff) | timing report and signoff slack, runs/09 |
+| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/09 |
+| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/09 |
+| Bench | every run passes, 40 s aim | 16 of 16 items, 27.8 s | signoff bench, runs/09 |
+| Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim, runs/09 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/09 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | signoff mutants, runs/09 |
+| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/09 |
+| Cells | 38,000 planned, 76,000 ceiling | 73,484 at LAGS = 29 | signoff size, runs/09 |
 | Start utilization of the L | 46% | 45.99% | floorplan, 9998748 |
 | Scan | 8 chains within one flip-flop | 8 chains of 914 to 915, 2 lockups, shift passes | scan stage and CI scan checks, runs/08 |
-| Clock insertion | 3.5 ns | core_clk 4.809 ns, axi_clk 4.879 ns at ss, extracted | clock report, runs/08 |
-| Clock skew | 0.6 ns | 0.961 ns at ss, extracted | clock report, runs/08 |
-| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | 29 tree pins over at ss (worst 0.633 ns); registers 109 ps at tt | clock report and signoff clocks, runs/08 |
-| Trunk on met4 and met5 at double width | every segment | short single-width segments near pins on six trunk nets; two root drivers at 0.206 and 0.223 pF of 0.2 | trunk report, runs/08 |
-| Detailed route | no violation | 0 violations | signoff routing, runs/08 |
-| Routing and layers | clean, signals on met1 to met4 | signoff routing passes; 18 signal nets with met5 wires across the SRAMs | trunk report, runs/08 |
-| Antennas | clean | 629 nets over the ratio (before the antenna rounds) | signoff antenna, runs/08 |
-| Electrical | Liberty and SDC limits | 12 pins over 0.9 ns of slew at ss, 2 SRAM output pins over their capacitance | signoff electrical, runs/08 |
-| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/08 |
-| Power | - | 86.3 mW on the workload run | signoff power, runs/08 |
-| LVS | clean | pass, 12 of 12 | signoff lvs, runs/08 |
-| DRC | clean | pass, 3 of 3 | signoff drc, runs/08 |
+| Clock insertion | 3.5 ns | core_clk 4.805 ns, axi_clk 4.856 ns at ss, extracted | clock report, runs/09 |
+| Clock skew | 0.6 ns | 0.908 ns at ss, extracted | clock report, runs/09 |
+| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | 32 tree pins over at ss (worst 0.624 ns); registers 110 ps at tt | clock report and signoff clocks, runs/09 |
+| Trunk on met4 and met5 at double width | every segment | short single-width segments near pins, a 729.2 um met3 segment and 70 diodes on trunk nets; two root drivers at 0.216 and 0.223 pF of 0.2 | trunk report, runs/09 |
+| Detailed route | no violation | 0 violations before the repair stage; 316 after its route | signoff routing and repair stage, runs/09 |
+| Routing and layers | clean, signals on met1 to met4 | signoff routing passes; 17 signal nets with met5 wires across the SRAMs | trunk report, runs/09 |
+| Antennas | clean | 79 nets over the ratio (worst 6,250.4 against 400 at an SRAM pin) | signoff antenna, runs/09 |
+| Electrical | Liberty and SDC limits | 32 pins over 0.9 ns of slew at ss, 2 SRAM output pins over their capacitance | signoff electrical, runs/09 |
+| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/09 |
+| Power | - | 86.4 mW on the workload run | signoff power, runs/09 |
+| LVS | clean | pass, 12 of 12 | signoff lvs, runs/09 |
+| DRC | clean | pass, 3 of 3 | signoff drc, runs/09 |
 
 The cell count is far above the planned 38,000 even at the bottom of the
 `LAGS` range, because the trellis, FB detector and derotator came out at two
 to three times their estimates (runs/01). `LAGS` is 29. Paths through the SRAMs are timed
-on the kit's typical-only SRAM views at every corner. The bench, coverage
-and mutant figures are those of run 07, since run 08 changed no RTL and its
-sign-off left those three checks out. The mutant
+on the kit's typical-only SRAM views at every corner. The mutant
 survivors and the coverage gaps are listed in `doc/verification.rst`, and
 the findings of the design review, the later ones among them, in
 `doc/design_review.rst`.
@@ -109,8 +108,8 @@ failed`.
 `make place image` builds the placed database and its picture under
 `build/serang_acq/`, and `make global_route`, `detail_route`, `final`, `gds`
 and `views` take it further. `make signoff` has not yet run whole from a
-clean checkout: in run 08 it stopped in the routing stage's antenna round,
-and the later steps ran by hand, as its record says. Each stage keeps a database and is rerun only
+clean checkout: in run 09 the repair stage's route did not converge, and
+the later steps ran by hand on the route before it, as its record says. Each stage keeps a database and is rerun only
 when the content of its inputs changes. `THREADS` sets the thread count
 (default 8). `make signoff` builds the views, runs `signoff run
 signoff/serang_acq.toml` and every project script, and fails at the end if
