@@ -146,41 +146,41 @@ by hand in a separate checkout of commit bc96ceb, as in run 08, with every
 check (``-j 6``, 3,437 s, the DRC deck the longest). The results are listed
 below against run 08.
 
-===========  ==============  =============================================================  ==============
-Check        Result          Figure                                                         Run 08
-===========  ==============  =============================================================  ==============
-lock         pass            2 of 2                                                         pass
-design       pass            14 of 14                                                       pass
-size         pass            2 of 2, 73,484 cells                                           pass
-structure    pass            7 of 7                                                         pass
-equiv        pass            6 of 6                                                         pass
-crossings    pass            8 of 8                                                         pass (8 of 8)
-antenna      fail (pending)  79 nets, worst 6,250.4 against 400 at an SRAM ``csb1`` pin     629 nets
-placement    pass            4 of 4, 36.8% of the core                                      pass
-grid         pass            7 of 7                                                         pass
-coverage     pass            3 of 3, 99.5% of lines, 98.3% of branches                      not run
-power        pass            86.4 mW on ``test=workload`` at tt                             86.3 mW
-lvs          pass            12 of 12                                                       pass
-parasitics   pass            3 of 3                                                         pass
-electrical   fail (pending)  11 of 19, slew 32 pins at ss (worst 1.038 ns), capacitance    11 of 19
+===========  ==============  ==========================================================  =============
+Check        Result          Figure                                                      Run 08
+===========  ==============  ==========================================================  =============
+lock         pass            2 of 2                                                      pass
+design       pass            14 of 14                                                    pass
+size         pass            2 of 2, 73,484 cells                                        pass
+structure    pass            7 of 7                                                      pass
+equiv        pass            6 of 6                                                      pass
+crossings    pass            8 of 8                                                      pass (8 of 8)
+antenna      fail (pending)  79 nets, worst 6,250.4 against 400 at an SRAM ``csb1`` pin  629 nets
+placement    pass            4 of 4, 36.8% of the core                                   pass
+grid         pass            7 of 7                                                      pass
+coverage     pass            3 of 3, 99.5% of lines, 98.3% of branches                   not run
+power        pass            86.4 mW on ``test=workload`` at tt                          86.3 mW
+lvs          pass            12 of 12                                                    pass
+parasitics   pass            3 of 3                                                      pass
+electrical   fail (pending)  11 of 19, slew 32 pins at ss (worst 1.038 ns), capacitance  11 of 19
                              2 SRAM output pins (36.35 and 28.92 fF against 27.56)
-slack        pass            48 of 48, setup +0.236 ns (ss), hold +0.050 ns (ff)           48 of 49
-corners      pass            12 of 12                                                       pass
-bench        pass            16 of 16, search 13,845 cycles, handoff 16 cycles, 27.8 s     not run
-ir           pass            0.72 mV, 0.04%                                                 pass
-macros       pass            15 of 15                                                       pass
-exceptions   pass            3 of 3                                                         pass
-constrained  pass            19 of 19                                                       pass
-clocks       pass            16 of 16                                                       pass
-sdc          pass            24 of 24                                                       pass
-routing      pass            6 of 6, 0 router violations                                    pass
-gatesim      pass            22 of 22                                                       pass
-rtl          pass            7 of 7                                                         pass
-mutants      pass            2 of 2, 27 of 30 and 19 of 20 caught                           not run
-drc          pass            3 of 3                                                         pass
-goals        pass            2 of 2                                                         error
-record       fail            16 of 17: 176 excepted endpoints against 106 recorded          -
-===========  ==============  =============================================================  ==============
+slack        pass            48 of 48, setup +0.236 ns (ss), hold +0.050 ns (ff)         48 of 49
+corners      pass            12 of 12                                                    pass
+bench        pass            16 of 16, search 13,845 cycles, handoff 16 cycles, 27.8 s   not run
+ir           pass            0.72 mV, 0.04%                                              pass
+macros       pass            15 of 15                                                    pass
+exceptions   pass            3 of 3                                                      pass
+constrained  pass            19 of 19                                                    pass
+clocks       pass            16 of 16                                                    pass
+sdc          pass            24 of 24                                                    pass
+routing      pass            6 of 6, 0 router violations                                 pass
+gatesim      pass            22 of 22                                                    pass
+rtl          pass            7 of 7                                                      pass
+mutants      pass            2 of 2, 27 of 30 and 19 of 20 caught                        not run
+drc          pass            3 of 3                                                      pass
+goals        pass            2 of 2                                                      error
+record       fail            16 of 17: 176 excepted endpoints against 106 recorded       -
+===========  ==============  ==========================================================  =============
 
 The record check compares the figures with ``runs/signoff.csv``, which run
 08 wrote. The 70 endpoints more match the 70 diodes that the global route
