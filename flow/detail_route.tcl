@@ -37,6 +37,7 @@ read_guides [file join $build_dir 8_detail_route.guide]
 set_dont_use $dont_use_cells
 
 set trunk_layers met4-met5
+set tree_layers  met3-met4
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -81,7 +82,12 @@ note "antenna check after the detailed route: $antenna_nets nets"
 if {$antenna_nets > 0} {
   set cells_before [llength [$block getInsts]]
   puts "trunk nets kept out of the antenna repair: [trunks_aside]"
+  # The repair routes the nets that it gives diodes again on the global
+  # router's ranges: signals on met1 to met4 and the tree on met3 and met4,
+  # as at global route, and not the detailed router's range up to met5.
+  set_routing_layers -signal $signal_layers -clock $tree_layers
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  set_routing_layers -signal met1-met5 -clock $trunk_layers
   trunks_back
   check_placement -verbose
   global_connect

@@ -11,23 +11,33 @@ set_dont_use $dont_use_cells
 # Trunk and tree layers
 # ----------------------------------------------------------------------------
 
-# The router gives its clock layer range to every net that the timer sees in
-# a clock network or that is marked as a clock. Only the core_clk trunk, from
-# the clk port to the first-level buffers and the multiplexers' shift inputs,
-# may use met5. It is routed first and alone, and then set aside, so that
-# every later route of this stage leaves it as it is and routes the other
-# nets on met1 to met4 alone. The axi_clk and sample_clk runs through their
-# balance cells and multiplexers are tree nets, routed with the signals. For
-# a routing command the clocks stop at the first-level buffers, and the tree
-# below them is marked as signal. The clocks are ideal while the router
-# works, since a propagated clock passes the disabled cells.
+# The router gives its clock layer range to every clock net that reaches no
+# register clock pin, and its signal range to every other net, the leaf
+# nets of the tree included. Only the core_clk trunk, from the clk port to
+# the first-level buffers and the multiplexers' shift inputs, may use met5.
+# It is routed first and alone, on met4 and met5, and set aside. The tree
+# below it, the axi_clk and sample_clk runs through their balance cells and
+# multiplexers and every leaf net included, is routed next and alone, on
+# met3 and met4 as both ranges, and set aside too, so that every later route
+# of this stage leaves both as they are and routes the other nets on met1
+# to met4. met3 and met4 are the layers that the tree stage estimates its
+# wires on. Run 12 routed the tree with the signals on met1 to met4: 128 mm
+# of its 171 mm of wire lay on met1 and met2, whose resistance per um is 5.7
+# times that of met3 and met4, and the extracted tree was 0.49 ns later and
+# 0.63 ns more skewed than the tree stage's estimate (clk_nw_arm_group_0_twin:
+# 809 um of met1 and 641 um of met2 to clk_nw_arm_area_0, whose wire delay
+# was 0.214 ns against 0.044 ns estimated). A probe on run 12's scan hold
+# database found that the clock range alone keeps the leaf nets on met1 and
+# met2 (102 mm of their 122 mm), and that a route of the tree alone with
+# both ranges at met3 and met4 puts all of it there. The clocks are ideal
+# while the router works.
 set block [ord::get_db_block]
 
 # The layer ranges are set again before each routing command, since the
 # second command of a session otherwise gave met5 to 500 signal nets.
 proc clocks_to_trunks {} {
-  global block tree_nets signal_layers clock_route_layers layer_adjustments
-  set_routing_layers -signal $signal_layers -clock $clock_route_layers
+  global block route_signal_layers clock_route_layers layer_adjustments
+  set_routing_layers -signal $route_signal_layers -clock $clock_route_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -35,39 +45,114 @@ proc clocks_to_trunks {} {
   read_mode func
   free_test_pins
   unset_propagated_clock [all_clocks]
-  # A trunk net without its rule (trunk_rules_off) stays a clock, where it
-  # would otherwise be taken for a tree net and routed as a signal.
-  set tree_nets {}
-  foreach net [$block getNets] {
-    set off_rule [expr {[info exists ::trunk_rules] && [dict exists $::trunk_rules [$net getName]]}]
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && !$off_rule} {
-      $net setSigType SIGNAL
-      lappend tree_nets $net
-    }
-  }
-  set_disable_timing [concat [get_cells clk_tap_*] [get_cells *_clk_mux.u_cell]]
 }
 
 # A net that is set aside keeps no wire in an estimate on the routes, so
-# each trunk net carries the wire load of its own route as a set load, in
-# pF. Run 12 set it in farads, which the timer took as no load at all.
-proc clocks_whole {} {
-  global tree_nets trunk_loads
-  foreach net $tree_nets {
-    $net setSigType CLOCK
+# each trunk and tree net carries the wire load of its own route as a set
+# load, in pF. Run 12 set it in farads, which the timer took as no load at
+# all. On met3 to met5 a tree net's wire resistance adds a few ps at most,
+# which the set load leaves out.
+proc sta_net {name} {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
   }
-  unset_disable_timing [concat [get_cells clk_tap_*] [get_cells *_clk_mux.u_cell]]
+  if {$net eq ""} {
+    error "net not found in the timer: $name"
+  }
+  return $net
+}
+
+proc clocks_whole {} {
+  global aside_loads
   set ::clock_tree_built 1
   read_mode func
   free_test_pins
-  if {[info exists trunk_loads]} {
-    dict for {name load} $trunk_loads {
-      set_load $load [get_nets $name]
+  if {[info exists aside_loads]} {
+    dict for {name load} $aside_loads {
+      set_load $load [sta_net $name]
     }
   }
 }
 
+# Wire loads of the given nets on the routes of this session, in pF
+proc route_loads {nets} {
+  set corner [sta::cmd_scene]
+  set loads [dict create]
+  foreach net $nets {
+    dict set loads [$net getName] [expr {1e12 * [[sta_net [$net getName]] wire_capacitance $corner max]}]
+  }
+  return $loads
+}
+
+# The tree nets are marked special and their drivers firm, so that no later
+# route, repair, diode pass or legalization touches them. Their sinks stay
+# placed; a tree net whose pins have moved by the end of the stage is
+# routed again alone.
+proc tree_aside {nets} {
+  global tree_firm
+  set tree_firm {}
+  foreach net $nets {
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend tree_firm $inst
+      }
+    }
+  }
+}
+
+proc tree_back {nets} {
+  global tree_firm
+  foreach net $nets {
+    $net clearSpecial
+  }
+  foreach inst $tree_firm {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc net_pin_places {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+  }]]
+}
+
+# Routes the given nets alone, every other net special for the route, with
+# both ranges at the given layers.
+proc route_alone {nets layers} {
+  global block route_signal_layers clock_route_layers
+  set keep_signal $route_signal_layers
+  set keep_clock  $clock_route_layers
+  set route_signal_layers $layers
+  set clock_route_layers  $layers
+  set routed [dict create]
+  foreach net $nets {
+    dict set routed [$net getName] 1
+    $net clearSpecial
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
+      $net setSpecial
+      lappend others $net
+    }
+  }
+  clocks_to_trunks
+  global_route -congestion_iterations 50 -verbose
+  clocks_whole
+  foreach net $others {
+    $net clearSpecial
+  }
+  set route_signal_layers $keep_signal
+  set clock_route_layers  $keep_clock
+}
+
 set trunk_layers met4-met5
+set tree_layers  met3-met4
+set route_signal_layers $signal_layers
 set clock_route_layers $trunk_layers
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
@@ -111,20 +196,46 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 50 -verbose
 clocks_whole
 estimate_parasitics -global_routing
-set corner [sta::cmd_scene]
-set trunk_loads [dict create]
+set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    set sta_net [get_nets [$net getName]]
-    dict set trunk_loads [$net getName] [expr {1e12 * [$sta_net wire_capacitance $corner max]}]
-    puts [format "trunk %-32s %.3f pF of wire" [$net getName] [expr {1e12 * [$sta_net wire_capacitance $corner max]}]]
+    lappend trunk_nets $net
   }
+}
+set aside_loads [route_loads $trunk_nets]
+dict for {name load} $aside_loads {
+  puts [format "trunk %-32s %.3f pF of wire" $name $load]
 }
 foreach net $others {
   $net clearSpecial
 }
 puts "trunk nets set aside: [trunks_aside]"
-set clock_route_layers $signal_layers
+
+# ----------------------------------------------------------------------------
+# Tree route
+# ----------------------------------------------------------------------------
+
+# Every net that the router takes for a clock, the trunks being special:
+# the tree below the trunks.
+clocks_to_trunks
+set tree_route_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    lappend tree_route_nets $net
+  }
+}
+route_alone $tree_route_nets $tree_layers
+estimate_parasitics -global_routing
+set tree_loads [route_loads $tree_route_nets]
+set aside_loads [dict merge $aside_loads $tree_loads]
+puts [format "tree route: %d nets, %.3f pF of wire" [llength $tree_route_nets] [tcl::mathop::+ 0.0 {*}[dict values $tree_loads]]]
+set tree_places [dict create]
+foreach net $tree_route_nets {
+  dict set tree_places [$net getName] [net_pin_places $net]
+}
+tree_aside $tree_route_nets
+set clock_route_layers $tree_layers
+clocks_whole
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -177,7 +288,7 @@ clocks_whole
 # nets of 0.13 pF and 1.0 to 1.9 ns of slew that no repair saw. Electrical
 # limits and functional hold are repaired once more on these routes, with
 # an incremental route of the changed nets, with the tree below the trunks
-# marked as signal, as in the full routes.
+# on its own layers, as in the full routes.
 estimate_parasitics -global_routing
 report_stage 7_global_route_second
 global_route -start_incremental
@@ -304,6 +415,33 @@ tee -file $report -append {report_clock_skew -hold}
 tee -file $report -append -quiet {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -format end}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# A tree net whose sink moved in a legalization since the tree route is
+# routed again alone on the tree's layers, and the tree comes back.
+set moved {}
+foreach net $tree_route_nets {
+  if {[net_pin_places $net] ne [dict get $tree_places [$net getName]]} {
+    lappend moved $net
+  }
+}
+puts "tree nets whose pins moved since the tree route: [llength $moved]"
+if {[llength $moved]} {
+  route_alone $moved $tree_layers
+  foreach net $moved {
+    $net setSpecial
+  }
+}
+tree_back $tree_route_nets
+set tree_low {}
+foreach net $tree_route_nets {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {met1 met2} && [[$guide getBox] maxDXDY] > [lindex [[$block getGCellGrid] getGridX] 1]} {
+      lappend tree_low [$net getName]
+      break
+    }
+  }
+}
+puts "tree nets with a met1 or met2 guide longer than a gcell: [llength $tree_low] [lrange $tree_low 0 9]"
 
 # Signal nets stay off met5, so any met5 guide other than a trunk's stops
 # the stage.
