@@ -237,7 +237,7 @@ $(BUILD_DIR)/8_0_route.spef: $(STAMPS)/route_extract.sum
 	$(RUN) $(OPENROAD) flow/route_extract.tcl
 
 $(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(BUILD_DIR)/8_0_route.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
+	@$(STAMP) $@ flow/route_repair.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
 	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum

@@ -8,43 +8,22 @@ read_stage_db 8_0_route
 read_guides [file join $build_dir 8_detail_route.guide]
 set_dont_use $dont_use_cells
 
+# The tree below the trunks routes on met3 and met4, as at global route.
 set trunk_layers met4-met5
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set tree_layers  met3-met4
+set_routing_layers -signal $signal_layers -clock $tree_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 source flow/step_notes.tcl
 notes_begin 8_route_steps.txt a
 
 # ----------------------------------------------------------------------------
-# Trunk corridors
+# Routing rounds
 # ----------------------------------------------------------------------------
 
-# met5 stays open beside the trunks' met5 guides alone, as in the routing
-# stage.
 set block [ord::get_db_block]
-set trunk_names {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_names [$net getName]
-  }
-}
-set trunk_boxes {}
-set input [open [file join $build_dir 8_detail_route.guide]]
-set is_trunk 0
-while {[gets $input line] >= 0} {
-  set fields [split [string trim $line]]
-  if {[llength $fields] == 1 && $line ni {( )}} {
-    set is_trunk [expr {[lsearch -exact $trunk_names [lindex $fields 0]] >= 0}]
-  } elseif {$is_trunk && [llength $fields] == 5 && [lindex $fields 4] eq "met5"} {
-    lappend trunk_boxes [lrange $fields 0 3]
-  }
-}
-close $input
-
 source flow/met5_keepout.tcl
-# Run 09's repair route stood at 316 violations from its 26th iteration to
-# its 40th, so the routes of this stage stop at 25.
-set route_args [list -droute_end_iter 25 -drc_report_iter_step 5 -verbose 1]
+source flow/eco_route.tcl
 
 # A route of this stage that ends with more violations than the route it
 # started from is not built on: the stage keeps the last database whose
@@ -60,65 +39,43 @@ proc drc_violations {file} {
 set clean_db [file join $build_dir 8_0_route.odb]
 set route_clean 1
 set base_violations [drc_violations [file join $report_dir 8_route_drc.rpt]]
+set last_violations $base_violations
 note "detailed route: $base_violations violations"
 
-proc route_result {drc_file checkpoint} {
-  global clean_db route_clean build_dir base_violations
-  set count [drc_violations $drc_file]
-  if {$count <= $base_violations} {
+proc route_result {count checkpoint} {
+  global clean_db route_clean build_dir base_violations last_violations
+  if {$count >= 0 && $count <= $base_violations} {
     set clean_db [file join $build_dir $checkpoint.odb]
     write_db $clean_db
     set base_violations $count
+    set last_violations $count
     note "route ended with $count violations, kept as [file tail $clean_db]"
   } else {
     set route_clean 0
-    note "route ended with $count violations ([file tail $drc_file]), more than the $base_violations it started from"
+    note "route ended with $count violations, more than the $base_violations it started from (-1: a step stopped)"
   }
   return $count
 }
 
-# A router reading a routed database in a new session can stop with
-# DRT-1231 on a pin without an access point, on a net that the round did
-# not touch (run 09: u_seq.evt_toggle[0]_reg/RESET_B). That net's wires are
-# removed and the route is started again, at most three times.
-set route_log [file join $build_dir logs 8_detail_route.odb.log]
-
-proc route_again {drc_file} {
-  global block route_args trunk_boxes trunk_layers route_log
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log_start [file size $route_log]
-    set_routing_layers -signal met1-met5 -clock $trunk_layers
-    set keepout [met5_keepout_create $trunk_boxes]
-    set failed [catch {detailed_route -output_drc $drc_file {*}$route_args} message]
-    met5_keepout_remove $keepout
-    if {!$failed} return
-
-    set channel [open $route_log]
-    seek $channel $log_start
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$pins eq ""} {
-      error "detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "detailed route failed at a pin not found: $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "no access point at $pin: wires of [$net getName] removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+# The nets of a round are routed in this session, step by step, on worker
+# grids whose edges miss the pin ends that the detailed route split
+# (flow/eco_route.tcl). Runs 09, 11 and 12 routed them with a whole
+# detailed route instead: its first iteration stopped with DRT-1231 on nets
+# that the round had not touched, removing those nets' wires (reset nets
+# of hundreds of pins) brought the route back, and it then stood at 35
+# (run 11) and 294 (run 12) violations in the hub. On run 11's routed
+# database the step-by-step route took 29 nets to 0 violations in 14 steps.
+# A step that stops the router counts as a route that did not end clean.
+proc route_again {drc_file label} {
+  global met5_boxes trunk_layers
+  if {[catch {eco_route $drc_file $met5_boxes $trunk_layers $label} count]} {
+    note "$label: $count"
+    return -1
   }
-  error "detailed route failed after three attempts"
+  return $count
 }
+set met5_boxes [eco_met5_boxes [file join $build_dir 8_detail_route.guide]]
+note "met5 corridors: [llength $met5_boxes] boxes"
 
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
@@ -181,8 +138,9 @@ foreach net [$block getNets] {
 source flow/trunk_rules.tcl
 
 if {$need_repair} {
-  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  set_routing_layers -signal $signal_layers -clock $tree_layers
   trunk_rules_off
+  note "trunk nets kept out of the repair: [trunks_aside]"
   global_route -start_incremental
   repair_design
   repair_timing -hold -hold_margin 0.05
@@ -237,13 +195,12 @@ if {$need_repair} {
     }
   }
   global_route -end_incremental -allow_congestion
+  trunks_back
   trunk_rules_on
   note "repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
 
   set drc_file [file join $report_dir 8_route_drc_repair.rpt]
-  route_again $drc_file
-  note "detailed route after the repair"
-  route_result $drc_file 8_1_repair
+  route_result [route_again $drc_file "route after the repair"] 8_1_repair
 } else {
   set drc_file [file join $report_dir 8_route_drc.rpt]
   note "no repair round"
@@ -284,8 +241,7 @@ if {!$need_repair && $base_violations > 0} {
   }
   note "nets of the detailed route's violations routed again: [join $eco_nets {, }]"
   set drc_file [file join $report_dir 8_route_drc_eco.rpt]
-  route_again $drc_file
-  route_result $drc_file 8_1_eco
+  route_result [route_again $drc_file "route of the violations' nets"] 8_1_eco
 }
 
 # ----------------------------------------------------------------------------
@@ -311,7 +267,7 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
   note "antenna check $round: $violations nets"
   if {$violations == 0} break
-  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  set_routing_layers -signal $signal_layers -clock $tree_layers
   trunk_rules_off
   note "trunk nets kept out of the antenna repair: [trunks_aside]"
   repair_antennas $diode_cell -ratio_margin $ratio_margin
@@ -320,17 +276,14 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   check_placement -verbose
   global_connect
   set drc_file [file join $report_dir 8_route_drc_antenna_$round.rpt]
-  route_again $drc_file
-  note "antenna repair and route $round"
-  route_result $drc_file 8_2_antenna_$round
+  route_result [route_again $drc_file "route after antenna repair $round"] 8_2_antenna_$round
 }
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-set drc_count [drc_violations $drc_file]
-note "router violations left: $drc_count ([file tail $drc_file])"
+note "router violations left: $last_violations ([file tail $clean_db])"
 
 set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_antennas.txt]]
 set stray [llength [met5_stray_nets]]

@@ -263,17 +263,28 @@ and the 1,868 overflow of its second full route sat on the nets of the
 The trunks are routed first and alone, on met4 and met5, with every other
 net marked special for that command. They are then set aside (their nets
 special and their cells firm) for every later route, repair and antenna
-pass of the stage, and come back at the end, before the guides are written.
-Every later route runs with both the signal and the clock layer range at
+pass of the stage. The tree below them, every other net that the router
+takes for a clock (the ``axi_clk`` and ``sample_clk`` runs and every leaf
+net included), is routed next and alone, with both the signal and the
+clock layer range at met3 and met4, and set aside in the same way, its
+drivers firm and its sinks left placed. The global router gives its clock
+range only to clock nets that reach no register clock pin, so a leaf net
+takes the signal range: run 12 routed the tree with the signals, and 128 mm
+of its 171 mm of routed wire lay on met1 and met2, whose resistance per um
+is 5.7 times that of met3 and met4, the layers that the tree stage's
+estimate assumes. Its extracted tree was 0.49 ns later and 0.63 ns more
+skewed than that estimate. Every later route runs with both ranges at
 met1 to met4, so that no net other than a trunk can get met5. A net that is
 set aside has no wires in an estimate on the routes, so the wire load of
-each trunk from its own route is set on the net in the timer
+each trunk and tree net from its own route is set on the net in the timer
 (``set_load``, in pF; run 12 passed farads, which the timer took as no
-load, and the unit is corrected since, not yet run). For each routing command the clocks stop at the first-level
-buffers and the clock multiplexers, the tree nets below them are marked as
-signal, and the clocks are ideal. The layer ranges and adjustments are set
-again before each command, because a second command in one session
-otherwise gave met5 to over 500 signal nets.
+load). On met3 to met5 the wire resistance of a tree net adds a few ps at
+most, which the set load leaves out. At the end of the stage, a tree net
+whose sink moved in a legalization is routed again alone (161 nets in
+run 13), both come back, and the guides are written. The clocks are ideal
+while the router works. The layer ranges and adjustments are set again
+before each command, because a second command in one session otherwise
+gave met5 to over 500 signal nets.
 
 The layer adjustments below are set in the global route stage and not
 before placement, because the placer reads them too. Higher values on met1

@@ -276,10 +276,10 @@ place          ``flow/place.tcl``          ``5_place.odb``         ``repair_desi
 scan           ``flow/scan.tcl``           ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
 clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk from the notch pin to the fixed root, clustered tree (clock tree document), region, ``axi_clk`` and group balance, trunk diodes, setup and hold repair
 scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` then ``capture`` constraints, each in a session of its own, hold and removal repair with a 0.10 ns margin, then ``func`` and ``shift`` hold checked
-global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, a stop on overflow of a full route or on a met5 guide off the trunks
+global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, a stop on overflow of a full route or on a met5 guide off the trunks
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
-route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed, one antenna round (10% margin), routes of 25 iterations, the last database whose route added no violation kept
+route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed, one antenna round (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 =============  ==========================  ======================  ============================================================================================================================================================================================================================================================================================================================================================================================================
@@ -323,9 +323,22 @@ DRT-1010 on 76 nets, and the same route without the extraction gave none.
 The routing stage's own repair route stopped the same way in run 09, as
 did run 07's trial on run 06's routed database, for which it was not
 checked whether that database had been extracted before it was written.
-A route in a new session can stop on a pin without an access point
-(DRT-1231, on a net that the round did not touch), so the stage then
-removes that net's wires and starts the route again, at most three times.
+A whole detailed route in a new session can stop on a pin without an
+access point (DRT-1231, on a net that the round did not touch). Up to run
+12 the stage then removed that net's wires and started again, and the
+route, which then carried reset nets of hundreds of pins, stood at 35
+violations in run 11 and 294 in run 12, so the stage kept the detailed
+route without its repair. The cause is a wire end that the detailed route
+split on a worker's edge over a pin whose access points lie beyond that
+edge (run 11: 71 such ends); a worker whose edge falls on the same gcell
+line in a later session takes the pin without an access point. The
+stage's rounds therefore route their nets step by step in the same
+session (``flow/eco_route.tcl``), on worker grids whose edges miss every
+such end: incremental steps first, which move only the nets without
+wires, then search and repair steps where violations remain. A step that
+stops the router counts as a route that did not end clean. On run 11's
+routed database this took 29 nets to 0 violations in 14 steps (run
+12's ECO trial record).
 
 Antenna diodes go in at the end of the global route stage, on the routes that
 the global router holds in that session. Read back from the guide file in a
@@ -395,7 +408,19 @@ in its own session, before any extraction; that step has not been run
 yet.
 
 Global routing of every net other than a trunk ends at met4, and the
-global route stage stops on a met5 guide of any other net. The detailed
+global route stage stops on a met5 guide of any other net. The global
+router gives its clock range only to clock nets that reach no register
+clock pin; the tree's leaf nets take the signal range. Up to run 12 the
+tree routed with the signals on met1 to met4, and run 12's routed tree had
+128 mm of its 171 mm of wire on met1 and met2, whose resistance per um is
+5.7 times that of met3 and met4: the extracted tree was 0.49 ns later and
+0.63 ns more skewed than the tree stage's estimate, which takes met4's
+resistance. Since commit 9c6ef51 the tree routes alone after the trunks,
+with both ranges at met3 and met4, and is set aside with its wire loads;
+a tree net whose sink moved in a later legalization is routed again alone
+at the end of the stage. A probe on run 12's scan hold database left no
+tree guide on met1 or met2 longer than a gcell, and the signal route after
+it had no overflow. The detailed
 route stage reads the guides as they are written and stops on such a guide
 too. Up to run 11 the second full route left met5 guides on a few hundred
 signal nets, and the detailed route stage moved them to met3, except over

@@ -1,0 +1,214 @@
+# ============================================================================
+# eco_route.tcl : step-by-step detailed route of changed nets on a routed
+#                 database, in the session that changed them
+# ============================================================================
+
+# Sourced by the repair stage (flow/route_repair.tcl) and the ECO stage
+# (flow/eco.tcl). The caller keeps the block in the global variable block,
+# has sourced flow/met5_keepout.tcl and flow/step_notes.tcl, and has removed
+# the wires of every net to route again.
+
+# ----------------------------------------------------------------------------
+# met5 corridors
+# ----------------------------------------------------------------------------
+
+# met5 stays open beside every met5 guide and every met5 wire that the
+# routed database already holds, and is closed everywhere else. With
+# corridors from the trunk nets' guides alone, 33 violations stood on
+# existing met5 wires under the keep-out through the incremental steps, and
+# the search and repair steps then moved those nets onto met1 over the
+# SRAMs (trial on run 11's routed database).
+proc eco_met5_boxes {guide_file} {
+  global block
+  set boxes {}
+  set input [open $guide_file]
+  while {[gets $input line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[llength $fields] == 5 && [lindex $fields 4] eq "met5"} {
+      lappend boxes [lrange $fields 0 3]
+    }
+  }
+  close $input
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend boxes {*}[met5_wire_boxes $net]
+    }
+  }
+  return $boxes
+}
+
+# ----------------------------------------------------------------------------
+# Worker grids clear of split pins
+# ----------------------------------------------------------------------------
+
+# A routed wire that the router split at a worker's edge can end on a cell's
+# pin, with every access point of that pin on the far side of the edge. When
+# a later session's worker has its edge on the same gcell line, the worker
+# beyond it takes the pin without an access point and the route stops with
+# DRT-1231 (run 11: u_seq.g_tap[0]...bits[18]_reg/RESET_B of net16810 at
+# x = 1,545.6 um, gcell line 224, an edge of the default first iteration).
+# Such ends are counted here by gcell line, and each step takes a worker
+# grid whose edges miss all of them.
+proc split_pin_lines {} {
+  global block
+  set step [lindex [[$block getGCellGrid] getGridX] 1]
+  set lines [dict create]
+  set path_iterator [odb::new_dbWirePathItr]
+  set path          [odb::new_dbWirePath]
+  set path_shape    [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set ends {}
+    set vias {}
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      set point [$path cget -point]
+      set previous [list [$point x] [$point y]]
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set point [$path_shape cget -point]
+        set here [list [$point x] [$point y]]
+        if {[$shape isVia]} {
+          lappend vias $here
+        } elseif {[[$shape getTechLayer] getName] in {li1 met1}} {
+          lappend ends $previous $here
+        }
+        set previous $here
+      }
+    }
+    foreach end [lsort -unique $ends] {
+      lassign $end x y
+      if {($x % $step && $y % $step) || $end in $vias} continue
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        lassign [[$iterm getInst] getLocation] origin_x origin_y
+        set access_x {}
+        set access_y {}
+        foreach access [$iterm getPrefAccessPoints] {
+          lassign [$access getPoint] access_dx access_dy
+          lappend access_x [expr {$origin_x + $access_dx}]
+          lappend access_y [expr {$origin_y + $access_dy}]
+        }
+        foreach {coordinate points} [list $x $access_x $y $access_y] {
+          if {$coordinate % $step} continue
+          set below [llength [lmap point $points {expr {$point <= $coordinate ? 1 : [continue]}}]]
+          set above [llength [lmap point $points {expr {$point >= $coordinate ? 1 : [continue]}}]]
+          if {!$below || !$above} {
+            dict incr lines [expr {$coordinate / $step}]
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $path_iterator
+  return $lines
+}
+
+proc lines_hit {split_lines size residue} {
+  set hits 0
+  dict for {line count} $split_lines {
+    if {$line % $size == $residue} {
+      incr hits $count
+    }
+  }
+  return $hits
+}
+
+# The first step starts its workers at gcell 0. A backward offset there
+# stopped the router on an assertion in initDR_mergeBoundaryPin, and a
+# forward one left the changed nets at the die's south edge unrouted, with
+# DRT-0206 (trials on run 11's routed database). It takes the smallest
+# worker size from 7 up whose edges miss every split end. Later steps keep
+# the default size of 7 and the backward offsets that miss them. Returns
+# the first grid and the list of later grids.
+proc eco_worker_grids {} {
+  set split_lines [split_pin_lines]
+  note "split pin ends: [tcl::mathop::+ 0 {*}[dict values $split_lines]] on [dict size $split_lines] gcell lines"
+  set first_grid {}
+  for {set size 7} {$size <= 40} {incr size} {
+    if {[lines_hit $split_lines $size 0] == 0} {
+      set first_grid [list $size 0]
+      break
+    }
+  }
+  if {![llength $first_grid]} {
+    error "no worker size up to 40 gcells has its edges clear of split pin ends"
+  }
+  set later_grids {}
+  for {set residue 1} {$residue < 7} {incr residue} {
+    if {[lines_hit $split_lines 7 $residue] == 0} {
+      lappend later_grids [list 7 [expr {$residue - 7}]]
+    }
+  }
+  if {![llength $later_grids]} {
+    set later_grids [list $first_grid]
+  }
+  note "worker grids clear of split pins: first $first_grid, then $later_grids"
+  return [list $first_grid $later_grids]
+}
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The router runs step by step in this session. Every step rips up in the
+# incremental mode, which keeps each net that had wires when the router
+# read the database and lets it move only the nets routed here. Later steps
+# alternate the clear grids, and raise the maze effort and the marker cost
+# as the default schedule does from its fourth iteration. Steps in the
+# search and repair mode follow only where the incremental steps stop
+# short, and those may move any net beside a violation.
+#
+# The route runs with met1 to met5 as its signal range, met5 closed outside
+# the corridors, and returns the number of violations left; a step that
+# stops the router is an error.
+set eco_route_cost        8
+set eco_marker_cost       32
+set eco_incremental_steps 8
+set eco_repair_steps      10
+
+proc eco_route {drc_file met5_boxes clock_layers label} {
+  global eco_route_cost eco_marker_cost eco_incremental_steps eco_repair_steps
+  lassign [eco_worker_grids] first_grid later_grids
+  set_routing_layers -signal met1-met5 -clock $clock_layers
+  set keepout [met5_keepout_create $met5_boxes]
+  detailed_route -single_step_dr -output_drc $drc_file -drc_report_iter_step 1 -verbose 1
+  note "$label: router set up"
+
+  set counts {}
+  set rc $eco_route_cost
+  set mc $eco_marker_cost
+  set steps [list [list incremental $first_grid [list 3 $rc 0 $rc 1.0 3 1]]]
+  for {set step 1} {$step <= $eco_incremental_steps + $eco_repair_steps} {incr step} {
+    set grid [lindex $later_grids [expr {($step - 1) % [llength $later_grids]}]]
+    if {$step <= $eco_incremental_steps} {
+      lappend steps [list incremental $grid [list 8 $rc $mc [expr {2 * $rc}] 0.95 3 0]]
+    } else {
+      lappend steps [list "search and repair" $grid [list 8 [expr {2 * $rc}] $mc [expr {4 * $rc}] 0.95 0 0]]
+    }
+  }
+  set count -1
+  set step 0
+  foreach entry $steps {
+    lassign $entry mode grid arguments
+    lassign $grid size offset
+    if {[catch {drt::step_dr $size $offset {*}$arguments} message]} {
+      note "$label: step $step, $mode, size $size, offset $offset: stopped: $message"
+      catch {drt::step_end}
+      met5_keepout_remove $keepout
+      error "route step failed: $message"
+    }
+    set count [detailed_route_num_drvs]
+    lappend counts $count
+    note "$label: step $step, $mode, size $size, offset $offset: $count violations"
+    incr step
+    if {$count == 0} break
+  }
+  drt::step_end
+  met5_keepout_remove $keepout
+  note "$label: violations by step: $counts"
+  return $count
+}
