@@ -222,7 +222,7 @@ check-trunk: $(BUILD_DIR)/7_global_route.odb
 # Routing, final database and views
 # ----------------------------------------------------------------------------
 
-.PHONY: detail_route final gds views netlist spef sdc lef lib test-views
+.PHONY: detail_route route_hold final gds views netlist spef sdc lef lib test-views
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
@@ -237,15 +237,24 @@ $(BUILD_DIR)/8_0_route.spef: $(STAMPS)/route_extract.sum
 	$(RUN) $(OPENROAD) flow/route_extract.tcl
 
 $(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(BUILD_DIR)/8_0_route.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
-	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
+	@$(STAMP) $@ flow/route_repair.tcl flow/route_extract.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl \
+	  flow/net_names.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 	$(RUN) $(OPENROAD) flow/route_repair.tcl
 
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
-$(STAMPS)/final.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
+$(STAMPS)/route_hold.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
+	@$(STAMP) $@ flow/route_hold.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
+	  $(FLOW_COMMON) $(CONSTRAINTS) $(CAPTURE_SDC) $< $(BUILD_DIR)/8_detail_route.spef $(BUILD_DIR)/8_detail_route.guide
+
+$(BUILD_DIR)/8_hold.odb: $(STAMPS)/route_hold.sum
+	$(RUN) $(OPENROAD) flow/route_hold.tcl
+
+route_hold: $(BUILD_DIR)/8_hold.odb
+
+$(STAMPS)/final.sum: $(BUILD_DIR)/8_hold.odb FORCE
 	@$(STAMP) $@ flow/final.tcl flow/net_names.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 # VIEWS_ONLY=1 takes the final database as it stands and checks none of the

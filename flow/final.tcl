@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_stage_db 8_detail_route
+read_stage_db 8_hold
 set ::clock_tree_built 1
 read_mode func
 

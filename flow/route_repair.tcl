@@ -297,6 +297,12 @@ if {!$route_clean} {
   set kept [file join $build_dir 8_detail_route.odb]
   file copy -force $clean_db $kept
   file mtime $kept [clock seconds]
+  set ::env(EXTRACT_STAGE) 8_detail_route
+  if {[catch {exec openroad -no_init -no_splash -threads [thread_count] -exit flow/route_extract.tcl 2>@1} output]} {
+    puts $output
+    error "extraction of the kept database failed"
+  }
+  note "kept database extracted to 8_detail_route.spef"
   exit
 }
 write_stage_db 8_detail_route

@@ -280,6 +280,7 @@ global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
 route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed, one antenna round (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
+route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 =============  ==========================  ======================  ============================================================================================================================================================================================================================================================================================================================================================================================================
@@ -296,7 +297,16 @@ power straps and clock trunks. Hold is repaired after the clock tree, again
 on routed parasitics.
 
 Hold and removal in ``shift`` and then in ``capture`` are repaired in the
-scan hold stage after the clock tree, on placement estimates. One session
+scan hold stage after the clock tree, on placement estimates, and again
+on the routed wires in the route hold stage, which reads the repair
+stage's extraction. Run 12 repaired them on placement estimates alone and
+signed off with shift and capture hold at -0.047 ns at ff and removal from
+``rst_n`` at -0.050 ns. In a trial on run 12's routed database after the
+repair stage's round (read with the extraction from before that round),
+the route hold stage found shift removal at -0.052 ns at ff
+(``u_handoff.handoff_valid_reg``) and mended it with one buffer, after
+which capture stood at +0.055 ns and needed none, and its two nets routed
+to 0 violations in two steps. One session
 holds the constraints of one mode, since reading the ``shift`` constraints
 over the ``func`` ones in one session stopped the timer with a
 segmentation fault. The stage therefore runs four sessions of its own:
@@ -461,6 +471,7 @@ Target               Action
 ``test-shift-hold``  the scan hold stage's ``func`` check on a copy with a hold-repair cell on its worst hold path made fast must fail
 ``global_route``     every stage through global route
 ``detail_route``     detailed routing, the repair round where needed and the antenna rounds
+``route_hold``       ``shift`` and ``capture`` hold and removal repair on the routed wires and the route of its cells
 ``final``            fill, netlists and extraction
 ``gds``, ``views``   the GDS, and every view of section 3.3, each read back
 ``test-views``       each view's read-back on a view cut short, and the abstract's on one that blocks the notch

@@ -1,0 +1,207 @@
+# ============================================================================
+# route_hold.tcl : shift and capture hold on the extracted routed wires
+# ============================================================================
+
+source flow/common.tcl
+
+# The scan hold stage repairs shift and capture on placement estimates, and
+# every later stage times func alone. Run 12 signed off with shift and
+# capture hold at -0.047 ns at ff and removal from rst_n at -0.050 ns, where
+# the scan hold stage had left 0.10 ns. Here both modes are repaired again
+# on the routed database's extraction, each in a session of its own (a
+# second mode's constraints over the first stopped the timer), with the
+# changed nets routed globally in that session. The last step routes them
+# in detail, step by step (flow/eco_route.tcl).
+set step [expr {[info exists ::env(HOLD_STEP)] ? $::env(HOLD_STEP) : ""}]
+set hold_margin 0.03
+set trunk_layers met4-met5
+set tree_layers  met3-met4
+
+proc worst_hold {} {
+  global flow_corners
+  return [tcl::mathfunc::min {*}[lmap corner $flow_corners {
+    expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}
+  }]]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair of one mode
+# ----------------------------------------------------------------------------
+
+if {$step in {shift capture}} {
+  set input [dict get {shift 8_detail_route capture 8_hold_shift} $step]
+  set guides [dict get {shift 8_detail_route.guide capture 8_hold_shift.guide} $step]
+  read_stage_db $input
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
+
+  # The detailed route's guides name the nets before the repair stage gave
+  # the tree's nets their suffix (flow/net_names.tcl).
+  if {$step eq "shift"} {
+    set source [open [file join $build_dir $guides]]
+    set guides 8_hold_input.guide
+    set target [open [file join $build_dir $guides] w]
+    while {[gets $source line] >= 0} {
+      set name [string trim $line]
+      if {[llength [split $name]] == 1 && $name ni {( )} && [$block findNet $name] eq "NULL"
+          && [$block findNet ${name}_clk] ne "NULL"} {
+        set line ${name}_clk
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+  }
+  read_guides [file join $build_dir $guides]
+
+  set ::clock_tree_built 1
+  read_mode $step
+  foreach corner $flow_corners {
+    read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
+  }
+  report_stage 8_hold_${step}_before_repair
+  set hold [worst_hold]
+  puts [format "STEP %s: hold %.3f ns on the routed wires" $step $hold]
+
+  set changed [dict create]
+  if {$hold < $hold_margin} {
+    set before_cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set before_nets [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set before_nets [$net getName] [net_pins $net]
+    }
+
+    source flow/trunk_rules.tcl
+    set_routing_layers -signal $signal_layers -clock $tree_layers
+    trunk_rules_off
+    puts "trunk nets kept out of the repair: [trunks_aside]"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+
+    # Cells that kept their master are locked, so that legalization moves
+    # only the new ones.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+          && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before_cells $name]
+          && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set name [$net getName]
+      if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        dict set changed $name 1
+      }
+    }
+    foreach name [dict keys $changed] {
+      if {[dict exists $trunk_rules $name]} {
+        error "a trunk net changed in the $step hold repair: $name"
+      }
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    trunks_back
+    trunk_rules_on
+    puts "STEP $step: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, [dict size $changed] nets to route"
+    report_stage 8_hold_$step
+  }
+
+  write_guides [file join $build_dir 8_hold_$step.guide]
+  write_stage_db 8_hold_$step
+  set output [open [file join $build_dir 8_hold_${step}_nets.txt] w]
+  puts $output [join [dict keys $changed] \n]
+  close $output
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+if {$step eq "route"} {
+  set names {}
+  foreach mode {shift capture} {
+    set input [open [file join $build_dir 8_hold_${mode}_nets.txt]]
+    foreach name [split [read $input] \n] {
+      if {$name ne "" && $name ni $names} {
+        lappend names $name
+      }
+    }
+    close $input
+  }
+
+  read_stage_db 8_hold_capture
+  read_guides [file join $build_dir 8_hold_capture.guide]
+  set block [ord::get_db_block]
+  source flow/step_notes.tcl
+  notes_begin 8_hold_steps.txt w
+  note "nets changed by the shift and capture repairs: [llength $names]"
+
+  if {[llength $names]} {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        error "a changed net kept its wires: $name"
+      }
+    }
+    source flow/met5_keepout.tcl
+    source flow/eco_route.tcl
+    set met5_boxes [eco_met5_boxes [file join $build_dir 8_hold_capture.guide]]
+    set count [eco_route [file join $report_dir 8_hold_drc.rpt] $met5_boxes $trunk_layers "hold route"]
+    if {$count != 0} {
+      error "the route of the hold repairs ended with $count violations"
+    }
+    set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_hold_antennas.txt]]
+    note "after the route: $antenna_nets antenna nets"
+  }
+  write_stage_db 8_hold
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Steps, each in a session of its own
+# ----------------------------------------------------------------------------
+
+foreach step {shift capture route} {
+  set ::env(HOLD_STEP) $step
+  set status [catch {exec openroad -no_init -no_splash -threads [thread_count] -exit [info script] 2>@1} output]
+  puts $output
+  if {$status} {
+    error "step $step of the routed hold repair failed"
+  }
+}
