@@ -236,9 +236,11 @@ $(STAMPS)/route_extract.sum: $(BUILD_DIR)/8_0_route.odb FORCE
 $(BUILD_DIR)/8_0_route.spef: $(STAMPS)/route_extract.sum
 	$(RUN) $(OPENROAD) flow/route_extract.tcl
 
+# The repair stage runs flow/route_extract.tcl on a database that it keeps,
+# and that script's changes reach it through 8_0_route.spef.
 $(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(BUILD_DIR)/8_0_route.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/route_extract.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl \
-	  flow/net_names.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
+	@$(STAMP) $@ flow/route_repair.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
+	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 	$(RUN) $(OPENROAD) flow/route_repair.tcl
