@@ -478,7 +478,10 @@ parasitics. The cases found are listed below.
        0.579 ns in ``shift`` at ss, against 4.973 ns and 1.563 ns for run
        11's tree. The clock report reads ``capture`` as well (commit
        5060764), where ``scan_clk`` takes the same path through the
-       multiplexers as in ``shift``. Routed figures: not yet measured.
+       multiplexers as in ``shift``. Routed, at ss: run 12, 3.983 ns and
+       1.209 ns on sign-off's extraction; run 13, with the tree routed on
+       met3 and met4, 3.591 ns and 0.903 ns on the flow's extraction, in
+       ``shift`` as in ``func``.
    * - T2
      - With ``axi_clk`` beside ``clk`` at the inner corner, about 1.6 mm
        would lie between the ``axi_clk`` pin and its multiplexer near the
@@ -495,8 +498,9 @@ parasitics. The cases found are listed below.
      - The clock report (``core_clk`` and ``axi_clk`` insertion and skew)
        and the integration datasheet, whose alignment budget rests on run
        11's extraction. Run 12, tree stage: ``axi_clk`` insertion 3.284 ns
-       and ``core_clk`` 3.490 ns, skew 0.579 ns at ss. Routed figures: not
-       yet measured.
+       and ``core_clk`` 3.490 ns, skew 0.579 ns at ss. Routed, at ss: run
+       12, ``axi_clk`` 3.434 ns and ``core_clk`` 3.983 ns on sign-off's
+       extraction; run 13, 3.356 ns and 3.591 ns on the flow's extraction.
    * - T3
      - With 900 um segments, run 11's extraction put ``clk_root_equalizer``
        at 0.212 pF (``clk_root_nw_arm`` at 0.180 pF). From a root placed
@@ -508,8 +512,9 @@ parasitics. The cases found are listed below.
        equal segments, the region balance buffers at the driver end of
        their branches, and every trunk driver checked on its extracted load
        (commit dc2ad38).
-     - The trunk report on the routed database. Routed figures: not yet
-       measured.
+     - The trunk report on the routed database. Run 12 (sign-off's
+       extraction): ``clk_trunk_0`` at 0.209 pF, every other trunk driver
+       under 0.2 pF.
    * - T4
      - The repair routes of runs 09 and 11 did not converge at x 1,300 to
        1,600 um, y 850 to 1,060 um (316 and 35 violations). A root at the
@@ -526,7 +531,10 @@ parasitics. The cases found are listed below.
      - The tree-stage estimate, the global route's congestion report and
        the detailed route's violation count. Run 12, tree stage:
        ``core_clk`` insertion 3.490 ns at ss against the 3.5 ns limit, with
-       the earliest register at 2.911 ns. Routed figures: not yet measured.
+       the earliest register at 2.911 ns. The detailed routes of runs 12
+       and 13 ended with no violation (run 13 after 31 iterations, 2 or 3
+       violations in the hub from the 17th to the 30th), and run 13's
+       repair stage routed its rounds there to none (runs 12 and 13).
    * - T5
      - A limit entry naming a mode that the project did not yet have could
        fail the sdc check, and CI with it, as soon as the limits were

@@ -44,6 +44,10 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 12   detailed route       65eec14     +0.279   0.000     -0.059     -         0     -            ``12_notch_clock_pin_and_trunk_first.rst``
 12   repair stage         65eec14     -        -         -          -         294   -            ``12_notch_clock_pin_and_trunk_first.rst``
 12   sign-off             65eec14     +0.155   0.000     -0.049     -         0     647,356      ``12_notch_clock_pin_and_trunk_first.rst``
+13   clock tree           cc06198     +0.120   0.000     +0.041     -         -     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
+13   global route         cc06198     -0.024   -0.049    +0.101     0         -     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
+13   detailed route       cc06198     +0.400   0.000     +0.015     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
+13   repair stage         cc06198     +0.399   0.000     +0.052     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -71,3 +75,7 @@ the repair route, and its sign-off row is the route before that stage.
 
 Run 11's timing, trunk and clock crossing reports are excerpted in
 ``11_reports.rst``.
+
+Run 13's detailed route row gives the repair stage's extraction of the
+route after the routing stage's antenna round, and its repair stage row
+that stage's own extraction at its end.
