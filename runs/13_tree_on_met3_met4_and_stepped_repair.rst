@@ -172,10 +172,22 @@ electrical     open         4 slew pins at 0.909 ns (0.9 ns) at ss; one SRAM out
 antenna        open         2 nets: ``clk_mid_93_clk`` on met3 (437.2 against 400),
                             ``net20210`` on met1 (578.9 against 400)
 routing, lvs   pass         6 of 6 and 12 of 12
+drc            pass         3 of 3, 3,055 s
+record         fail         ``excepted_endpoints`` 136 against the 138 recorded
+other items    pass         ir 0.721 mV, power 86.1 mW, bench 16 of 16, coverage 99.5% and
+                            98.3%, mutants 28 of 30 and 19 of 20, gatesim 22 of 22
 =============  ===========  ===============================================================
 
+The verdict was SIGNOFF FAIL, 25 checks passed, failed slack, clocks and
+record, open antenna and electrical. The slack and clocks failures were
+each one item, which said that nothing failed under run 12's pending row
+for that check any more. The two endpoints of the record check were not
+traced; run 12 traced that count to two endpoints per antenna diode on the
+reset nets, and run 13's diodes differ. The record was not renewed.
+
 Both ``slack`` and ``clocks`` reported their pending rows of run 12 as
-rows under which nothing fails, and those rows were removed. Run 12's
+rows under which nothing fails, and those rows were removed after the
+run. Run 12's
 slack misses (hold -0.049 ns at ff, removal -0.050 ns) closed without a
 repair on the routed wires: the route hold stage found +0.032 ns in both
 scan modes on the flow's extraction and inserted nothing, and the repair

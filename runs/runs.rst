@@ -48,6 +48,7 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 13   global route         cc06198     -0.024   -0.049    +0.101     0         -     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
 13   detailed route       cc06198     +0.400   0.000     +0.015     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
 13   repair stage         cc06198     +0.399   0.000     +0.052     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
+13   sign-off             cc06198     +0.292   0.000     +0.012     -         0     644,471      ``13_tree_on_met3_met4_and_stepped_repair.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -78,4 +79,6 @@ Run 11's timing, trunk and clock crossing reports are excerpted in
 
 Run 13's detailed route row gives the repair stage's extraction of the
 route after the routing stage's antenna round, and its repair stage row
-that stage's own extraction at its end.
+that stage's own extraction at its end. Its sign-off hold is the worst of
+every mode, the ``shift`` and ``capture`` removal at ff; ``func`` hold is
++0.070 ns at ff.
