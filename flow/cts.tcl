@@ -83,6 +83,7 @@ set leaf_reach    100.0
 # and run 08's extraction added about 10% to the estimated tree slews.
 set group_parts 4
 set tap_cap     0.22
+set tap_parts   4
 
 # Region seeds in um from the core's southwest corner. Loads go to the
 # nearest seed, and each seed moves to the weighted centre of its loads.
@@ -218,6 +219,17 @@ proc pull_toward {x y loads cap {reach 1e9}} {
     $inst setLocation [dbu [expr {$load_x - $width / 2.0}]] [dbu $load_y]
   }
   return [list $scale $load]
+}
+
+# Largest estimated load among the parts of a split, each driven from (x, y)
+proc max_part_cap {x y parts} {
+  set worst 0.0
+  foreach part $parts {
+    set xs [concat $x [lmap load $part {lindex $load 1}]]
+    set ys [concat $y [lmap load $part {lindex $load 2}]]
+    set worst [expr {max($worst, [group_cap $xs $ys])}]
+  }
+  return $worst
 }
 
 # Buffer inputs start on placeholder nets, which are removed once the input
@@ -535,6 +547,7 @@ set root_drivers [expr {[dict size $members] + [llength $mux_pins]}]
 set offset [expr {-6.0 * ($root_drivers - 1)}]
 set tap_nets {}
 set tap_twins {}
+set region_twins [dict create]
 set gate_tap_nets {}
 set tap_inputs [dict create]
 dict for {region list} $members {
@@ -602,19 +615,27 @@ dict for {region list} $members {
   # Group buffers at their groups' centres loaded the first-level buffer of
   # a wide region to 0.5 pF and 0.77 ns of slew. They move toward it along
   # the line to their centres, so that the group nets take that wire. Where
-  # they would have to move, they are split in two halves by place, and a
-  # second first-level buffer beside the first drives the far half, so that
-  # both move less and each drives about half the load.
+  # they would have to move, they are split by place into two or four parts,
+  # and a first-level buffer beside the first drives each further part, so
+  # that all move less. With two halves the far groups of run 13's west, NW
+  # arm and AXI regions still moved to 0.4 to 0.6 of their distance, which
+  # left clk_axi_group_8 at 0.225 pF and held the latest registers.
   set xs [concat $tap_x [lmap group $groups {lindex $group 1}]]
   set ys [concat $tap_y [lmap group $groups {lindex $group 2}]]
   set halves [list $groups]
   set half_nets [list $tap_net]
-  if {[llength $groups] > 1 && [group_cap $xs $ys] > $tap_cap} {
-    set halves [split_loads $groups [expr {int(ceil([llength $groups] / 2.0))}] 1e9]
-    set twin [add_buffer clk_tap_${region}_twin $trunk_cell [expr {$tap_x - 12.0}] $tap_y $branch_net]
+  set parts 1
+  while {$parts < $tap_parts && [llength $halves] < [llength $groups] && [max_part_cap $tap_x $tap_y $halves] > ($parts > 1 ? 1.25 : 1.0) * $tap_cap} {
+    set parts  [expr {2 * $parts}]
+    set halves [split_loads $groups [expr {int(ceil(double([llength $groups]) / $parts))}] 1e9]
+  }
+  for {set part 1} {$part < [llength $halves]} {incr part} {
+    set name clk_tap_${region}_twin[expr {$part > 1 ? "_$part" : ""}]
+    set twin [add_buffer $name $trunk_cell [expr {$tap_x - 12.0 * $part}] $tap_y $branch_net]
     lappend half_nets [[$twin findITerm X] getNet]
     lappend tap_nets [lindex $half_nets end]
     lappend tap_twins [$twin getName]
+    dict lappend region_twins $region $twin
   }
   set scale {}
   set tap_load {}
@@ -774,7 +795,7 @@ proc fit_first_level {} {
   for {set round 0} {$round < 4} {incr round} {
     set moved {}
     foreach inst [$block getInsts] {
-      if {![regexp {^clk_tap_[a-z_]+$|_clk_mux\.u_cell$} [$inst getName]]} continue
+      if {![regexp {^clk_tap_[a-z_]+(_[0-9])?$|_clk_mux\.u_cell$} [$inst getName]]} continue
 
       # Loads of a gates buffer are clock gates, which stay beside the
       # logic they gate.
@@ -846,7 +867,7 @@ proc twin_over_slew {suffix} {
     # left their own nets over the slew limit.
     set input_net [[$inst findITerm A] getNet]
     set input_driver [[$input_net getFirstOutput] getInst]
-    if {[regexp {^clk_tap_[a-z_]+$|_clk_mux\.u_cell$} [$input_driver getName]]} {
+    if {[regexp {^clk_tap_[a-z_]+(_[0-9])?$|_clk_mux\.u_cell$} [$input_driver getName]]} {
       lassign [pin_location [$inst findITerm A]] x y
     }
     set twin [add_buffer $name$suffix [[$inst getMaster] getName] $x $y $input_net]
@@ -955,9 +976,10 @@ proc mean_arrival {names} {
 set region_sinks [dict create]
 foreach region [dict keys $members] {
   dict set region_sinks $region [tree_sinks [[[$block findInst clk_tap_$region] findITerm X] getNet]]
-  set twin [$block findInst clk_tap_${region}_twin]
-  if {$twin ne "NULL"} {
-    dict lappend region_sinks $region {*}[tree_sinks [[$twin findITerm X] getNet]]
+  if {[dict exists $region_twins $region]} {
+    foreach twin [dict get $region_twins $region] {
+      dict lappend region_sinks $region {*}[tree_sinks [[$twin findITerm X] getNet]]
+    }
   }
 }
 set balance_cell  sky130_fd_sc_hd__clkbuf_8
