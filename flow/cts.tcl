@@ -60,18 +60,22 @@ set tree_levels {
   leaf    clkbuf_8        16     0.05
   mid     clkbuf_16       20     0.10
   area    clkbuf_16       8      0.12
-  group   clkbuf_16       0      0.16
+  group   clkbuf_16       0      0.12
 }
 
 # A clock gate drives up to gate_fanout registers itself, and leaf buffers
 # otherwise. The sdlclkp_4 output reaches 0.15 ns at tt near 0.045 pF, so
 # its own load stays under 0.04 pF. Leaves spread over a wide bank loaded
 # some gates to 0.15 pF and 1.0 ns at ss, so they move toward their gate
-# until it sees gate_leaf_cap (about 0.6 ns at ss), by at most leaf_reach
-# um. That adds about 0.02 pF to a leaf and keeps its registers near
-# 0.23 ns at ss.
+# until it sees gate_pull_cap, by at most leaf_reach um. A gate still over
+# gate_leaf_cap (about 0.6 ns at ss) gets a driver. The gate's delay grows
+# by 3.3 ns/pF at ss and a leaf's by 1.9 ns/pF, and the wire that the move
+# takes off the gate is shared among its leaves, so the pull aims below the
+# driver limit. That adds about 0.02 pF to a leaf and keeps its registers
+# near 0.23 ns at ss.
 set gate_fanout   12
 set gate_cap      0.04
+set gate_pull_cap 0.05
 set gate_leaf_cap 0.07
 set leaf_reach    100.0
 
@@ -370,7 +374,7 @@ set area_loads [buffer_groups clk mid $flop_loads]
 # gates behind it hang on it directly. Where the leaves still load the gate
 # past gate_leaf_cap, a buffer beside the gate drives them.
 proc buffer_gate {inst} {
-  global gate_index gate_leaf_cap leaf_reach pin_cap_pf branch_cell driven_gates
+  global gate_index gate_pull_cap gate_leaf_cap leaf_reach pin_cap_pf branch_cell driven_gates
   set gclk_net [[$inst findITerm GCLK] getNet]
   set loads  {}
   set nested {}
@@ -389,7 +393,7 @@ proc buffer_gate {inst} {
 
   set leaves [buffer_groups clk_gate$index leaf $loads]
   lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
-  lassign [pull_toward $gate_x $gate_y $leaves $gate_leaf_cap $leaf_reach] scale load
+  lassign [pull_toward $gate_x $gate_y $leaves $gate_pull_cap $leaf_reach] scale load
   set pins [expr {([llength $leaves] + 1) * $pin_cap_pf}]
   set leaf_net $gclk_net
   if {$pins + $scale * ($load - $pins) > $gate_leaf_cap} {
