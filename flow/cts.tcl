@@ -916,6 +916,51 @@ detailed_placement
 estimate_parasitics -placement
 fit_first_level
 
+# A group or area buffer with one far load has no half to give a twin, and
+# the pull toward the first level leaves most of the run on its own net
+# (clk_nw_arm_group_1 drove 0.294 pF to the SRAM clock buffer in the NW
+# corner, 0.454 ns of slew). Such a buffer moves toward its load until its
+# own net and its input net carry about the same load. The wire's resistance
+# adds little, so the split moves only capacitance from one driver to the
+# other.
+proc share_single_runs {} {
+  global tree_insts clone_slew wire_cap_pf
+  set moved {}
+  foreach inst $tree_insts {
+    if {![regexp {_(group|area)_\d+(_twin2?)*$} [$inst getName]]} continue
+    set net   [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set load_pin [find_pin [plain_name "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]]
+    if {[get_property $load_pin slew_max] <= $clone_slew} continue
+    set own   [net_load [get_nets [$net getName]]]
+    set input [net_load [get_nets [[[$inst findITerm A] getNet] getName]]]
+    if {$own <= $input} continue
+    lassign [pin_location [$inst findITerm A]] x y
+    lassign [pin_location [lindex $loads 0]] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance <= 0.0} continue
+    set step [expr {min(0.9 * $distance, 1e12 * ($own - $input) / 2.0 / $wire_cap_pf)}]
+    set fraction [expr {$step / $distance}]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation \
+      [expr {$inst_x + [dbu [expr {$fraction * ($load_x - $x)}]]}] \
+      [expr {$inst_y + [dbu [expr {$fraction * ($load_y - $y)}]]}]
+    lappend moved [format "%s %.0f um (%.3f pF, input %.3f pF)" [$inst getName] $step [expr {1e12 * $own}] [expr {1e12 * $input}]]
+  }
+  puts "single runs shared: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
+  if {[llength $moved]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+share_single_runs
+
 # The plan allows 0.2 pF on each trunk driver. Trunk loads are estimated
 # with met4 wires, then the kit's estimate is restored.
 set_wire_rc -clock -layer met4
@@ -1143,8 +1188,11 @@ proc lift_branches {net} {
 }
 
 # A buffer ahead of a lightly loaded branch adds only 0.25 ns, so more
-# rounds follow the first.
-set skew_window 0.45
+# rounds follow the first. The window sits 0.1 ns inside the 0.5 ns of skew
+# that the stage builds to, because a branch whose own spread blocks its
+# lift stays where it is (at 0.45 ns the earliest axi_clk register ended
+# 0.488 ns before the latest register).
+set skew_window 0.40
 set lifted 0
 for {set round 0} {$round < 3} {incr round} {
   foreach name [dict keys $group_sinks] {
