@@ -1105,10 +1105,19 @@ set fine_step   0.10
 # The delay cell adds about 0.95 ns at ss. It goes in only where the gap is
 # larger, since below that it leaves axi_clk later than core_clk.
 set coarse_gap  0.90
+# In shift and capture scan_clk reaches the axi_clk registers through the
+# multiplexer's A1 input, which the trunk feeds. The delay cells therefore
+# also go in until the functional input A0 is within fine_step of A1, so
+# that the lifts set below in func hold for scan_clk as well. With the core
+# gap alone, A0 stayed 0.19 ns ahead of A1 and scan_clk reached 3.356 ns in
+# the axi_clk domain against 3.093 ns in func.
 for {set step 0} {$step < 16} {incr step} {
   set gap [expr {[mean_arrival $core_side] - [mean_arrival $axi_side]}]
-  puts [format "axi_clk balance: core_clk %.3f ns, axi_clk %.3f ns, gap %.3f ns" \
-    [mean_arrival $core_side] [mean_arrival $axi_side] $gap]
+  lassign [lmap pin {A0 A1} {get_property [find_pin u_axi_clk_mux.u_cell/$pin] arrival_max_rise}] functional_input shift_input
+  set shift_gap [expr {$shift_input - $functional_input}]
+  puts [format "axi_clk balance: core_clk %.3f ns, axi_clk %.3f ns, gap %.3f ns, A1 after A0 %.3f ns" \
+    [mean_arrival $core_side] [mean_arrival $axi_side] $gap $shift_gap]
+  set gap [expr {max($gap, $shift_gap)}]
   if {$gap < $fine_step} break
   set cell [expr {$gap > $coarse_gap ? [lindex $delay_cells 0] : [lindex $delay_cells 1]}]
   insert_buffer -buffer_cell $cell -net [$axi_port_net getName] \
