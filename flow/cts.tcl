@@ -89,6 +89,11 @@ set group_parts 4
 set tap_cap     0.22
 set tap_parts   4
 
+# The mux2_8 of a clock multiplexer is weaker than a clkbuf_16, and reached
+# 0.45 ns of slew at ss at 0.171 pF (0.38 ns at 0.142 pF), so its loads are
+# held to mux_cap.
+set mux_cap     0.15
+
 # Region seeds in um from the core's southwest corner. Loads go to the
 # nearest seed, and each seed moves to the weighted centre of its loads.
 set region_seeds {
@@ -341,7 +346,7 @@ foreach load [concat $flop_loads $gate_loads $large_gates $macro_pins $mux_pins]
 }
 
 # Each clock multiplexer moves to the centre of its domain's clock pins, so
-# that it drives its area buffers and gates within tap_cap. The wire from
+# that it drives its area buffers and gates within mux_cap. The wire from
 # the axi_clk port then takes part of the delay that the balance cells ahead
 # of the multiplexer add.
 set moved_pins {}
@@ -727,24 +732,21 @@ foreach {mux prefix} {u_axi_clk_mux.u_cell clk_axi_domain u_smp_clk_mux.u_cell c
   lassign [$mux_inst getLocation] x y
   set root_net $mux_net
 
-  # Large gates with a driver of their own hang on a second buffer beside
-  # the multiplexer, as in the core tree.
-  set on_root {}
+  # Large gates with a driver of their own hang on the multiplexer itself.
+  # In the core tree such a gate hangs on a first-level buffer of its own,
+  # level with the group buffers. Below a multiplexer there is no group
+  # level, and a buffer beside the multiplexer put the gate's registers two
+  # levels below the rest of the domain. Once A0 met A1, u_axi.u_w.g_group[0]
+  # held the latest axi_clk registers there at 3.286 ns at ss, 0.47 ns of it
+  # in that buffer.
   foreach load $large_loads {
     if {[lsearch -exact $driven_gates [[[lindex $load 0] getInst] getName]] >= 0} {
-      lappend on_root $load
-    }
-  }
-  if {[llength $on_root]} {
-    set gate_root [add_buffer ${prefix}_root_gates sky130_fd_sc_hd__clkbuf_16 [expr {[um $x] + 12.0}] [um $y] $mux_net]
-    foreach load $on_root {
-      join_load [lindex $load 0] [[$gate_root findITerm X] getNet]
+      join_load [lindex $load 0] $mux_net
       set large_loads [lsearch -all -inline -not -exact $large_loads $load]
     }
-    lappend gate_tap_nets [[$gate_root findITerm X] getNet]
   }
   set areas [concat [buffer_groups $prefix area [concat $mids $gates]] $large_loads]
-  pull_toward [um $x] [um $y] $areas $tap_cap
+  pull_toward [um $x] [um $y] $areas $mux_cap
   foreach area $areas {
     join_load [lindex $area 0] $root_net
   }
@@ -794,7 +796,7 @@ proc net_load {net} {
 }
 
 proc fit_first_level {} {
-  global block tap_cap
+  global block tap_cap mux_cap
   set corner [sta::cmd_scene]
   for {set round 0} {$round < 4} {incr round} {
     set moved {}
@@ -808,11 +810,12 @@ proc fit_first_level {} {
       set sta_net [get_nets [$net getName]]
       set pins    [expr {1e12 * [$sta_net pin_capacitance $corner max]}]
       set load    [expr {1e12 * [net_load $sta_net]}]
+      set cap     [expr {[string match *_clk_mux.u_cell [$inst getName]] ? $mux_cap : $tap_cap}]
 
       # The legalizer gives back a few fF on each round, so a load within
-      # 2% of tap_cap passes.
-      if {$load <= 1.02 * $tap_cap} continue
-      set scale [expr {max(0.2, ($tap_cap - $pins) / ($load - $pins))}]
+      # 2% of its limit passes.
+      if {$load <= 1.02 * $cap} continue
+      set scale [expr {max(0.2, ($cap - $pins) / ($load - $pins))}]
       lassign [pin_location [$inst findITerm X]] x y
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -825,7 +828,7 @@ proc fit_first_level {} {
       }
       lappend moved [format "%s %.3f pF" [$inst getName] $load]
     }
-    puts "first-level check $round: [expr {[llength $moved] ? [join $moved {, }] : {all within tap_cap}}]"
+    puts "first-level check $round: [expr {[llength $moved] ? [join $moved {, }] : {all within their limits}}]"
     if {![llength $moved]} break
     detailed_placement
     estimate_parasitics -placement
@@ -918,7 +921,7 @@ fit_first_level
 
 # A group or area buffer with one far load has no half to give a twin, and
 # the pull toward the first level leaves most of the run on its own net
-# (clk_nw_arm_group_1 drove 0.294 pF to the SRAM clock buffer in the NW
+# (clk_nw_arm_group_1 drove 0.297 pF to the SRAM clock buffers in the NW
 # corner, 0.454 ns of slew). Such a buffer moves toward its load until its
 # own net and its input net carry about the same load. The wire's resistance
 # adds little, so the split moves only capacitance from one driver to the
@@ -1105,6 +1108,7 @@ set fine_step   0.10
 # The delay cell adds about 0.95 ns at ss. It goes in only where the gap is
 # larger, since below that it leaves axi_clk later than core_clk.
 set coarse_gap  0.90
+
 # In shift and capture scan_clk reaches the axi_clk registers through the
 # multiplexer's A1 input, which the trunk feeds. The delay cells therefore
 # also go in until the functional input A0 is within fine_step of A1, so
