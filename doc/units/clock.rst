@@ -84,7 +84,9 @@ met5   1.60 um          3.20 um         twice default
 
 An 800 um segment on met5 at twice the width is far over the antenna ratio
 at the buffer input that it reaches. Every trunk receiver therefore gets a
-``diode_2`` beside it at the tree stage (25 in run 12), since the antenna
+``diode_2`` beside it at the tree stage (25 in run 12, 32 in the tree-stage
+trials on run 13's scan database, which have more first-level buffers),
+since the antenna
 repair at global route leaves the trunks aside. Section 3 gives how the
 global router is held to the trunk layers.
 
@@ -138,18 +140,26 @@ the group limit. A first-level buffer that can drive the area buffers and
 large gates itself within ``tap_cap`` (0.22 pF) on the group estimate below
 drives them without a group level. No region met this in run 12. Where the
 group buffers at their groups' centres would load the first-level buffer
-past 0.22 pF, they are split in two halves by place, and a second
-first-level buffer (``clk_tap_REGION_twin``) beside the first drives the far
-half. The group buffers of each half then move toward their driver along
-the lines to their centres until it is within 0.22 pF, so that the group
-nets take that wire. The group estimate counts 3 fF for a ``clkbuf_16``
+past 0.22 pF, they are split in two halves by place, and into four parts
+where a half would still be over 0.275 pF (1.25 times 0.22 pF). A further
+first-level buffer beside the first (``clk_tap_REGION_twin``,
+``clk_tap_REGION_twin_2``, ``clk_tap_REGION_twin_3``) drives each part after
+the first. The group buffers of each part then move toward their driver
+along the lines to their centres until it is within 0.22 pF, so that the
+group nets take that wire. With halves only, the far groups of the west, NW
+arm and AXI regions moved to 0.41 to 0.60 of their distance, and
+``clk_axi_group_8`` drove 0.225 pF at 0.63 ns on the way to the latest
+registers of the tree. With four parts the far part of each of these regions
+moves to 0.47 to 0.63 of its distance and the near parts do not move. The
+west, NW arm and AXI regions now have four first-level buffers each, and the
+hub and equalizer two. The group estimate counts 3 fF for a ``clkbuf_16``
 input of 7.5 fF and the legalizer spreads the moved buffers, so one move
 left ``clk_tap_hub`` at 0.37 pF in run 08. After legalization the load of
 every first-level buffer and clock multiplexer is therefore read from the
-timer's estimate, and its loads move again until it is within 2% of
-0.22 pF, in up to four rounds. On that estimate a ``clkbuf_16`` reaches
-about 0.34 ns of slew at ss at 0.22 pF, and run 08's extraction added about
-10% to the estimated tree slews.
+timer's estimate, and its loads move again until it is within 2% of 0.22 pF,
+in up to four rounds. On that estimate a ``clkbuf_16`` reaches about 0.34 ns
+of slew at ss at 0.22 pF, and run 08's extraction added about 10% to the
+estimated tree slews.
 
 Below the first level, the loads of a level are split in two at the median of
 their longer side until each group has few enough loads and an estimated
@@ -160,12 +170,15 @@ Each buffer is placed at the centre of its group. The mid and leaf limits
 keep register clock pins under 0.15 ns at tt, the limit of the sign-off
 command. The area and group limits sit below what the slew needs, since at
 0.20 and 0.22 pF the timer saw up to 0.24 pF on those buffers and 0.6 ns a
-stage at ss, and those stages held the latest registers of the tree.
+stage at ss, and those stages held the latest registers of the tree. At a
+group limit of 0.16 pF the latest registers still sat behind group buffers
+of 0.12 to 0.23 pF at 0.5 to 0.63 ns, which also gave their clock gates an
+input slew near 0.3 ns, so the group limit is 0.12 pF.
 
 ======  ===============  ===========
 Level   Loads            Load limit
 ======  ===============  ===========
-group   one quarter      0.16 pF
+group   one quarter      0.12 pF
 area    8                0.12 pF
 mid     20               0.10 pF
 leaf    16               0.05 pF
@@ -176,13 +189,16 @@ make more than 0.04 pF, is a large gate. The ``sdlclkp_4`` output reaches
 0.15 ns at tt near 0.045 pF. The registers of a large gate hang on leaf
 buffers below it, and it hangs on a group buffer, so that its registers stay
 three levels below the first-level buffer. Gates clocked by a large gate
-hang on it directly. The leaves of a gate whose registers spread over a
-wide bank loaded it with up to 0.15 pF, so they move toward the gate until
-it sees 0.07 pF, by at most 100 um, and where that is not enough a
-``clkbuf_16`` beside the gate drives them. Such a gate has its registers one
-level deeper than the rest, so it hangs one level higher, on a first-level
-buffer of its own (``clk_tap_REGION_gates``) beside ``clk_tap_REGION`` on
-the same branch.
+hang on it directly. The leaves of a gate whose registers spread over a wide
+bank loaded it with up to 0.15 pF, so they move toward the gate until it
+sees 0.05 pF, by at most 100 um, and where it still sees more than 0.07 pF a
+``clkbuf_16`` beside the gate drives them. The move aims below the driver
+limit because the ``sdlclkp_4`` delay grows by about 3.3 ns/pF at ss and a
+``clkbuf_8`` leaf's by about 1.9 ns/pF, and the wire that the move takes off
+the gate is shared among its leaves. Such a gate has its registers one level
+deeper than the rest, so it hangs one level higher, on a first-level buffer
+of its own (``clk_tap_REGION_gates``) beside ``clk_tap_REGION`` on the same
+branch.
 
 A tree buffer whose loads still see more than 0.40 ns at ss on the timer's
 estimate gets a twin that drives the far half of them. The twin stands at
@@ -193,17 +209,30 @@ nets again. A clock gate whose loads see more than 0.40 ns gets a
 ``clkbuf_16`` driver beside it (``clk_gate_driver_N``), since its leaves can
 load it past its estimate where they lie far apart (10 gates in run 12).
 
+A group or area buffer with a single load has no half to give a twin. Where
+that load still sees more than 0.40 ns, the buffer moves toward it until
+its own net and its input net carry about the same load. The wire's
+resistance adds little at these lengths, so the move only shifts
+capacitance from one driver to the other. ``clk_nw_arm_group_1``, which
+carries the clock to the SRAM clock buffers in the NW corner about 2,100 um
+from its first-level buffer, moved 178 um and left 0.297 pF for about
+0.26 pF on each side.
+
 Each clock multiplexer (``u_axi_clk_mux.u_cell``, ``u_smp_clk_mux.u_cell``)
 is moved to the centre of its domain's clock pins and resized from
 ``mux2_2`` to ``mux2_8``. Each domain holds about 200 registers, so the
 multiplexer drives its domain's area buffers and large gates itself, with
 no domain root buffer and no group level below it. Large gates with a
-driver of their own hang on a ``clkbuf_16`` beside the multiplexer
-(``clk_axi_domain_root_gates``, ``clk_sample_domain_root_gates``), and the
-area buffers move toward the multiplexer until it is within 0.22 pF.
-``scan_clk`` then reaches these registers through the root driver, the
-branch, the multiplexer, an area buffer and a mid. The trials that led to
-this arrangement are given in section 5.1.
+driver of their own hang on the multiplexer as well. Up to run 12 they hung
+on a ``clkbuf_16`` beside it (``clk_axi_domain_root_gates``), which put
+their registers two levels below the rest of the domain, and on run 13's
+scan database ``u_axi.u_w.g_group[0]`` then held the latest ``axi_clk``
+registers at 3.286 ns, 0.47 ns of it in that buffer. The ``mux2_8`` reached
+0.45 ns of slew at ss at 0.171 pF, so the area buffers move toward the
+multiplexer until it is within 0.15 pF, on the group estimate and again on
+the timer's. ``scan_clk`` then reaches these registers through the root
+driver, the branch, the multiplexer, an area buffer and a mid. The trials
+that led to this arrangement are given in section 5.2.
 
 2.2 Balance
 ~~~~~~~~~~~
@@ -225,8 +254,15 @@ shallower. The core_clk and axi_clk registers that exchange data are found
 from the timing paths between the two clocks, and delay cells
 (``clkdlybuf4s50_2`` while the gap exceeds 0.9 ns, ``clkbuf_2`` after) are
 placed ahead of the ``axi_clk`` mux input until the axi_clk mean is within
-0.10 ns of the core_clk mean. They sit on the functional input only, so the
-shift path through the mux is unchanged.
+0.10 ns of the core_clk mean, and also until the functional input ``A0`` is
+within 0.10 ns of the shift input ``A1``. They sit on the functional input
+only, so the shift path through the mux is unchanged. In ``shift`` and
+``capture`` ``scan_clk`` reaches the ``axi_clk`` registers through ``A1``,
+and with the mean alone ``A0`` stayed 0.19 ns ahead of it, so that
+``scan_clk`` reached 3.356 ns in the ``axi_clk`` domain against 3.093 ns
+for ``axi_clk`` in ``func``. With both inputs matched, the ``axi_clk``
+registers that exchange data with ``core_clk`` arrive 0.13 ns after their
+``core_clk`` partners on the stage's mean.
 
 Group buffers at different distances from their first-level buffer still
 differ by up to 0.3 ns within a region. In two rounds, every load of a
@@ -234,10 +270,13 @@ first-level buffer, of its twin and of the ``axi_clk`` multiplexer that is
 more than 0.15 ns earlier than the slowest region gets a ``clkbuf_8`` ahead
 of it, under the same condition on its latest register. Last, every branch
 below them and below the gates buffers whose earliest register arrives more
-than 0.45 ns before the latest register of the tree gets a ``clkbuf_8``
+than 0.40 ns before the latest register of the tree gets a ``clkbuf_8``
 ahead of it, or, where its own latest register stands in the way, its
 branches one level down do. This runs three times, since a buffer ahead of
-a lightly loaded branch adds only 0.25 ns.
+a lightly loaded branch adds only 0.25 ns. The window sits 0.1 ns inside
+the 0.5 ns of skew that the stage builds to, because a branch whose own
+spread blocks its lift stays where it is. At a window of 0.45 ns the
+earliest ``axi_clk`` register ended 0.488 ns before the latest register.
 
 2.3 Repair
 ~~~~~~~~~~
@@ -355,7 +394,94 @@ with met5 wires.
 5 Figures
 ---------
 
-5.1 Tree Stage of Run 12
+5.1 Tree-Stage Trials on Run 13's Scan Database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage was run on run 13's ``5_1_scan.odb`` at two threads, once
+for each change of sections 2.1 and 2.2. The stage builds to about 3.3 ns
+of insertion and 0.5 ns of skew at ss on its own estimate, so that the
+routed tree keeps margin to the limits of section 4. Every figure below is
+an estimate at the tree stage, with parasitics estimated from placement,
+and none of these trees was routed or extracted. The clock report on the
+stage's database before the trials and on the rebuild after the last one
+gives the figures below.
+
+==========================================  ========  =========================  ==========================
+Figure                                      Limit     Before the trials          After the trials
+==========================================  ========  =========================  ==========================
+``core_clk`` insertion, ``func``, ss        3.5 ns    3.490 ns                   3.277 ns
+``core_clk`` earliest register, ss          -         2.911 ns                   2.830 ns
+``axi_clk`` insertion, ``func``, ss         3.5 ns    3.284 ns                   3.064 ns
+skew, ``core_clk`` and ``axi_clk``, ss      0.6 ns    0.579 ns                   0.447 ns
+skew, ``core_clk`` and ``axi_clk``, tt/ff   0.6 ns    0.378 / 0.270 ns           0.268 / 0.216 ns
+``scan_clk`` insertion, ``shift``, ss       3.5 ns    3.490 ns                   3.277 ns
+``scan_clk`` skew, ``shift``, ss            0.6 ns    0.579 ns                   0.447 ns
+``scan_clk``, ``capture``, ss               3.5 ns,   3.490 ns, 0.579 ns         3.277 ns, 0.447 ns
+                                            0.6 ns
+worst tree pin slew, ss                     0.45 ns   0.492 ns, 2 pins over      0.403 ns, none over
+worst register clock pin slew, tt           0.15 ns   0.108 ns                   0.108 ns
+trunk driver load, met4 estimate            0.2 pF    0.158 pF                   0.159 pF
+``core_clk`` port registers, ``func``, ss   0.25 ns   0.135 ns from the mean     0.188 ns from the mean
+``scan_clk`` port registers, ``shift``, ss  0.25 ns   0.224 ns from the mean     0.200 ns from the mean
+clock report                                -         FAIL (9)                   PASS
+==========================================  ========  =========================  ==========================
+
+The worst tree pin before the trials was ``clk_nw_arm_area_0/A`` and after
+them is the ``axi_clk`` port's first delay cell (``clk_axi_delay_020314/A``).
+The largest trunk load after the trials is ``clk_root_west``, before them
+``clk_trunk_0``. The stage's own report after its repair gives a setup WNS
+of +0.039 ns at ss (+0.120 ns before) and a hold WNS of +0.039 ns at ff
+(+0.041 ns before), both with no negative slack. The stage placed 1,395
+tree buffers before the balance and 206 lifts after it, against 1,379 and
+227 before, and it took 6.9 to 7.5 minutes in each trial. No figure of the routed tree exists yet
+for this arrangement.
+
+The trials are listed below in order, each with the change it added. The
+stage's log gives the latest register after the group balance. The clock
+report was run on each trial's database, except for the sixth, whose
+script differs from the committed one in comments only and whose
+database was overwritten by the rebuild.
+
+=====  =============================================  ==============  =============================================
+Trial  Change                                         Latest after    Clock report at ss
+                                                      group balance
+=====  =============================================  ==============  =============================================
+-      before the trials                              3.465 ns        FAIL, 3.490 ns and 0.579 ns in every mode,
+                                                                      2 tree pins over 0.45 ns
+1      first level in two or four parts               3.403 ns        FAIL, ``func`` 3.430 ns and 0.519 ns,
+                                                                      ``shift`` 3.568 ns and 0.657 ns
+2      group limit 0.12 pF, gate leaves to 0.05 pF    3.242 ns        FAIL, ``func`` 3.277 ns and 0.488 ns,
+                                                                      ``shift`` 3.356 ns and 0.536 ns, 2 tree
+                                                                      pins at 0.458 ns, port registers 0.263
+                                                                      and 0.290 ns from their mean
+3      single far loads shared, lift window 0.40 ns   3.242 ns        FAIL, ``func`` 3.277 ns and 0.447 ns,
+                                                                      ``shift`` 3.353 ns and 0.523 ns, a
+                                                                      ``scan_clk`` port register 0.270 ns from
+                                                                      the mean
+4      ``A0`` within 0.10 ns of ``A1``                3.317 ns        FAIL, ``func`` 3.327 ns and 0.421 ns,
+                                                                      ``shift`` 3.358 ns and 0.452 ns, an
+                                                                      ``axi_clk`` port register 0.254 ns from
+                                                                      the mean
+5      gates with a driver on the ``axi_clk``         3.242 ns        FAIL, 3.277 ns and 0.447 ns in every
+       multiplexer                                                    mode, 17 tree pins at 0.451 ns on the
+                                                                      multiplexer's output net
+6      multiplexer loads held to 0.15 pF              3.242 ns        not run, the rebuild passes
+=====  =============================================  ==============  =============================================
+
+The first trial moved the latest register from behind ``clk_axi_group_8``
+(0.225 pF, 0.63 ns) to 3.430 ns and left the other branches as they were.
+Its faster core tree needed only two ``clkbuf_2`` ahead of ``A0``, so that
+from then on the ``axi_clk`` domain arrived about 0.26 ns later in
+``shift`` than in ``func``. The second trial took 0.15 ns off the branches
+of the large clock gates, which are 330 of the 351 ``core_clk`` gates on
+the stage's count. The fourth matched ``A0`` to ``A1``, and the registers
+of the one gate behind ``clk_axi_domain_root_gates`` then arrived at
+3.286 ns, while a lift put a ``u_capture.u_fifo`` clock gate 0.010 ns past
+the latest register that the lifts were set against. The last tree was
+built once more from the committed script, and the first table gives its
+clock report.
+
+5.2 Tree Stage of Run 12
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock report on run 12's ``6_cts.odb`` gives the figures below, with
@@ -382,7 +508,7 @@ The worst tree pin is ``clk_nw_arm_area_0/A`` at 0.492 ns, driven by
 placed 25 trunk diodes.
 
 The multiplexer domains were built three ways on run 12's placement before
-the stage took its present form. The trials are listed below, each
+the stage took its run 12 form. The trials are listed below, each
 estimated at the tree stage at ss.
 
 ==============================================  ===============  ===================  ==========================
@@ -395,13 +521,13 @@ domain root buffer below each ``mux2_2``        0.888 ns         4.571 ns       
                                                                                       multiplexer output at
                                                                                       0.52 ns
 ``mux2_8`` at the domain's centre, gate         0.579 ns         3.490 ns             2
-drivers (the present stage)
+drivers (run 12's stage)
 ==============================================  ===============  ===================  ==========================
 
-The ``core_clk`` insertion of the first trial was 3.490 ns, as in the
-present stage.
+The ``core_clk`` insertion of the first trial was 3.490 ns, as in run 12's
+stage.
 
-5.2 First Run
+5.3 First Run
 ~~~~~~~~~~~~~
 
 The first run built the tree on ``5_place`` and routed it globally. Every
