@@ -60,18 +60,22 @@ set tree_levels {
   leaf    clkbuf_8        16     0.05
   mid     clkbuf_16       20     0.10
   area    clkbuf_16       8      0.12
-  group   clkbuf_16       0      0.16
+  group   clkbuf_16       0      0.12
 }
 
 # A clock gate drives up to gate_fanout registers itself, and leaf buffers
 # otherwise. The sdlclkp_4 output reaches 0.15 ns at tt near 0.045 pF, so
 # its own load stays under 0.04 pF. Leaves spread over a wide bank loaded
 # some gates to 0.15 pF and 1.0 ns at ss, so they move toward their gate
-# until it sees gate_leaf_cap (about 0.6 ns at ss), by at most leaf_reach
-# um. That adds about 0.02 pF to a leaf and keeps its registers near
-# 0.23 ns at ss.
+# until it sees gate_pull_cap, by at most leaf_reach um. A gate still over
+# gate_leaf_cap (about 0.6 ns at ss) gets a driver. The gate's delay grows
+# by 3.3 ns/pF at ss and a leaf's by 1.9 ns/pF, and the wire that the move
+# takes off the gate is shared among its leaves, so the pull aims below the
+# driver limit. That adds about 0.02 pF to a leaf and keeps its registers
+# near 0.23 ns at ss.
 set gate_fanout   12
 set gate_cap      0.04
+set gate_pull_cap 0.05
 set gate_leaf_cap 0.07
 set leaf_reach    100.0
 
@@ -83,6 +87,12 @@ set leaf_reach    100.0
 # and run 08's extraction added about 10% to the estimated tree slews.
 set group_parts 4
 set tap_cap     0.22
+set tap_parts   4
+
+# The mux2_8 of a clock multiplexer is weaker than a clkbuf_16, and reached
+# 0.45 ns of slew at ss at 0.171 pF (0.38 ns at 0.142 pF), so its loads are
+# held to mux_cap.
+set mux_cap     0.15
 
 # Region seeds in um from the core's southwest corner. Loads go to the
 # nearest seed, and each seed moves to the weighted centre of its loads.
@@ -220,6 +230,17 @@ proc pull_toward {x y loads cap {reach 1e9}} {
   return [list $scale $load]
 }
 
+# Largest estimated load among the parts of a split, each driven from (x, y)
+proc max_part_cap {x y parts} {
+  set worst 0.0
+  foreach part $parts {
+    set xs [concat $x [lmap load $part {lindex $load 1}]]
+    set ys [concat $y [lmap load $part {lindex $load 2}]]
+    set worst [expr {max($worst, [group_cap $xs $ys])}]
+  }
+  return $worst
+}
+
 # Buffer inputs start on placeholder nets, which are removed once the input
 # is joined to its driver.
 proc join_load {iterm net} {
@@ -325,7 +346,7 @@ foreach load [concat $flop_loads $gate_loads $large_gates $macro_pins $mux_pins]
 }
 
 # Each clock multiplexer moves to the centre of its domain's clock pins, so
-# that it drives its area buffers and gates within tap_cap. The wire from
+# that it drives its area buffers and gates within mux_cap. The wire from
 # the axi_clk port then takes part of the delay that the balance cells ahead
 # of the multiplexer add.
 set moved_pins {}
@@ -358,7 +379,7 @@ set area_loads [buffer_groups clk mid $flop_loads]
 # gates behind it hang on it directly. Where the leaves still load the gate
 # past gate_leaf_cap, a buffer beside the gate drives them.
 proc buffer_gate {inst} {
-  global gate_index gate_leaf_cap leaf_reach pin_cap_pf branch_cell driven_gates
+  global gate_index gate_pull_cap gate_leaf_cap leaf_reach pin_cap_pf branch_cell driven_gates
   set gclk_net [[$inst findITerm GCLK] getNet]
   set loads  {}
   set nested {}
@@ -377,7 +398,7 @@ proc buffer_gate {inst} {
 
   set leaves [buffer_groups clk_gate$index leaf $loads]
   lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
-  lassign [pull_toward $gate_x $gate_y $leaves $gate_leaf_cap $leaf_reach] scale load
+  lassign [pull_toward $gate_x $gate_y $leaves $gate_pull_cap $leaf_reach] scale load
   set pins [expr {([llength $leaves] + 1) * $pin_cap_pf}]
   set leaf_net $gclk_net
   if {$pins + $scale * ($load - $pins) > $gate_leaf_cap} {
@@ -535,6 +556,7 @@ set root_drivers [expr {[dict size $members] + [llength $mux_pins]}]
 set offset [expr {-6.0 * ($root_drivers - 1)}]
 set tap_nets {}
 set tap_twins {}
+set region_twins [dict create]
 set gate_tap_nets {}
 set tap_inputs [dict create]
 dict for {region list} $members {
@@ -602,19 +624,27 @@ dict for {region list} $members {
   # Group buffers at their groups' centres loaded the first-level buffer of
   # a wide region to 0.5 pF and 0.77 ns of slew. They move toward it along
   # the line to their centres, so that the group nets take that wire. Where
-  # they would have to move, they are split in two halves by place, and a
-  # second first-level buffer beside the first drives the far half, so that
-  # both move less and each drives about half the load.
+  # they would have to move, they are split by place into two or four parts,
+  # and a first-level buffer beside the first drives each further part, so
+  # that all move less. With two halves the far groups of run 13's west, NW
+  # arm and AXI regions still moved to 0.4 to 0.6 of their distance, which
+  # left clk_axi_group_8 at 0.225 pF and held the latest registers.
   set xs [concat $tap_x [lmap group $groups {lindex $group 1}]]
   set ys [concat $tap_y [lmap group $groups {lindex $group 2}]]
   set halves [list $groups]
   set half_nets [list $tap_net]
-  if {[llength $groups] > 1 && [group_cap $xs $ys] > $tap_cap} {
-    set halves [split_loads $groups [expr {int(ceil([llength $groups] / 2.0))}] 1e9]
-    set twin [add_buffer clk_tap_${region}_twin $trunk_cell [expr {$tap_x - 12.0}] $tap_y $branch_net]
+  set parts 1
+  while {$parts < $tap_parts && [llength $halves] < [llength $groups] && [max_part_cap $tap_x $tap_y $halves] > ($parts > 1 ? 1.25 : 1.0) * $tap_cap} {
+    set parts  [expr {2 * $parts}]
+    set halves [split_loads $groups [expr {int(ceil(double([llength $groups]) / $parts))}] 1e9]
+  }
+  for {set part 1} {$part < [llength $halves]} {incr part} {
+    set name clk_tap_${region}_twin[expr {$part > 1 ? "_$part" : ""}]
+    set twin [add_buffer $name $trunk_cell [expr {$tap_x - 12.0 * $part}] $tap_y $branch_net]
     lappend half_nets [[$twin findITerm X] getNet]
     lappend tap_nets [lindex $half_nets end]
     lappend tap_twins [$twin getName]
+    dict lappend region_twins $region $twin
   }
   set scale {}
   set tap_load {}
@@ -702,24 +732,21 @@ foreach {mux prefix} {u_axi_clk_mux.u_cell clk_axi_domain u_smp_clk_mux.u_cell c
   lassign [$mux_inst getLocation] x y
   set root_net $mux_net
 
-  # Large gates with a driver of their own hang on a second buffer beside
-  # the multiplexer, as in the core tree.
-  set on_root {}
+  # Large gates with a driver of their own hang on the multiplexer itself.
+  # In the core tree such a gate hangs on a first-level buffer of its own,
+  # level with the group buffers. Below a multiplexer there is no group
+  # level, and a buffer beside the multiplexer put the gate's registers two
+  # levels below the rest of the domain. Once A0 met A1, u_axi.u_w.g_group[0]
+  # held the latest axi_clk registers there at 3.286 ns at ss, 0.47 ns of it
+  # in that buffer.
   foreach load $large_loads {
     if {[lsearch -exact $driven_gates [[[lindex $load 0] getInst] getName]] >= 0} {
-      lappend on_root $load
-    }
-  }
-  if {[llength $on_root]} {
-    set gate_root [add_buffer ${prefix}_root_gates sky130_fd_sc_hd__clkbuf_16 [expr {[um $x] + 12.0}] [um $y] $mux_net]
-    foreach load $on_root {
-      join_load [lindex $load 0] [[$gate_root findITerm X] getNet]
+      join_load [lindex $load 0] $mux_net
       set large_loads [lsearch -all -inline -not -exact $large_loads $load]
     }
-    lappend gate_tap_nets [[$gate_root findITerm X] getNet]
   }
   set areas [concat [buffer_groups $prefix area [concat $mids $gates]] $large_loads]
-  pull_toward [um $x] [um $y] $areas $tap_cap
+  pull_toward [um $x] [um $y] $areas $mux_cap
   foreach area $areas {
     join_load [lindex $area 0] $root_net
   }
@@ -769,12 +796,12 @@ proc net_load {net} {
 }
 
 proc fit_first_level {} {
-  global block tap_cap
+  global block tap_cap mux_cap
   set corner [sta::cmd_scene]
   for {set round 0} {$round < 4} {incr round} {
     set moved {}
     foreach inst [$block getInsts] {
-      if {![regexp {^clk_tap_[a-z_]+$|_clk_mux\.u_cell$} [$inst getName]]} continue
+      if {![regexp {^clk_tap_[a-z_]+(_[0-9])?$|_clk_mux\.u_cell$} [$inst getName]]} continue
 
       # Loads of a gates buffer are clock gates, which stay beside the
       # logic they gate.
@@ -783,11 +810,12 @@ proc fit_first_level {} {
       set sta_net [get_nets [$net getName]]
       set pins    [expr {1e12 * [$sta_net pin_capacitance $corner max]}]
       set load    [expr {1e12 * [net_load $sta_net]}]
+      set cap     [expr {[string match *_clk_mux.u_cell [$inst getName]] ? $mux_cap : $tap_cap}]
 
       # The legalizer gives back a few fF on each round, so a load within
-      # 2% of tap_cap passes.
-      if {$load <= 1.02 * $tap_cap} continue
-      set scale [expr {max(0.2, ($tap_cap - $pins) / ($load - $pins))}]
+      # 2% of its limit passes.
+      if {$load <= 1.02 * $cap} continue
+      set scale [expr {max(0.2, ($cap - $pins) / ($load - $pins))}]
       lassign [pin_location [$inst findITerm X]] x y
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -800,7 +828,7 @@ proc fit_first_level {} {
       }
       lappend moved [format "%s %.3f pF" [$inst getName] $load]
     }
-    puts "first-level check $round: [expr {[llength $moved] ? [join $moved {, }] : {all within tap_cap}}]"
+    puts "first-level check $round: [expr {[llength $moved] ? [join $moved {, }] : {all within their limits}}]"
     if {![llength $moved]} break
     detailed_placement
     estimate_parasitics -placement
@@ -846,7 +874,7 @@ proc twin_over_slew {suffix} {
     # left their own nets over the slew limit.
     set input_net [[$inst findITerm A] getNet]
     set input_driver [[$input_net getFirstOutput] getInst]
-    if {[regexp {^clk_tap_[a-z_]+$|_clk_mux\.u_cell$} [$input_driver getName]]} {
+    if {[regexp {^clk_tap_[a-z_]+(_[0-9])?$|_clk_mux\.u_cell$} [$input_driver getName]]} {
       lassign [pin_location [$inst findITerm A]] x y
     }
     set twin [add_buffer $name$suffix [[$inst getMaster] getName] $x $y $input_net]
@@ -890,6 +918,51 @@ puts "clock gates given a driver: $gate_drivers"
 detailed_placement
 estimate_parasitics -placement
 fit_first_level
+
+# A group or area buffer with one far load has no half to give a twin, and
+# the pull toward the first level leaves most of the run on its own net
+# (clk_nw_arm_group_1 drove 0.297 pF to the SRAM clock buffers in the NW
+# corner, 0.454 ns of slew). Such a buffer moves toward its load until its
+# own net and its input net carry about the same load. The wire's resistance
+# adds little, so the split moves only capacitance from one driver to the
+# other.
+proc share_single_runs {} {
+  global tree_insts clone_slew wire_cap_pf
+  set moved {}
+  foreach inst $tree_insts {
+    if {![regexp {_(group|area)_\d+(_twin2?)*$} [$inst getName]]} continue
+    set net   [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set load_pin [find_pin [plain_name "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]]
+    if {[get_property $load_pin slew_max] <= $clone_slew} continue
+    set own   [net_load [get_nets [$net getName]]]
+    set input [net_load [get_nets [[[$inst findITerm A] getNet] getName]]]
+    if {$own <= $input} continue
+    lassign [pin_location [$inst findITerm A]] x y
+    lassign [pin_location [lindex $loads 0]] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance <= 0.0} continue
+    set step [expr {min(0.9 * $distance, 1e12 * ($own - $input) / 2.0 / $wire_cap_pf)}]
+    set fraction [expr {$step / $distance}]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation \
+      [expr {$inst_x + [dbu [expr {$fraction * ($load_x - $x)}]]}] \
+      [expr {$inst_y + [dbu [expr {$fraction * ($load_y - $y)}]]}]
+    lappend moved [format "%s %.0f um (%.3f pF, input %.3f pF)" [$inst getName] $step [expr {1e12 * $own}] [expr {1e12 * $input}]]
+  }
+  puts "single runs shared: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
+  if {[llength $moved]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+share_single_runs
 
 # The plan allows 0.2 pF on each trunk driver. Trunk loads are estimated
 # with met4 wires, then the kit's estimate is restored.
@@ -955,9 +1028,10 @@ proc mean_arrival {names} {
 set region_sinks [dict create]
 foreach region [dict keys $members] {
   dict set region_sinks $region [tree_sinks [[[$block findInst clk_tap_$region] findITerm X] getNet]]
-  set twin [$block findInst clk_tap_${region}_twin]
-  if {$twin ne "NULL"} {
-    dict lappend region_sinks $region {*}[tree_sinks [[$twin findITerm X] getNet]]
+  if {[dict exists $region_twins $region]} {
+    foreach twin [dict get $region_twins $region] {
+      dict lappend region_sinks $region {*}[tree_sinks [[$twin findITerm X] getNet]]
+    }
   }
 }
 set balance_cell  sky130_fd_sc_hd__clkbuf_8
@@ -1034,10 +1108,20 @@ set fine_step   0.10
 # The delay cell adds about 0.95 ns at ss. It goes in only where the gap is
 # larger, since below that it leaves axi_clk later than core_clk.
 set coarse_gap  0.90
+
+# In shift and capture scan_clk reaches the axi_clk registers through the
+# multiplexer's A1 input, which the trunk feeds. The delay cells therefore
+# also go in until the functional input A0 is within fine_step of A1, so
+# that the lifts set below in func hold for scan_clk as well. With the core
+# gap alone, A0 stayed 0.19 ns ahead of A1 and scan_clk reached 3.356 ns in
+# the axi_clk domain against 3.093 ns in func.
 for {set step 0} {$step < 16} {incr step} {
   set gap [expr {[mean_arrival $core_side] - [mean_arrival $axi_side]}]
-  puts [format "axi_clk balance: core_clk %.3f ns, axi_clk %.3f ns, gap %.3f ns" \
-    [mean_arrival $core_side] [mean_arrival $axi_side] $gap]
+  lassign [lmap pin {A0 A1} {get_property [find_pin u_axi_clk_mux.u_cell/$pin] arrival_max_rise}] functional_input shift_input
+  set shift_gap [expr {$shift_input - $functional_input}]
+  puts [format "axi_clk balance: core_clk %.3f ns, axi_clk %.3f ns, gap %.3f ns, A1 after A0 %.3f ns" \
+    [mean_arrival $core_side] [mean_arrival $axi_side] $gap $shift_gap]
+  set gap [expr {max($gap, $shift_gap)}]
   if {$gap < $fine_step} break
   set cell [expr {$gap > $coarse_gap ? [lindex $delay_cells 0] : [lindex $delay_cells 1]}]
   insert_buffer -buffer_cell $cell -net [$axi_port_net getName] \
@@ -1117,8 +1201,11 @@ proc lift_branches {net} {
 }
 
 # A buffer ahead of a lightly loaded branch adds only 0.25 ns, so more
-# rounds follow the first.
-set skew_window 0.45
+# rounds follow the first. The window sits 0.1 ns inside the 0.5 ns of skew
+# that the stage builds to, because a branch whose own spread blocks its
+# lift stays where it is (at 0.45 ns the earliest axi_clk register ended
+# 0.488 ns before the latest register).
+set skew_window 0.40
 set lifted 0
 for {set round 0} {$round < 3} {incr round} {
   foreach name [dict keys $group_sinks] {
