@@ -178,7 +178,7 @@ CTS_INPUT   ?= 5_1_scan
 CLOCK_STAGE ?= 6_cts
 export CTS_INPUT
 
-.PHONY: cts shift_hold global_route check-clocks check-trunk test-shift-hold
+.PHONY: cts shift_hold global_route check-clocks check-trunk reset-cone test-shift-hold
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/$(CTS_INPUT).odb FORCE
 	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< -- $(CTS_INPUT)
@@ -217,6 +217,11 @@ check-clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
 
 check-trunk: $(BUILD_DIR)/7_global_route.odb
 	CHECK_STAGE=7_global_route $(RUN) $(OPENROAD) scripts/trunk_report.tcl
+
+# Leaves of the reset ports' cones, which the sign-off record counts as
+# excepted endpoints
+reset-cone: $(BUILD_DIR)/9_final.odb
+	CHECK_STAGE=9_final $(RUN) $(OPENROAD) scripts/reset_cone.tcl
 
 # ----------------------------------------------------------------------------
 # Routing, final database and views

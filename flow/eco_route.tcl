@@ -3,10 +3,103 @@
 #                 database, in the session that changed them
 # ============================================================================
 
-# Sourced by the repair stage (flow/route_repair.tcl) and the ECO stage
-# (flow/eco.tcl). The caller keeps the block in the global variable block,
-# has sourced flow/met5_keepout.tcl and flow/step_notes.tcl, and has removed
-# the wires of every net to route again.
+# Sourced by the repair stage (flow/route_repair.tcl), the route hold stage
+# (flow/route_hold.tcl) and the ECO stage (flow/eco.tcl). The caller keeps
+# the block in the global variable block and has sourced
+# flow/met5_keepout.tcl and flow/step_notes.tcl; eco_route routes every net
+# whose wires were removed.
+
+# ----------------------------------------------------------------------------
+# Changed cells and nets
+# ----------------------------------------------------------------------------
+
+proc eco_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Every cell's master and place and every net's pins before a repair
+proc eco_snapshot {} {
+  global block eco_cells eco_nets
+  set eco_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set eco_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set eco_nets [$net getName] [eco_net_pins $net]
+  }
+}
+
+proc eco_new_cells {} {
+  global block eco_cells
+  return [expr {[llength [$block getInsts]] - [dict size $eco_cells]}]
+}
+
+# Cells that kept their master are locked, so that legalization moves only
+# new and resized cells.
+proc eco_legalize {} {
+  global block eco_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $eco_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# A net is routed again where its pins changed, or where a cell on it is
+# new, resized or moved.
+proc eco_changed_nets {} {
+  global block eco_cells eco_nets
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name]
+        && [dict get $eco_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# The changed nets lose their wires. A trunk net among them stops the
+# repair, since the trunks keep their routes (flow/trunk_rules.tcl).
+proc eco_clear_wires {changed label} {
+  global block trunk_rules
+  foreach name [dict keys $changed] {
+    if {[dict exists $trunk_rules $name]} {
+      error "a trunk net changed in the $label: $name"
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # met5 corridors
@@ -190,11 +283,17 @@ proc eco_route {drc_file met5_boxes clock_layers label} {
       lappend steps [list "search and repair" $grid [list 8 [expr {2 * $rc}] $mc [expr {4 * $rc}] 0.95 0 0]]
     }
   }
+  # An incremental step that leaves as many violations as the one before
+  # ends the incremental steps. Run 13's antenna round stood at 4 for six
+  # incremental steps of about three minutes, and its first search and
+  # repair step cleared them.
   set count -1
   set step 0
+  set stalled 0
   foreach entry $steps {
     lassign $entry mode grid arguments
     lassign $grid size offset
+    if {$mode eq "incremental" && $stalled} continue
     if {[catch {drt::step_dr $size $offset {*}$arguments} message]} {
       note "$label: step $step, $mode, size $size, offset $offset: stopped: $message"
       catch {drt::step_end}
@@ -202,6 +301,9 @@ proc eco_route {drc_file met5_boxes clock_layers label} {
       error "route step failed: $message"
     }
     set count [detailed_route_num_drvs]
+    if {$mode eq "incremental" && [llength $counts] && $count >= [lindex $counts end]} {
+      set stalled 1
+    }
     lappend counts $count
     note "$label: step $step, $mode, size $size, offset $offset: $count violations"
     incr step

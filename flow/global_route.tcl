@@ -225,6 +225,49 @@ foreach net [$block getNets] {
   }
 }
 route_alone $tree_route_nets $tree_layers
+
+# The diode passes below see no net that is set aside, and run 13's routed
+# tree kept one leaf net over the rule at a register clock pin
+# (clk_mid_93_clk, 437 against 400 on met3). The tree gets a pass of its
+# own at the end of the stage, on its own routes, with every other net
+# special. A repair on the routes after it stopped with EST-0104
+# (inconsistent parasitics state), so nothing is repaired after it.
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+proc tree_diode_pass {nets layers} {
+  global block route_signal_layers clock_route_layers diode_cell antenna_margin
+  set keep_signal $route_signal_layers
+  set keep_clock  $clock_route_layers
+  set route_signal_layers $layers
+  set clock_route_layers  $layers
+  set tree [dict create]
+  foreach net $nets {
+    dict set tree [$net getName] 1
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $tree [$net getName]]} {
+      $net setSpecial
+      lappend others $net
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  clocks_to_trunks
+  repair_antennas $diode_cell -iterations 2 -ratio_margin $antenna_margin -diode_only
+  if {[catch {
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+  } message]} {
+    puts "empty incremental route after the tree diodes stopped: $message"
+  }
+  clocks_whole
+  foreach net $others {
+    $net clearSpecial
+  }
+  set route_signal_layers $keep_signal
+  set clock_route_layers  $keep_clock
+  return [expr {[llength [$block getInsts]] - $cells_before}]
+}
 estimate_parasitics -global_routing
 set tree_loads [route_loads $tree_route_nets]
 set aside_loads [dict merge $aside_loads $tree_loads]
@@ -312,8 +355,6 @@ clocks_whole
 # Diodes only: a jumper lifts a wire to the layer above, which is met5 for a
 # met4 wire. The trunks, which are set aside, carry their diodes from the
 # tree stage.
-set diode_cell     sky130_fd_sc_hd__diode_2
-set antenna_margin 30
 set cells_before [llength [$block getInsts]]
 
 # In run 10's first try, the estimate on the routes after the first diode
@@ -416,8 +457,9 @@ tee -file $report -append -quiet {report_checks -path_delay max -corner ss_100C_
 tee -file $report -append -quiet {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -format end}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# A tree net whose sink moved in a legalization since the tree route is
-# routed again alone on the tree's layers, and the tree comes back.
+# Tree nets whose sinks moved in a legalization since the tree route are
+# counted, the tree comes back and is routed again alone on its layers,
+# and gets its diodes.
 set moved {}
 foreach net $tree_route_nets {
   if {[net_pin_places $net] ne [dict get $tree_places [$net getName]]} {
@@ -425,13 +467,9 @@ foreach net $tree_route_nets {
   }
 }
 puts "tree nets whose pins moved since the tree route: [llength $moved]"
-if {[llength $moved]} {
-  route_alone $moved $tree_layers
-  foreach net $moved {
-    $net setSpecial
-  }
-}
 tree_back $tree_route_nets
+route_alone $tree_route_nets $tree_layers
+puts "tree diodes: [tree_diode_pass $tree_route_nets $tree_layers]"
 set tree_low {}
 foreach net $tree_route_nets {
   foreach guide [$net getGuides] {

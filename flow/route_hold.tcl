@@ -24,12 +24,6 @@ proc worst_hold {} {
   }]]
 }
 
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-}
-
 # ----------------------------------------------------------------------------
 # Repair of one mode
 # ----------------------------------------------------------------------------
@@ -59,6 +53,7 @@ if {$step in {shift capture}} {
     close $target
   }
   read_guides [file join $build_dir $guides]
+  source flow/eco_route.tcl
 
   set ::clock_tree_built 1
   read_mode $step
@@ -71,15 +66,7 @@ if {$step in {shift capture}} {
 
   set changed [dict create]
   if {$hold < $hold_margin} {
-    set before_cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    set before_nets [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      dict set before_nets [$net getName] [net_pins $net]
-    }
+    eco_snapshot
 
     source flow/trunk_rules.tcl
     set_routing_layers -signal $signal_layers -clock $tree_layers
@@ -88,56 +75,13 @@ if {$step in {shift capture}} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 
-    # Cells that kept their master are locked, so that legalization moves
-    # only the new ones.
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-          && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before_cells $name]
-          && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed [$net getName] 1
-        }
-      }
-    }
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set name [$net getName]
-      if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-        dict set changed $name 1
-      }
-    }
-    foreach name [dict keys $changed] {
-      if {[dict exists $trunk_rules $name]} {
-        error "a trunk net changed in the $step hold repair: $name"
-      }
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    eco_legalize
+    set changed [eco_changed_nets]
+    eco_clear_wires $changed "$step hold repair"
     global_route -end_incremental -allow_congestion
     trunks_back
     trunk_rules_on
-    puts "STEP $step: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added, [dict size $changed] nets to route"
+    puts "STEP $step: [eco_new_cells] cells added, [dict size $changed] nets to route"
     report_stage 8_hold_$step
   }
 

@@ -110,27 +110,167 @@ proc hold_slack {} {
 }
 
 report_stage 8_0_route
+
+# ----------------------------------------------------------------------------
+# Tree balance on the routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage balances on its own estimate, whose wire loads on the long
+# tree nets missed the extracted ones by -46% to +15% in run 13. Its
+# registers then arrived from 0.46 ns earlier to 0.09 ns later than
+# estimated, and the skew of core_clk and axi_clk grew from 0.58 ns to
+# 0.90 ns. On the extraction, each branch whose earliest register arrives
+# more than lift_window before the latest register of the two trees gets a
+# buffer ahead of it, as at the tree stage, if its own latest register then
+# stays lift_delay short of the tree's latest. Where it does not, or where
+# the branch hangs on a trunk net, its branches one level down are looked
+# at instead. The buffer goes in during the repair round below, whose hold
+# repair and route then take it in.
+set lift_cell   sky130_fd_sc_hd__clkbuf_8
+set lift_window 0.40
+set lift_delay  0.30
+set lift_rounds 3
+
+proc lift_sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# The net that a tree cell drives, "" for a register or macro clock pin,
+# and "none" for the shift input of a clock multiplexer, which func does
+# not time.
+proc lift_output {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  if {[string match *clk_mux* [$inst getName]] && [[$iterm getMTerm] getName] ne "A0"} {
+    return none
+  }
+  foreach name {X GCLK} {
+    set output [$inst findITerm $name]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  return ""
+}
+
+proc lift_arrivals {net} {
+  set values {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      set output [lift_output $iterm]
+      if {$output eq "none"} continue
+      if {$output ne ""} {
+        lappend queue $output
+        continue
+      }
+      set value [get_property [lift_sta_pin $iterm] arrival_max_rise]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+  }
+  return $values
+}
+
+proc plan_lifts {net latest} {
+  global lift_window lift_delay lift_trunks
+  set plan {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    set output [lift_output $iterm]
+    if {$output in {"" none}} continue
+    set values [lift_arrivals $output]
+    if {![llength $values] || [tcl::mathfunc::min {*}$values] > $latest - $lift_window} continue
+    if {[tcl::mathfunc::max {*}$values] + $lift_delay > $latest || [dict exists $lift_trunks [$net getName]]} {
+      lappend plan {*}[plan_lifts $output $latest]
+    } else {
+      lappend plan $iterm
+    }
+  }
+  return $plan
+}
+
+# The trunks are named here, since the repair round takes their rule off.
+set lift_trunks [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set lift_trunks [$net getName] 1
+  }
+}
+# The axi_clk tree is taken from its multiplexer's output, since a lift
+# ahead of the multiplexer would delay axi_clk and not scan_clk, which
+# reaches the same registers through the shift input.
+set tree_roots [list [[$block findBTerm clk] getNet] [[[$block findInst u_axi_clk_mux.u_cell] findITerm X] getNet]]
+set tree_arrivals [concat {*}[lmap net $tree_roots {lift_arrivals $net}]]
+set tree_latest   [tcl::mathfunc::max {*}$tree_arrivals]
+set tree_earliest [tcl::mathfunc::min {*}$tree_arrivals]
+set lift_plan [concat {*}[lmap net $tree_roots {plan_lifts $net $tree_latest}]]
+note [format "tree on the extraction: %d register and macro clock pins from %.3f to %.3f ns, %d branches to lift" \
+  [llength $tree_arrivals] $tree_earliest $tree_latest [llength $lift_plan]]
+
+# A net that loses a load to a lift keeps its extracted wire as a set load,
+# in pF, since the timer drops its parasitics once its pins change.
+proc insert_lifts {plan} {
+  global block lift_cell
+  set scene  [sta::find_scene ss_100C_1v60]
+  set master [[ord::get_db] findMaster $lift_cell]
+  set wires  [dict create]
+  foreach iterm $plan {
+    set name [[$iterm getNet] getName]
+    if {![dict exists $wires $name]} {
+      dict set wires $name [expr {1e12 * [[get_nets -quiet $name] wire_capacitance $scene max]}]
+    }
+  }
+  global lift_count
+  set index 0
+  foreach iterm $plan {
+    set net  [$iterm getNet]
+    set name clk_route_lift_$lift_count
+    incr lift_count
+    set lift [odb::dbInst_create $block $master $name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    $lift setLocation [expr {$x - [$master getWidth] - 6 * [$block getDbUnitsPerMicron]}] $y
+    $lift setPlacementStatus PLACED
+    [$lift findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$lift findITerm X] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    incr index
+  }
+  dict for {name load} $wires {
+    set_load $load [get_nets -quiet $name]
+  }
+  return $index
+}
+
 set func_hold  [hold_slack]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
-set need_repair [expr {$func_hold < 0.02 || $slew_count > 0 || $cap_count > 0}]
-note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins" $func_hold $slew_count $cap_count]
 
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-}
+# Sign-off's extraction read 0.909 ns of slew on four pins of run 13 that
+# passed here, so a pin within electrical_margin of its limit calls for a
+# round too, and the round repairs to that margin.
+set electrical_margin 5
+set slew_ratio [sta::max_slew_check_slack_limit]
+set cap_ratio  [sta::max_capacitance_check_slack_limit]
+set need_repair [expr {$func_hold < 0.02 || $slew_count > 0 || $cap_count > 0
+                       || 100.0 * min($slew_ratio, $cap_ratio) < $electrical_margin
+                       || [llength $lift_plan] > 0}]
+note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins, least slew and capacitance slack %.1f%% and %.1f%% of the limit" \
+  $func_hold $slew_count $cap_count [expr {100.0 * $slew_ratio}] [expr {100.0 * $cap_ratio}]]
 
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
+eco_snapshot
 
 # The trunk rule stops the global router's incremental maze stage with
 # GRT-0183, so the trunks lose it while the global router works and get it
@@ -142,62 +282,64 @@ if {$need_repair} {
   trunk_rules_off
   note "trunk nets kept out of the repair: [trunks_aside]"
   global_route -start_incremental
-  repair_design
+
+  # Later rounds plan on the timer's arrivals with the set loads.
+  set lift_count 0
+  for {set round 0} {$round < $lift_rounds && [llength $lift_plan]} {incr round} {
+    insert_lifts $lift_plan
+    set arrivals [concat {*}[lmap net $tree_roots {lift_arrivals $net}]]
+    set lift_plan [concat {*}[lmap net $tree_roots {plan_lifts $net $tree_latest}]]
+    note [format "tree lifts after round %d: %d, registers from %.3f to %.3f ns with the set loads" \
+      $round $lift_count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  # The cells on the trunks keep their masters, since a resized first-level
+  # buffer moves a trunk pin (run 13's database with the lifts: a resized
+  # cell on clk_root_axi_clk).
+  set trunk_cells [lsort -unique [concat {*}[lmap net [dict get $trunk_aside nets] {
+    lmap iterm [$net getITerms] {$iterm getInst}
+  }]]]
+  foreach inst $trunk_cells {
+    $inst setDoNotTouch 1
+  }
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -hold -hold_margin 0.05
-
-  # Cells that kept their master are locked, so that legalization moves only
-  # new and resized cells.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  foreach inst $trunk_cells {
+    $inst setDoNotTouch 0
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
 
-  # A net is routed again where its pins changed, or where a cell on it is
-  # new, resized or moved.
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] 1
+  eco_legalize
+  set changed [eco_changed_nets]
+
+  # A macro output that repair cannot buffer from its pin is routed again:
+  # run 13's u_capture.u_cap1.u_macro/dout1[0] reached a buffer 21 um away
+  # over 120 um of detour along the SRAM's edge, 35.7 fF against 27.6 fF.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set cap_report [sta::redirect_string_end]
+  foreach line [split $cap_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin in {"" NULL} || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set changed [$net getName] 1
+
+    # A load taken off and put back marks the net for the global router's
+    # incremental route, which would otherwise keep its old guide.
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
       }
     }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-      dict set changed $name 1
-    }
+    note "macro output over its capacitance limit routed again: $pin_name"
   }
 
-  foreach name [dict keys $changed] {
-    if {[dict exists $trunk_rules $name]} {
-      error "a trunk net changed in the repair: $name"
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_clear_wires $changed repair
   global_route -end_incremental -allow_congestion
   trunks_back
   trunk_rules_on
-  note "repair: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] new cells, [dict size $changed] nets to route again"
+  note "repair: [eco_new_cells] new cells, [dict size $changed] nets to route again"
 
   set drc_file [file join $report_dir 8_route_drc_repair.rpt]
   route_result [route_again $drc_file "route after the repair"] 8_1_repair
@@ -256,13 +398,12 @@ if {!$need_repair && $base_violations > 0} {
 # 2,800 diodes at 30% and its route stood at 5,002 violations after six
 # iterations.
 #
-# One round: each round's route starts over the whole design and took about
-# an hour in runs 08 and 09 (run 09: 4,914 violations after its first
-# iteration, 624 after its eleventh, 55 minutes), and the sign-off
-# command's antenna check judges what is left.
+# Two rounds: run 13's one round took 9 nets to 2, and its step-by-step
+# route of the diodes' nets took 39 minutes, 18 of them in incremental
+# steps that stood at 4 violations, which the route now leaves early.
 set diode_cell     sky130_fd_sc_hd__diode_2
 set ratio_margin   10
-set antenna_rounds 1
+set antenna_rounds 2
 for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
   note "antenna check $round: $violations nets"

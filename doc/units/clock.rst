@@ -278,7 +278,33 @@ the 0.5 ns of skew that the stage builds to, because a branch whose own
 spread blocks its lift stays where it is. At a window of 0.45 ns the
 earliest ``axi_clk`` register ended 0.488 ns before the latest register.
 
-2.3 Repair
+2.3 Balance on the Routed Wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage balances on its own estimate, and the routed tree departs from
+it branch by branch. On run 13's final database the extracted wire load of
+the long tree nets was 0.54 to 1.15 times the estimate (``clk_tap_west``
+0.096 pF against 0.176 pF), the registers arrived from 0.46 ns earlier to
+0.09 ns later than estimated, and the skew of ``core_clk`` and ``axi_clk``
+grew from the estimate's 0.58 ns to 0.90 ns. Changing the estimate's wire
+capacitance for all clock nets moved every arrival together and left their
+spread against the extraction at 0.08 to 0.09 ns (one standard deviation),
+so the tree is balanced once more where its wires are known.
+
+The repair stage reads the extraction of the detailed route and lifts the
+early branches there in the way of section 2.2. The window is again
+0.40 ns below the latest register of the two trees, a lift may not bring a
+branch's own latest register within 0.30 ns of that register, and no lift
+goes on a trunk net. A net that loses a load to a lift keeps its extracted
+wire load as a set load while later lifts are planned and while the
+round's hold repair runs. The lifts are part of the stage's repair round,
+whose hold repair, legalization and step-by-step route take them in. On
+run 13's routed database the plan lifted 227 branches in three rounds and
+took the registers from 2.686 to 3.589 ns up to 3.190 to 3.582 ns with the
+set loads. That database was not routed again, so these are the timer's
+figures before a route.
+
+2.4 Repair
 ~~~~~~~~~~
 
 After the tree, ``clock_tree_built`` is set and the ``func`` constraints are
@@ -380,9 +406,9 @@ trunk driver load                   0.2 pF           every trunk driver
 ==================================  ===============  ================================================
 
 The clock script reads each mode and corner in a session of its own with one
-corner loaded. Its modes are ``func`` and ``shift``. The ``capture`` mode is
-not among them, although it sets ``test_mode`` as ``shift`` does, so that
-``scan_clk`` takes the same path through the multiplexers. The tree pins are
+corner loaded. Its modes are ``func``, ``shift`` and ``capture``, and in
+``shift`` and ``capture`` ``scan_clk`` takes the multiplexers' shift inputs.
+The tree pins are
 found from the clock ports through buffers, inverters, clock gates and the
 mux input that the mode selects. The registers of each clock are taken from
 the timer, so that a clock passes a mux only where the mode lets it, and the

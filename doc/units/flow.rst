@@ -276,10 +276,10 @@ place          ``flow/place.tcl``          ``5_place.odb``         ``repair_desi
 scan           ``flow/scan.tcl``           ``5_1_scan.odb``        eight chains stitched by location, lockup latches between domains
 clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk from the notch pin to the fixed root, clustered tree (clock tree document), region, ``axi_clk`` and group balance, trunk diodes, setup and hold repair
 scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` then ``capture`` constraints, each in a session of its own, hold and removal repair with a 0.10 ns margin, then ``func`` and ``shift`` hold checked
-global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, a stop on overflow of a full route or on a met5 guide off the trunks
+global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
-route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed, one antenna round (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
+route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 5% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, repair to a 5% electrical margin and macro outputs over their capacitance limit routed again, up to two antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
@@ -357,12 +357,26 @@ new session, the same routes showed 51 nets over the rule, where they show
 routing stage of run 08 repaired on the guides and left 631 nets for its
 antenna rounds (probe on run 08's ``7_global_route.odb``, runs/09). The
 repair stage's round uses a margin of 10%, since each diode placed on a
-routed design disturbs the wires around it. The stage runs one antenna
-round, not two: each round's route starts over the whole design, and the
-first round took about an hour in runs 08 and 09 (run 09: 4,914
+routed design disturbs the wires around it. Up to run 12 the stage ran one
+antenna round, since each round's route started over the whole design and
+the first round took about an hour in runs 08 and 09 (run 09: 4,914
 violations after its first iteration and 624 after its eleventh, 55
-minutes later). What it leaves is for the sign-off command's antenna
-check.
+minutes later). With the step-by-step route, run 13's round took 9 nets
+to 2 in 39 minutes, 18 of them in incremental steps that stood at 4
+violations until the first search and repair step cleared them. The route
+now leaves its incremental steps at the first step that ends with as many
+violations as the one before, and the stage runs up to two rounds.
+
+The tree is set aside through the stage's diode passes, and run 13's
+routed tree kept one leaf net over the rule (``clk_mid_93_clk``, 437
+against 400 on met3 at a register clock pin). At the end of the stage the
+tree is therefore routed again alone on met3 and met4 and gets a diode
+pass of its own (two iterations, 30% margin) with every other net special.
+Placed after the tree's first route, where the repairs of the stage still
+follow, the pass stopped the first repair on the routes with EST-0104
+(inconsistent parasitics state). In that trial, on run 13's scan hold database, the
+pass found 15 tree nets over the rule and placed 30 diodes, one on each
+net in each of its two iterations.
 
 The antenna repair judges every net that is not marked special, and a
 diode makes its net dirty, so that the global router routes it again; with
