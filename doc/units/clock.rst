@@ -295,14 +295,18 @@ The repair stage reads the extraction of the detailed route and lifts the
 early branches there in the way of section 2.2. The window is again
 0.40 ns below the latest register of the two trees, a lift may not bring a
 branch's own latest register within 0.30 ns of that register, and no lift
-goes on a trunk net. A net that loses a load to a lift keeps its extracted
+goes on a trunk net. The ``axi_clk`` tree is taken from its
+multiplexer's output, since a lift ahead of the multiplexer would delay
+``axi_clk`` and not ``scan_clk``. A net that loses a load to a lift keeps its extracted
 wire load as a set load while later lifts are planned and while the
 round's hold repair runs. The lifts are part of the stage's repair round,
 whose hold repair, legalization and step-by-step route take them in. On
-run 13's routed database the plan lifted 227 branches in three rounds and
-took the registers from 2.686 to 3.589 ns up to 3.190 to 3.582 ns with the
-set loads. That database was not routed again, so these are the timer's
-figures before a route.
+run 13's routed database the plan lifted 222 branches in three rounds and
+took the registers from 2.686 to 3.589 ns up to 3.192 to 3.591 ns with the
+set loads, and the round's repair then resized 5 cells, placed 30 hold buffers and left
+functional setup at +0.431 ns at ss and hold at +0.051 ns at ff. That
+database was not routed again, so these are the timer's figures before a
+route.
 
 2.4 Repair
 ~~~~~~~~~~
