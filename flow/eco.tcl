@@ -5,7 +5,6 @@
 source flow/common.tcl
 
 read_stage_db 8_detail_route
-read_guides [file join $build_dir 8_detail_route.guide]
 set_dont_use $dont_use_cells
 
 set trunk_layers met4-met5
@@ -22,6 +21,7 @@ set block [ord::get_db_block]
 
 source flow/met5_keepout.tcl
 source flow/eco_route.tcl
+eco_read_guides [file join $build_dir 8_detail_route.guide] [file join $build_dir 8_eco_input.guide]
 set met5_boxes [eco_met5_boxes [file join $build_dir 8_detail_route.guide]]
 
 # ----------------------------------------------------------------------------

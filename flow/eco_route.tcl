@@ -102,6 +102,30 @@ proc eco_clear_wires {changed label} {
 }
 
 # ----------------------------------------------------------------------------
+# Guides of the detailed route
+# ----------------------------------------------------------------------------
+
+# The detailed route's guides name the nets before the repair stage gave
+# the tree's nets their suffix (flow/net_names.tcl). The guides are written
+# again with the names of the database and read.
+proc eco_read_guides {source_file target_file} {
+  global block
+  set source [open $source_file]
+  set target [open $target_file w]
+  while {[gets $source line] >= 0} {
+    set name [string trim $line]
+    if {[llength [split $name]] == 1 && $name ni {( )} && [$block findNet $name] eq "NULL"
+        && [$block findNet ${name}_clk] ne "NULL"} {
+      set line ${name}_clk
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  read_guides $target_file
+}
+
+# ----------------------------------------------------------------------------
 # met5 corridors
 # ----------------------------------------------------------------------------
 
@@ -283,8 +307,8 @@ proc eco_route {drc_file met5_boxes clock_layers label} {
       lappend steps [list "search and repair" $grid [list 8 [expr {2 * $rc}] $mc [expr {4 * $rc}] 0.95 0 0]]
     }
   }
-  # An incremental step that leaves as many violations as the one before
-  # ends the incremental steps. Run 13's antenna round stood at 4 for six
+  # Two incremental steps in a row without a new lowest count end the
+  # incremental steps. Run 13's antenna round stood at 4 for six
   # incremental steps of about three minutes, and its first search and
   # repair step cleared them.
   set count -1
@@ -301,10 +325,11 @@ proc eco_route {drc_file met5_boxes clock_layers label} {
       error "route step failed: $message"
     }
     set count [detailed_route_num_drvs]
-    if {$mode eq "incremental" && [llength $counts] && $count >= [lindex $counts end]} {
+    lappend counts $count
+    if {$mode eq "incremental" && [llength $counts] > 2
+        && min([lindex $counts end], [lindex $counts end-1]) >= [tcl::mathfunc::min {*}[lrange $counts 0 end-2]]} {
       set stalled 1
     }
-    lappend counts $count
     note "$label: step $step, $mode, size $size, offset $offset: $count violations"
     incr step
     if {$count == 0} break

@@ -35,25 +35,12 @@ if {$step in {shift capture}} {
   set_dont_use $dont_use_cells
   set block [ord::get_db_block]
 
-  # The detailed route's guides name the nets before the repair stage gave
-  # the tree's nets their suffix (flow/net_names.tcl).
-  if {$step eq "shift"} {
-    set source [open [file join $build_dir $guides]]
-    set guides 8_hold_input.guide
-    set target [open [file join $build_dir $guides] w]
-    while {[gets $source line] >= 0} {
-      set name [string trim $line]
-      if {[llength [split $name]] == 1 && $name ni {( )} && [$block findNet $name] eq "NULL"
-          && [$block findNet ${name}_clk] ne "NULL"} {
-        set line ${name}_clk
-      }
-      puts $target $line
-    }
-    close $source
-    close $target
-  }
-  read_guides [file join $build_dir $guides]
   source flow/eco_route.tcl
+  if {$step eq "shift"} {
+    eco_read_guides [file join $build_dir $guides] [file join $build_dir 8_hold_input.guide]
+  } else {
+    read_guides [file join $build_dir $guides]
+  }
 
   set ::clock_tree_built 1
   read_mode $step

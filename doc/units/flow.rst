@@ -364,8 +364,13 @@ violations after its first iteration and 624 after its eleventh, 55
 minutes later). With the step-by-step route, run 13's round took 9 nets
 to 2 in 39 minutes, 18 of them in incremental steps that stood at 4
 violations until the first search and repair step cleared them. The route
-now leaves its incremental steps at the first step that ends with as many
-violations as the one before, and the stage runs up to two rounds.
+now leaves its incremental steps after two steps in a row that find no new
+lowest count, and the stage runs up to two rounds. In a trial of the
+resizing ECO on run 13's routed database (two threads), that rule ended
+the incremental steps at 120, 69, 49, 34 and 53 violations with the first
+version of the rule, one step without a new lowest count, and the search
+and repair steps then stood at 20; the trial was stopped by its time
+limit there.
 
 The tree is set aside through the stage's diode passes, and run 13's
 routed tree kept one leaf net over the rule (``clk_mid_93_clk``, 437
