@@ -412,6 +412,14 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   trunk_rules_off
   note "trunk nets kept out of the antenna repair: [trunks_aside]"
   repair_antennas $diode_cell -ratio_margin $ratio_margin
+
+  # The repair routes the diodes' nets again without allowing congestion,
+  # which marks their guides congested where the round before left
+  # overflow, and the detailed router then refuses every guide (DRT-0352,
+  # run 14's first antenna round after 224 nets of its repair round). An
+  # empty incremental route that allows congestion writes the guides again.
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
   trunks_back
   trunk_rules_on
   check_placement -verbose
@@ -426,10 +434,20 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
 
 note "router violations left: $last_violations ([file tail $clean_db])"
 
+# Where a round's route did not end clean, this session's design is not
+# the one kept, and the kept database's antenna count is the check made at
+# the start of that round.
 set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_antennas.txt]]
 set stray [llength [met5_stray_nets]]
 set diodes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $diode_cell]]
-note "after routing: $antenna_nets antenna nets, $diodes diodes, $stray other nets on met5"
+if {$route_clean} {
+  note "after routing: $antenna_nets antenna nets, $diodes diodes, $stray other nets on met5"
+} else {
+  note "after routing, in this session's design that is not kept: $antenna_nets antenna nets, $diodes diodes, $stray other nets on met5"
+  if {[info exists violations]} {
+    note "kept database: $violations antenna nets at the check before the round that did not end clean"
+  }
+}
 
 if {!$route_clean} {
   note "the stage keeps [file tail $clean_db], the last database whose route added no violation"
