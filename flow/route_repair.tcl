@@ -241,7 +241,11 @@ proc insert_lifts {plan} {
     $lift setLocation [expr {$x - [$master getWidth] - 6 * [$block getDbUnitsPerMicron]}] $y
     $lift setPlacementStatus PLACED
     [$lift findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    # The net takes the suffix that flow/net_names.tcl gives the tree's
+    # nets, so that the extraction of a kept database, which renames in its
+    # own session, names it as this database does (run 14: 128 lift nets
+    # without parasitics in the route hold stage).
+    set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$lift findITerm X] connect $output
     $iterm disconnect
