@@ -155,7 +155,7 @@ proc lift_output {iterm} {
   return ""
 }
 
-proc lift_arrivals {net} {
+proc lift_arrivals {net {offset 0.0}} {
   set values {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -171,24 +171,24 @@ proc lift_arrivals {net} {
       }
       set value [get_property [lift_sta_pin $iterm] arrival_max_rise]
       if {$value ne ""} {
-        lappend values $value
+        lappend values [expr {$value + $offset}]
       }
     }
   }
   return $values
 }
 
-proc plan_lifts {net latest} {
+proc plan_lifts {net latest {offset 0.0}} {
   global lift_window lift_delay lift_trunks
   set plan {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     set output [lift_output $iterm]
     if {$output in {"" none}} continue
-    set values [lift_arrivals $output]
+    set values [lift_arrivals $output $offset]
     if {![llength $values] || [tcl::mathfunc::min {*}$values] > $latest - $lift_window} continue
     if {[tcl::mathfunc::max {*}$values] + $lift_delay > $latest || [dict exists $lift_trunks [$net getName]]} {
-      lappend plan {*}[plan_lifts $output $latest]
+      lappend plan {*}[plan_lifts $output $latest $offset]
     } else {
       lappend plan $iterm
     }
@@ -205,13 +205,29 @@ foreach net [$block getNets] {
 }
 # The axi_clk tree is taken from its multiplexer's output, since a lift
 # ahead of the multiplexer would delay axi_clk and not scan_clk, which
-# reaches the same registers through the shift input.
-set tree_roots [list [[$block findBTerm clk] getNet] [[[$block findInst u_axi_clk_mux.u_cell] findITerm X] getNet]]
-set tree_arrivals [concat {*}[lmap net $tree_roots {lift_arrivals $net}]]
+# reaches the same registers through the shift input. The sample_clk tree
+# below its multiplexer is balanced for scan_clk, which reaches it through
+# the shift input: its arrivals are taken in func and moved by the shift
+# input's lead over the functional input. In run 14 that domain held the
+# earliest scan_clk registers, and scan_clk's skew in shift was 0.647 ns
+# where core_clk with axi_clk had 0.524 ns in func. Its lifts add the same
+# delay to sample_clk, which has no other clock to meet.
+proc mux_root {name} {
+  global block
+  set mux [$block findInst $name]
+  set shift_lead [expr {[get_property [lift_sta_pin [$mux findITerm A1]] arrival_max_rise]
+                        - [get_property [lift_sta_pin [$mux findITerm A0]] arrival_max_rise]}]
+  return [list [[$mux findITerm X] getNet] $shift_lead]
+}
+set tree_roots [list \
+  [list [[$block findBTerm clk] getNet] 0.0] \
+  [list [[[$block findInst u_axi_clk_mux.u_cell] findITerm X] getNet] 0.0] \
+  [mux_root u_smp_clk_mux.u_cell]]
+set tree_arrivals [concat {*}[lmap root $tree_roots {lift_arrivals {*}$root}]]
 set tree_latest   [tcl::mathfunc::max {*}$tree_arrivals]
 set tree_earliest [tcl::mathfunc::min {*}$tree_arrivals]
-set lift_plan [concat {*}[lmap net $tree_roots {plan_lifts $net $tree_latest}]]
-note [format "tree on the extraction: %d register and macro clock pins from %.3f to %.3f ns, %d branches to lift" \
+set lift_plan [concat {*}[lmap root $tree_roots {plan_lifts [lindex $root 0] $tree_latest [lindex $root 1]}]]
+note [format "tree on the extraction, sample_clk domain at its shift arrival: %d register and macro clock pins from %.3f to %.3f ns, %d branches to lift" \
   [llength $tree_arrivals] $tree_earliest $tree_latest [llength $lift_plan]]
 
 # A net that loses a load to a lift keeps its extracted wire as a set load,
@@ -291,8 +307,8 @@ if {$need_repair} {
   set lift_count 0
   for {set round 0} {$round < $lift_rounds && [llength $lift_plan]} {incr round} {
     insert_lifts $lift_plan
-    set arrivals [concat {*}[lmap net $tree_roots {lift_arrivals $net}]]
-    set lift_plan [concat {*}[lmap net $tree_roots {plan_lifts $net $tree_latest}]]
+    set arrivals [concat {*}[lmap root $tree_roots {lift_arrivals {*}$root}]]
+    set lift_plan [concat {*}[lmap root $tree_roots {plan_lifts [lindex $root 0] $tree_latest [lindex $root 1]}]]
     note [format "tree lifts after round %d: %d, registers from %.3f to %.3f ns with the set loads" \
       $round $lift_count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }

@@ -308,6 +308,20 @@ functional setup at +0.431 ns at ss and hold at +0.051 ns at ff. That
 database was not routed again, so these are the timer's figures before a
 route.
 
+Run 14 is the first routed run of the balance. On the extraction of its
+detailed route the two trees reached from 2.529 to 3.325 ns at ss, the
+plan lifted 128 branches in three rounds, and the flow's extraction of
+the final database gave ``core_clk`` 3.421 ns of insertion and 0.524 ns
+of skew with ``axi_clk`` in ``func`` at ss, within both limits. In
+``shift`` the skew of ``scan_clk`` was 0.647 ns, since the ``sample_clk``
+domain, which ``scan_clk`` reaches through its multiplexer's shift input,
+was not part of the plan. The plan now takes that domain too, at its
+shift arrival: its arrivals in ``func`` are moved by the lead of the
+multiplexer's shift input over its functional input. On run 14's routed
+database that plan lifted 107 branches in its first round and 138 in
+three rounds, against 99 and 128 without that domain; it has not been
+routed.
+
 2.4 Repair
 ~~~~~~~~~~
 
