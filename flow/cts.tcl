@@ -1099,6 +1099,20 @@ set axi_side  [lsort -unique [concat [crossing_pins axi_clk core_clk start] [cro
 puts "crossing registers: [llength $core_side] on core_clk, [llength $axi_side] on axi_clk"
 
 set axi_port_net [[$block findBTerm axi_clk] getNet]
+
+# The axi_clk port lies about 840 um of Manhattan distance from its
+# multiplexer, beside which the delay cells go, and in run 14 that run
+# reached the first delay cell with 0.501 ns of slew at ss. A clkbuf_16
+# beside the port drives it, and the delay cells go on its output.
+set axi_box [[$block findBTerm axi_clk] getBBox]
+insert_buffer -buffer_cell $branch_cell -net [$axi_port_net getName] \
+  -location [list [um [expr {([$axi_box xMin] + [$axi_box xMax]) / 2}]] [expr {$core_y0 + 10.0}]] \
+  -buffer_name clk_axi_port
+
+# The port keeps a net of its own name, so the delay cells go on the net
+# that now reaches the multiplexer's functional input.
+set axi_port_net [[[$block findInst u_axi_clk_mux.u_cell] findITerm A0] getNet]
+$axi_port_net setSigType CLOCK
 lassign [[$block findInst u_axi_clk_mux.u_cell] getLocation] axi_x axi_y
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
 

@@ -278,10 +278,12 @@ set func_hold  [hold_slack]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 
-# Sign-off's extraction read 0.909 ns of slew on four pins of run 13 that
-# passed here, so a pin within electrical_margin of its limit calls for a
-# round too, and the round repairs to that margin.
-set electrical_margin 5
+# Sign-off's extraction reads more slew than this stage's: 0.909 ns on
+# four pins of run 13 that passed here, 0.910 ns against 0.855 ns at
+# _062081_/Y in run 14 (6.5% more, with a margin of 5% here), and up to 11%
+# more on run 11's final database. A pin within electrical_margin of its
+# limit calls for a round too, and the round repairs to that margin.
+set electrical_margin 12
 set slew_ratio [sta::max_slew_check_slack_limit]
 set cap_ratio  [sta::max_capacitance_check_slack_limit]
 set need_repair [expr {$func_hold < 0.02 || $slew_count > 0 || $cap_count > 0

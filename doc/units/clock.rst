@@ -250,7 +250,11 @@ such a buffer adds up to 0.4 ns at ss. The added nets carry the trunk
 rule.
 
 ``axi_clk`` arrives with ``core_clk`` at the ports, and its tree is
-shallower. The core_clk and axi_clk registers that exchange data are found
+shallower. Its port lies about 840 um of Manhattan distance from its
+multiplexer, and in run 14 that unbuffered run reached the first delay
+cell with 0.501 ns of slew at ss, so a ``clkbuf_16`` beside the port
+drives it. On run 14's scan database the tree stage then gave 0.400 ns of
+slew at most at ss, at ``clk_nw_arm_area_0/A``, on its estimate. The core_clk and axi_clk registers that exchange data are found
 from the timing paths between the two clocks, and delay cells
 (``clkdlybuf4s50_2`` while the gap exceeds 0.9 ns, ``clkbuf_2`` after) are
 placed ahead of the ``axi_clk`` mux input until the axi_clk mean is within
