@@ -204,7 +204,7 @@ $(BUILD_DIR)/7_global_route.odb: $(STAMPS)/global_route.sum
 
 global_route: $(BUILD_DIR)/7_global_route.odb
 
-# The scan hold stage's check of func must fail on a hold cell made fast
+# The scan hold stage's check of func must fail with hold cells taken out
 test-shift-hold: $(BUILD_DIR)/6_1_shift.odb
 	mkdir -p $(CASES_DIR)/fast_func_path
 	CASE_SOURCE=$< CASE_TARGET=$(CASES_DIR)/fast_func_path/6_1_capture_repair.odb \

@@ -487,7 +487,7 @@ Target               Action
 ``test-floorplan``   ``check_floorplan`` on settings with a macro in the notch must fail
 ``scan``             the scan stage, ``check-floorplan-scan`` and ``check-scan`` check it
 ``shift_hold``       every stage through the scan hold stage
-``test-shift-hold``  the scan hold stage's ``func`` check on a copy with a hold-repair cell on its worst hold path made fast must fail
+``test-shift-hold``  the scan hold stage's ``func`` check on a copy without the hold-repair cells of a worst hold path must fail
 ``global_route``     every stage through global route
 ``detail_route``     detailed routing, the repair round where needed and the antenna rounds
 ``route_hold``       ``shift`` and ``capture`` hold and removal repair on the routed wires and the route of its cells
