@@ -481,7 +481,10 @@ parasitics. The cases found are listed below.
        multiplexers as in ``shift``. Routed, at ss: run 12, 3.983 ns and
        1.209 ns on sign-off's extraction; run 13, with the tree routed on
        met3 and met4, 3.591 ns and 0.903 ns on the flow's extraction, in
-       ``shift`` as in ``func``.
+       ``shift`` as in ``func``; run 14, with the tree balanced again on the
+       routed wires, 3.546 ns and 0.650 ns in ``shift`` and ``capture`` on
+       sign-off's extraction, the ``sample_clk`` domain holding the
+       earliest registers.
    * - T2
      - With ``axi_clk`` beside ``clk`` at the inner corner, about 1.6 mm
        would lie between the ``axi_clk`` pin and its multiplexer near the
@@ -500,7 +503,10 @@ parasitics. The cases found are listed below.
        11's extraction. Run 12, tree stage: ``axi_clk`` insertion 3.284 ns
        and ``core_clk`` 3.490 ns, skew 0.579 ns at ss. Routed, at ss: run
        12, ``axi_clk`` 3.434 ns and ``core_clk`` 3.983 ns on sign-off's
-       extraction; run 13, 3.356 ns and 3.591 ns on the flow's extraction.
+       extraction; run 13, 3.356 ns and 3.591 ns on the flow's extraction;
+       run 14, 3.222 ns and 3.546 ns, skew 0.528 ns, on sign-off's
+       extraction, and an alignment budget of 0.197 ns late and 0.068 ns
+       early from run 14's crossing report.
    * - T3
      - With 900 um segments, run 11's extraction put ``clk_root_equalizer``
        at 0.212 pF (``clk_root_nw_arm`` at 0.180 pF). From a root placed
@@ -514,7 +520,8 @@ parasitics. The cases found are listed below.
        (commit dc2ad38).
      - The trunk report on the routed database. Run 12 (sign-off's
        extraction): ``clk_trunk_0`` at 0.209 pF, every other trunk driver
-       under 0.2 pF.
+       under 0.2 pF. Run 14 (sign-off's extraction): ``clk_trunk_0`` at
+       0.210 pF and ``clk_root_nw_arm`` at 0.209 pF.
    * - T4
      - The repair routes of runs 09 and 11 did not converge at x 1,300 to
        1,600 um, y 850 to 1,060 um (316 and 35 violations). A root at the
@@ -546,8 +553,8 @@ parasitics. The cases found are listed below.
        3c288fd). The tester's port budgets in ``capture`` are the
        project's own, 20.0 ns in and out of the 50 ns period as in
        ``shift``, since the specification sets none.
-     - The sign-off sdc check in ``capture``. No sign-off run with the
-       ``capture`` mode is recorded yet.
+     - The sign-off sdc check in ``capture``, which passes in runs 13
+       and 14.
    * - S13
      - The limits carry a ``scan_clk`` period for ``capture``, but no mode
        timed the capture cycle. In it ``test_mode`` is 1 and ``scan_en`` 0,

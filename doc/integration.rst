@@ -10,9 +10,11 @@ for the channel decoder, which meets the block's decoder ports and its
 integrating level needs to place, connect, time and test the block as the
 design now stands, with ``clk`` on the notch's south edge, the clock trees
 rebuilt for that pin, and three timing modes. The pin positions are those of
-run 12's floorplan. Every other figure is from run 11 (final database of
-commit a70a8d5), which had ``clk`` on the south edge, unless another run is
-named. The views are rebuilt from each later run by ``make views``.
+run 12's floorplan. The clock, timing, alignment and status figures of
+sections 3 and 9 are from run 14 (final database of commit 40d3ae5); the
+other figures are from run 11 (final database of commit a70a8d5), which had
+``clk`` on the south edge, unless another run is named. The views are
+rebuilt from each later run by ``make views``.
 
 1 Views
 =======
@@ -201,28 +203,23 @@ of its multiplexer where its registers would otherwise be earlier than the
 ``capture`` both multiplexers select ``clk``, so ``scan_clk`` reaches every
 flip-flop and the ``axi_clk`` and ``sample_clk`` ports are unused.
 
-The insertion delays of run 11's trees from each port, on its extracted
-wires, are listed below. They are also in each Liberty model of run 11 as
-its clock tree path. Run 11's trunk started from ``clk`` on the south edge
-and had a repeater halfway to the root.
+The insertion delays of run 14's trees from each port, the latest
+register clock pin on sign-off's extraction, are listed below. They are
+also in each Liberty model as its clock tree path. The trunk starts from
+``clk`` at the notch's inner corner.
 
 ==============  ========  ========  ========
 Clock           ss        tt        ff
 ==============  ========  ========  ========
-``core_clk``    3.940 ns  2.165 ns  1.425 ns
-``axi_clk``     4.004 ns  2.199 ns  1.441 ns
-``sample_clk``  1.986 ns  1.052 ns  0.685 ns
+``core_clk``    3.546 ns  1.937 ns  1.282 ns
+``axi_clk``     3.222 ns  1.755 ns  1.139 ns
+``sample_clk``  1.664 ns  0.898 ns  0.584 ns
 ==============  ========  ========  ========
 
-Run 12's trees, estimated at the tree stage on placement parasitics, give
-3.490 ns for ``core_clk``, 3.284 ns for ``axi_clk`` and 1.628 ns for
-``sample_clk`` at ss. Run 12's figures on extracted wires have not been
-measured yet.
-
 The port budgets of section 2.2 count from the mean clock arrival at the
-block's port registers, which in run 11 at ss is 3.585 ns for ``core_clk``,
-3.655 ns for ``axi_clk`` and 1.845 ns for ``sample_clk`` from their ports.
-Run 12's trees will change these arrivals. The chip's registers that face
+block's port registers, which in run 14 at ss is 3.262 ns for ``core_clk``,
+3.104 ns for ``axi_clk`` and 1.552 ns for ``sample_clk`` from their ports.
+The chip's registers that face
 the block are clocked with about the same insertion delay, or the budgets
 shift by the difference.
 
@@ -236,29 +233,24 @@ add between the two ports comes out of the slack of the paths between the
 domains. If ``axi_clk`` arrives d later than ``clk``, the ``core_clk`` to
 ``axi_clk`` paths gain d of setup slack and lose d of hold slack, and the
 ``axi_clk`` to ``core_clk`` paths the reverse. The worst slack of these
-paths in run 11, on sign-off's extraction with every derate and the clock
+paths in run 14, on sign-off's extraction with every derate and the clock
 uncertainty, is given below (``make crossing-report``).
 
 ===========================  =====  ========  ========  ========
 Paths                        Check  ss        tt        ff
 ===========================  =====  ========  ========  ========
-``core_clk`` to ``axi_clk``  setup  1.688 ns  5.362 ns  5.998 ns
-``core_clk`` to ``axi_clk``  hold   1.690 ns  0.830 ns  0.522 ns
-``axi_clk`` to ``core_clk``  setup  0.909 ns  6.639 ns  8.885 ns
-``axi_clk`` to ``core_clk``  hold   1.037 ns  0.434 ns  0.189 ns
+``core_clk`` to ``axi_clk``  setup  1.498 ns  6.094 ns  6.553 ns
+``core_clk`` to ``axi_clk``  hold   0.701 ns  0.331 ns  0.197 ns
+``axi_clk`` to ``core_clk``  setup  1.037 ns  6.701 ns  8.905 ns
+``axi_clk`` to ``core_clk``  hold   0.653 ns  0.211 ns  0.068 ns
 ===========================  =====  ========  ========  ========
 
-The chip must therefore deliver ``axi_clk`` at its port no more than 0.522
-ns after ``clk`` and no more than 0.189 ns before it, at every corner, with
+The chip must therefore deliver ``axi_clk`` at its port no more than 0.197
+ns after ``clk`` and no more than 0.068 ns before it, at every corner, with
 its own skew and jitter between the two included. Both limits come from hold
 at ff. The budget applies in ``func`` alone, since ``axi_clk`` is unused in
-the scan modes.
-
-These figures were measured on run 11, with ``clk`` on the south edge at
-x = 1,489.71 um. Run 12 moves ``clk`` to the notch and rebuilds the trees,
-so the budget will be measured again on run 12 by the crossing report (the
-``crossing-report`` step of ``make signoff``). Until then run 11's budget is
-the only one measured, and it need not hold for run 12's block.
+the scan modes. It was measured on run 14's final database, and a later
+run that rebuilds the trees measures it again.
 
 4 Resets
 ========
@@ -410,34 +402,31 @@ the address, data and control pins, is therefore an estimate at ss and ff.
 9 Status
 ========
 
-The block is not signed off. Run 11's sign-off passes timing in ``func`` and
-``shift`` at every corner, DRC, LVS, IR drop and the function checks, and
-the items below are open.
+The block is not signed off. Run 14's sign-off passes timing in ``func``,
+``shift`` and ``capture`` at every corner, the clock check, routing, DRC,
+LVS, IR drop and the function checks, and the items below are open. The
+clock and trunk figures are the project's reports on sign-off's
+extraction.
 
 =================================  ===========================================================================
-Item                               Run 11
+Item                               Run 14
 =================================  ===========================================================================
-antenna                            82 nets over the ratio, worst 6,274.9 against 400 at the SRAM pin
-                                   ``u_seq.u_nbr.u_macro/csb1`` on met3
-electrical                         10 pins over the 0.9 ns slew limit at ss, worst 0.955 ns
-clock insertion                    ``core_clk`` 3.940 ns and ``axi_clk`` 4.004 ns at ss, limit 3.5 ns
-clock skew                         ``core_clk`` with ``axi_clk`` 0.833 ns at ss, limit 0.6 ns
-``axi_clk`` port registers         0.349 ns from their mean at ss, limit 0.25 ns
-trunk                              68 segments below met4 or at single width on seven trunk nets, the
-                                   longest 110.9 um of met3 on the output of the halfway trunk repeater,
-                                   which run 12 no longer has; one root driver at 0.212 pF (limit
-                                   0.2 pF); 17 other nets on met5
-``capture`` mode                   timed by the timing report with no failing endpoint, not by the sign-off
-                                   command
+antenna                            8 nets over the ratio, worst 5,103.9 against 400 at the SRAM pin
+                                   ``u_trellis.u_surv.u_macro/din0[18]`` on met4
+electrical                         6 pins over the 0.9 ns slew limit at ss, worst 0.910 ns
+clock insertion                    ``core_clk`` 3.546 ns at ss, limit 3.5 ns; ``scan_clk`` the same in
+                                   ``shift`` and ``capture``
+clock skew                         ``core_clk`` with ``axi_clk`` 0.528 ns at ss; ``scan_clk`` 0.650 ns in
+                                   ``shift`` and ``capture``, limit 0.6 ns
+clock slew                         ``clk_axi_delay_020314/A`` at 0.524 ns at ss, on the ``axi_clk`` port
+                                   net, limit 0.45 ns
+trunk                              single-width runs on two trunk nets (35.1 um of met1 on ``clk_root_hub``,
+                                   22.6 um of met3 on ``clk_branch_u_smp_clk_mux_1``); two drivers at
+                                   0.209 and 0.210 pF (limit 0.2 pF); no other net on met5
 ``scan_en``                        change between ``shift`` and ``capture`` not timed in any mode
 =================================  ===========================================================================
 
-Run 12 changes the clock and trunk rows and the alignment budget of section
-3.2. Its tree-stage estimate gives 0.579 ns of ``core_clk`` with ``axi_clk``
-skew at ss beside the insertion delays of section 3.1, and its routed
-figures have not been measured.
-
-Timing in ``func`` and ``shift`` closes at every corner in run 11 with
-+0.156 ns of ``func`` setup at ss and +0.063 ns of ``func`` hold at ff.
-Those slacks rest on the typical-only SRAM views (section 8) and on run 11's
-trees, which run 12 rebuilds.
+Timing closes at every corner in run 14 with +0.200 ns of ``func`` setup at
+ss and +0.027 ns of ``func`` hold at ff on sign-off's timing; the project's
+derated report reads that hold path, from ``soft_ready``, at -0.014 ns.
+Those slacks rest on the typical-only SRAM views (section 8).

@@ -49,6 +49,11 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 13   detailed route       cc06198     +0.400   0.000     +0.015     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
 13   repair stage         cc06198     +0.399   0.000     +0.052     -         0     -            ``13_tree_on_met3_met4_and_stepped_repair.rst``
 13   sign-off             cc06198     +0.292   0.000     +0.012     -         0     644,471      ``13_tree_on_met3_met4_and_stepped_repair.rst``
+14   clock tree           578f56c     +0.039   0.000     +0.039     -         -     -            ``14_new_tree_and_routed_balance.rst``
+14   global route         40d3ae5     -0.056   -0.091    +0.100     0         -     -            ``14_new_tree_and_routed_balance.rst``
+14   detailed route       40d3ae5     +0.333   0.000     +0.025     -         3     -            ``14_new_tree_and_routed_balance.rst``
+14   repair stage         40d3ae5     -        -         -          -         0     -            ``14_new_tree_and_routed_balance.rst``
+14   sign-off             40d3ae5     +0.200   0.000     +0.024     -         0     645,030      ``14_new_tree_and_routed_balance.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -82,3 +87,10 @@ route after the routing stage's antenna round, and its repair stage row
 that stage's own extraction at its end. Its sign-off hold is the worst of
 every mode, the ``shift`` and ``capture`` removal at ff; ``func`` hold is
 +0.070 ns at ff.
+
+Run 14's detailed route row gives the repair stage's extraction of the
+route after the routing stage's antenna round, whose three met1 shorts
+the repair round's route cleared. Its repair stage row has no timing,
+since the stage kept its repair round's database after its antenna round
+stopped and extracted it in a session of its own without a timing
+report. Its sign-off hold is the worst of every mode.

@@ -12,7 +12,7 @@ equalizer. It is one flat block, `serang_acq`, in sky130hd at 78 MHz with
 eight kit SRAMs, on an L-shaped outline whose northeast quarter is left to the
 channel decoder.
 
-![Routed design, run 13](runs/9_final.png)
+![Routed design, run 14](runs/9_final.png)
 
 ## Status
 
@@ -24,54 +24,55 @@ corner, a `shift` and `capture` hold and removal repair, a global route
 that routes the trunks first and alone, then the tree below them alone on
 met3 and met4, and every other net on met1 to met4, repair on routed
 parasitics and antenna repair, detailed routing with its own antenna
-round, a stage of repair and antenna rounds on the routed database whose
-routes run step by step in the same session, a `shift` and `capture` hold
-repair on the routed wires, fill, extraction, the GDS and the hand-off
-views. Run 13 (commit cc06198) rebuilt every stage from synthesis and
-signed off in `func`, `shift` and `capture` at every corner: setup, hold,
-recovery and removal pass in every mode and corner, and so do the clock,
-DRC and LVS checks; two antenna nets, four slew pins at 0.909 ns and one
-SRAM output's load are open, and the record check fails on 136 excepted
-endpoints against the 138 recorded. The command's verdict was SIGNOFF
-FAIL with 25 checks passed: besides the record, slack and clocks failed
-only because run 12's pending rows for them no longer covered a miss, and
-those rows are removed since. The project's clock report on the flow's extraction
-still finds 3.591 ns of `core_clk` insertion and 0.903 ns of skew at ss,
-against 3.5 ns and 0.6 ns. Every miss stands in `signoff/pending` with its
-figure. The tree stage on the current commit builds to 3.277 ns and
-0.447 ns on its own estimate; no routed run of it exists yet.
+round, a repair stage on the routed database that balances the tree again
+on the extraction of its wires and routes its rounds step by step in the
+same session, a `shift` and `capture` hold repair on the routed wires,
+fill, extraction, the GDS and the hand-off views. Run 14 (commit 40d3ae5,
+from the clock tree on) routed the new tree, and sign-off's verdict was
+SIGNOFF OPEN with 27 checks passed: setup, hold, recovery and removal pass
+in `func`, `shift` and `capture` at every corner, and so do the clock,
+routing, DRC and LVS checks. Open are eight antenna nets, six slew pins at
+0.910 ns, and the record's excepted endpoints, which follow the antenna
+diodes on the reset nets and were traced and renewed since. On sign-off's
+extraction the project's clock report finds `core_clk` insertion at
+3.546 ns against 3.5 ns, `core_clk` with `axi_clk` skew at 0.528 ns,
+`scan_clk` skew at 0.650 ns in `shift` and `capture`, and one tree pin at
+0.524 ns of slew; the trunk report finds two trunk drivers at 0.21 pF and
+single-width runs on two trunk nets. The commits after 40d3ae5 carry a fix
+for each of these except the trunk runs and the insertion delay, and have
+not been routed. Every miss stands in `signoff/pending` with its figure.
 
 The table below gives each target against its measured figure and the run
 that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.292 ns (ss) | signoff slack, runs/13, cc06198 |
-| Hold, func, every corner | >= 0 with 50 ps uncertainty | +0.070 ns (ff), +0.117 ns (tt), +0.225 ns (ss) | signoff slack, runs/13 |
-| Setup, hold and removal, shift | >= 0 | setup +19.895 ns (ss); hold +0.070 ns (ff); removal +0.012 ns (ff), +0.070 ns (tt) | signoff slack, runs/13 |
-| Setup, hold and removal, capture | >= 0 | the figures of `shift`, group for group | signoff slack, runs/13 |
-| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/13 |
-| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/13 |
-| Bench | every run passes, 40 s aim | 16 of 16 items, 34.8 s of simulation | signoff bench, runs/13 |
-| Gate-level bench | every run on both netlists | 22 of 22 | signoff gatesim, runs/13 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/13 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the three survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/13 |
-| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/13 |
-| Cells | 38,000 planned, 76,000 ceiling | 73,484 at LAGS = 29 | signoff size, runs/13 |
+| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.200 ns (ss) | signoff slack, runs/14, 40d3ae5 |
+| Hold, func, every corner | >= 0 with 50 ps uncertainty | +0.027 ns (ff), +0.114 ns (tt), +0.306 ns (ss); the project's derated report reads -0.014 ns at ff (runs/14, section 6) | signoff slack, runs/14 |
+| Setup, hold and removal, shift | >= 0 | setup +19.615 ns (ss); hold +0.024 ns (ff); removal +0.130 ns (ff) | signoff slack, runs/14 |
+| Setup, hold and removal, capture | >= 0 | the figures of `shift`, group for group | signoff slack, runs/14 |
+| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/14 |
+| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/14 |
+| Bench | every run passes, 40 s aim | 16 of 16 items | signoff bench, runs/14 |
+| Gate-level bench | every run on both netlists | pass | signoff gatesim, runs/14 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/14 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the three survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/14 |
+| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/14 |
+| Cells | 38,000 planned, 76,000 ceiling | 73,359, buffers and ties aside, at LAGS = 29 | signoff size, runs/14 |
 | Start utilization of the L | 46% | 45.99% | floorplan, 9998748 |
-| Scan | 8 chains within one flip-flop | 8 chains of 914 to 915, 2 lockups, shift passes | scan stage and scan checks, runs/13 |
-| Clock insertion | 3.5 ns | core_clk 3.591 ns, axi_clk 3.356 ns at ss, flow extraction (run 12: 3.983 ns) | clock report, runs/13 |
-| Clock skew | 0.6 ns | 0.903 ns at ss, 0.500 ns at tt, flow extraction, in every mode (run 12: 1.209 ns) | clock report, runs/13 |
-| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | one tree pin over 0.45 ns at ss (0.517 ns on the axi_clk port net); register clock pins within 150 ps at tt | clock report and signoff clocks, runs/13 |
-| Trunk on met4 and met5 at double width | every segment | single-width met2 and met3 runs of up to 34.6 um beside pins on four trunk nets, from the detailed route; every trunk driver under 0.2 pF (0.182 pF at most) | trunk report (flow extraction), runs/13 |
-| Detailed route | no violation | 0 violations; the repair stage's rounds routed to 0 in 2 and 10 steps | signoff routing and repair stage, runs/13 |
-| Routing and layers | clean, signals on met1 to met4 | signoff routing passes; no net other than a trunk on met5; no tree guide on met1 or met2 | trunk report and global route stage, runs/13 |
-| Antennas | clean | 2 nets over the ratio (worst 578.9 against 400 on met1), none on met5 | signoff antenna, runs/13 |
-| Electrical | Liberty and SDC limits | 4 pins over 0.9 ns of slew at ss (worst 0.909 ns); one SRAM output at 35.7 fF against 27.6 fF | signoff electrical, runs/13 |
-| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/13 |
-| Power | - | 86.1 mW on the workload run | signoff power, runs/13 |
-| LVS | clean | pass, 12 of 12 | signoff lvs, runs/13 |
-| DRC | clean | pass, 3 of 3 | signoff drc, runs/13 |
+| Scan | 8 chains within one flip-flop | 8 chains of 914 to 915, 2 lockups, shift passes | scan stage and scan checks, runs/14 |
+| Clock insertion | 3.5 ns | core_clk 3.546 ns at ss on sign-off's extraction, 3.421 ns on the flow's (run 13: 3.591 ns on the flow's) | clock report, runs/14 |
+| Clock skew | 0.6 ns | core_clk with axi_clk 0.528 ns at ss; scan_clk 0.650 ns in shift and capture (run 13: 0.903 ns) | clock report, runs/14 |
+| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | one tree pin over 0.45 ns at ss (0.524 ns on the axi_clk port net); register clock pins within 150 ps at tt | clock report and signoff clocks, runs/14 |
+| Trunk on met4 and met5 at double width | every segment, driver load 0.2 pF | single-width runs on two trunk nets (35.1 um of met1 on clk_root_hub, 22.6 um of met3); clk_trunk_0 and clk_root_nw_arm at 0.210 and 0.209 pF on sign-off's extraction | trunk report, runs/14 |
+| Detailed route | no violation | 0 violations; the repair round's route cleared the detailed route's 3 | signoff routing and repair stage, runs/14 |
+| Routing and layers | clean, signals on met1 to met4 | signoff routing passes; no net other than a trunk on met5; no tree guide on met1 or met2 | trunk report and global route stage, runs/14 |
+| Antennas | clean | 8 nets over the ratio (worst 5,103.9 against 400 on met4 at an SRAM input), none on met5 | signoff antenna, runs/14 |
+| Electrical | Liberty and SDC limits | 6 pins over 0.9 ns of slew at ss (worst 0.910 ns); no capacitance pin over | signoff electrical, runs/14 |
+| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/14 |
+| Power | - | 87.1 mW on the workload run | signoff power, runs/14 |
+| LVS | clean | pass | signoff lvs, runs/14 |
+| DRC | clean | pass | signoff drc, runs/14 |
 
 The cell count is far above the planned 38,000 even at the bottom of the
 `LAGS` range, because the trellis, FB detector and derotator came out at two
@@ -120,9 +121,9 @@ project's checks and the unit tests. The bench, coverage and mutants run
 beside the flow for the whole job, and the checks on the placed and
 scan-stitched databases run side by side once the flow has built them. It
 ends with a line `N passed, N failed`. On a clean clone at 8 threads it took
-22.2 minutes at commit cc06198 with a detailed route running beside it,
-against the 20-minute aim; the mutants, at six jobs beside the flow, are
-the longest part (1,329 s).
+24.7 minutes at commit 40d3ae5 at the lowest scheduling priority beside a
+detailed route, against the 20-minute aim; the mutants, at six jobs beside
+the flow, are the longest part (1,346 s).
 
 `make place image` builds the placed database and its picture under
 `build/serang_acq/`, and `make global_route`, `detail_route`, `final`, `gds`
