@@ -258,6 +258,9 @@ crossing-report            pass    axi_clk may lag clk by 0.197 ns and lead by 0
 clock-report               fail    sign-off's extraction, below
 trunk-report               fail    sign-off's extraction, below
 test-timing, test-crossing pass
+test-clocks,               pass
+test-clocks-capture
+test-trunk                 pass
 =========================  ======  ======================================================
 
 The timing report times the block with the project's own derates and
@@ -275,9 +278,7 @@ insertion at ss (3.421 ns on the flow's extraction), 0.528 ns of skew with
 3.546 ns and 0.650 ns with one port register 0.256 ns from the mean. The
 trunk report finds ``clk_trunk_0`` at 0.210 pF and ``clk_root_nw_arm`` at
 0.209 pF there (0.183 pF and 0.184 pF on the flow's extraction), besides the
-single-width runs of section 5. The remaining steps (test-clocks,
-test-clocks-capture, test-trunk) had not ended when this record was
-written.
+single-width runs of section 5.
 
 7 Open and Unchecked
 ====================
