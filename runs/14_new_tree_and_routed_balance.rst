@@ -204,10 +204,10 @@ drc, lvs     pass         pass
 routing      pass         pass
 power, ir    86.1 mW,     87.1 mW, pass
              0.72 mV
-bench,       pass         pass, the figures of run 13
-coverage,
-mutants,
-gatesim
+bench        pass         pass, the figures of run 13
+coverage     pass         pass, 99.5% of lines and 98.3% of branches
+mutants      pass         pass, 28 of 30 and 19 of 20
+gatesim      pass         pass
 ===========  ===========  ==========================================================
 
 (1) Run 12's pending rows covered no failing item.
@@ -224,7 +224,7 @@ Leaves of the reset cones       Run 13    Run 14
 ``rst_n``: registers            6         6
 ``rst_n``: diode inputs         15        30
 ``rst_n``: gate held by test    1         1
-``axi_aresetn``, ``sample_rst_n``  1 each    1 each
+other reset ports, each     1         1
 2 x (53 + diodes)               136       166
 sign-off's excepted endpoints   136       166
 ==============================  ========  ========
@@ -257,9 +257,10 @@ timing-report              pass    func ff hold -0.014 ns, shift and capture ff 
 crossing-report            pass    axi_clk may lag clk by 0.197 ns and lead by 0.068 ns
 clock-report               fail    sign-off's extraction, below
 trunk-report               fail    sign-off's extraction, below
-test-timing, test-crossing pass
-test-clocks,               pass
-test-clocks-capture
+test-timing                pass
+test-crossing              pass
+test-clocks                pass
+test-clocks-capture        pass
 test-trunk                 pass
 =========================  ======  ======================================================
 
