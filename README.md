@@ -39,8 +39,9 @@ extraction the project's clock report finds `core_clk` insertion at
 `scan_clk` skew at 0.650 ns in `shift` and `capture`, and one tree pin at
 0.524 ns of slew; the trunk report finds two trunk drivers at 0.21 pF and
 single-width runs on two trunk nets. The commits after 40d3ae5 carry a fix
-for each of these except the trunk runs and the insertion delay, and have
-not been routed. Every miss stands in `signoff/pending` with its figure.
+for the antenna nets, the slew pins, the `scan_clk` skew and the port
+net's slew, none of them routed yet; the insertion delay, the trunk runs
+and the trunk drivers' loads have none. Every miss stands in `signoff/pending` with its figure.
 
 The table below gives each target against its measured figure and the run
 that measured it.
