@@ -54,7 +54,12 @@ notes_begin 8_route_steps.txt w
 # trunk nets that the global router put there. Every other net is kept off
 # met5 by obstructions, except beside the trunks' guides.
 set_routing_layers -signal met1-met5 -clock $trunk_layers
-set route_end_iter 40
+# Run 14's two routes reached 3 violations at iterations 21 and 20 and
+# stood there to the end of a 40-iteration schedule; the repair stage's
+# step-by-step route cleared the 3. Run 13's first route went from 2 at
+# iteration 21 to 0 at iteration 30. The routes end after 24 iterations,
+# and what they leave goes to the repair stage's route.
+set route_end_iter 24
 set route_args [list \
   -droute_end_iter $route_end_iter \
   -drc_report_iter_step 5 \
