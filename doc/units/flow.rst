@@ -277,7 +277,7 @@ scan           ``flow/scan.tcl``           ``5_1_scan.odb``        eight chains 
 clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk from the notch pin to the fixed root, clustered tree (clock tree document), region, ``axi_clk`` and group balance, trunk diodes, setup and hold repair
 scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` then ``capture`` constraints, each in a session of its own, hold and removal repair with a 0.10 ns margin, then ``func`` and ``shift`` hold checked
 global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
-detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
+detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
 route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to two antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
@@ -433,8 +433,14 @@ in the hub with the same outcome. The kept copy is dated when it
 is written, since the copy otherwise keeps its source's date and make
 then runs the stage again. Since run 12 the routing stage itself makes one
 antenna repair on its detailed routes and routes again around the diodes
-in its own session, before any extraction; that step has not been run
-yet.
+in its own session, before any extraction (first run in run 13).
+
+Both routes of the routing stage end after 24 iterations. Run 14's two
+routes reached 3 violations at their 21st and 20th iterations and stood
+there to the end of a 40-iteration schedule, and the repair stage's
+step-by-step route cleared them; run 13's first route went from 2 at its
+21st iteration to 0 at its 30th. What the routes leave goes to the repair
+stage.
 
 Global routing of every net other than a trunk ends at met4, and the
 global route stage stops on a met5 guide of any other net. The global
