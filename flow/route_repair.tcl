@@ -155,24 +155,35 @@ proc lift_output {iterm} {
   return ""
 }
 
-proc lift_arrivals {net {offset 0.0}} {
-  set values {}
+# The nets of the tree below a net and its register and macro clock pins
+proc tree_walk {net} {
+  set nets  {}
+  set sinks {}
   set queue [list $net]
   while {[llength $queue]} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
       set output [lift_output $iterm]
       if {$output eq "none"} continue
       if {$output ne ""} {
         lappend queue $output
-        continue
+      } else {
+        lappend sinks $iterm
       }
-      set value [get_property [lift_sta_pin $iterm] arrival_max_rise]
-      if {$value ne ""} {
-        lappend values [expr {$value + $offset}]
-      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc lift_arrivals {net {offset 0.0}} {
+  set values {}
+  foreach iterm [lindex [tree_walk $net] 1] {
+    set value [get_property [lift_sta_pin $iterm] arrival_max_rise]
+    if {$value ne ""} {
+      lappend values [expr {$value + $offset}]
     }
   }
   return $values
@@ -294,6 +305,162 @@ note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins, le
 
 eco_snapshot
 
+# ----------------------------------------------------------------------------
+# Guides of the changed tree nets
+# ----------------------------------------------------------------------------
+
+# The global route stage routes the tree alone on met3 and met4
+# (flow/global_route.tcl). The incremental route of a repair round routes a
+# changed tree net among the signals and around their congestion: in run
+# 14 a lift 11 um from the load that it took over made
+# clk_hub_group_16_clk 661 um of wire where it had been 349 um (0.138
+# against 0.078 pF), through a loop that its guide took north of the hub,
+# and its registers, the latest of core_clk, went from 3.325 to 3.421 ns.
+# On run 14's routed database, with this stage's lifts, the incremental
+# route gave 13 of the 54 changed tree nets that are not new over 100 um
+# more met3 and met4 guide than the global route stage had. A changed tree net
+# therefore keeps its guide from the global route stage, with a box on
+# every layer up to met4 from each of its pins outside it to the nearest
+# gcell of that guide. A net with a pin more than tree_guide_reach gcells
+# from the guide, and a new net, keep the incremental route's guide.
+set tree_guide_reach  4
+set tree_guide_layers {li1 met1 met2 met3 met4}
+
+proc guide_file_entries {file wanted} {
+  global block
+  set entries [dict create]
+  set channel [open $file]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[llength $fields] == 1 && [string trim $line] ni {( )}} {
+      set name [lindex $fields 0]
+      # The global route stage's file names the tree nets before
+      # flow/net_names.tcl renames them.
+      if {![dict exists $wanted $name] && [dict exists $wanted ${name}_clk] && [$block findNet $name] eq "NULL"} {
+        set name ${name}_clk
+      }
+    } elseif {[llength $fields] == 5 && [dict exists $wanted $name]} {
+      dict lappend entries $name $fields
+    }
+  }
+  close $channel
+  return $entries
+}
+
+proc tree_guides {changed} {
+  global block build_dir tree_roots lift_trunks tree_guide_reach tree_guide_layers
+  set tree [dict create]
+  foreach root $tree_roots {
+    foreach net [lindex [tree_walk [lindex $root 0]] 0] {
+      set name [$net getName]
+      if {[dict exists $changed $name] && ![dict exists $lift_trunks $name]} {
+        dict set tree $name 1
+      }
+    }
+  }
+  set former [guide_file_entries [file join $build_dir 8_detail_route.guide] $tree]
+
+  # The gcell size is the least box width, and boxes lie on its multiples.
+  set gcell 0
+  dict for {name boxes} $former {
+    foreach box $boxes {
+      set width [expr {[lindex $box 2] - [lindex $box 0]}]
+      if {$gcell == 0 || $width < $gcell} {
+        set gcell $width
+      }
+    }
+  }
+
+  set patched [dict create]
+  set new_nets 0
+  set far_nets {}
+  set patch_boxes 0
+  dict for {name -} $tree {
+    if {![dict exists $former $name]} {
+      incr new_nets
+      continue
+    }
+    set boxes [dict get $former $name]
+    set extra {}
+    set near 1
+    foreach iterm [[$block findNet $name] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set gx [expr {$x / $gcell * $gcell}]
+      set gy [expr {$y / $gcell * $gcell}]
+      set covered 0
+      set best_distance -1
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2 layer
+        if {$layer in {li1 met1} && $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          set covered 1
+          break
+        }
+        set distance [expr {(max(0, $x1 - $gx - $gcell, $gx - $x2) + max(0, $y1 - $gy - $gcell, $gy - $y2)) / $gcell}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set cx [expr {min(max($gx, $x1), $x2 - $gcell)}]
+          set cy [expr {min(max($gy, $y1), $y2 - $gcell)}]
+        }
+      }
+      if {$covered} continue
+      if {$best_distance < 0 || $best_distance > $tree_guide_reach} {
+        set near 0
+        break
+      }
+      foreach layer $tree_guide_layers {
+        lappend extra [list [expr {min($gx, $cx)}] [expr {min($gy, $cy)}] \
+                            [expr {max($gx, $cx) + $gcell}] [expr {max($gy, $cy) + $gcell}] $layer]
+      }
+    }
+    if {!$near} {
+      lappend far_nets $name
+      continue
+    }
+    dict set patched $name [concat $boxes $extra]
+    incr patch_boxes [llength $extra]
+  }
+
+  # The incremental route's guides, with those of the changed tree nets
+  # taken back, are read again for the detailed route.
+  set route_file [file join $build_dir 8_repair_route.guide]
+  set tree_file  [file join $build_dir 8_repair_tree.guide]
+  write_guides $route_file
+  set source [open $route_file]
+  set target [open $tree_file w]
+  set skip 0
+  while {[gets $source line] >= 0} {
+    set trimmed [string trim $line]
+    if {[llength [split $trimmed]] == 1 && $trimmed ni {( )}} {
+      set skip 0
+      puts $target $line
+      if {[dict exists $patched $trimmed]} {
+        puts $target "("
+        foreach box [dict get $patched $trimmed] {
+          puts $target [join $box " "]
+        }
+        puts $target ")"
+        dict unset patched $trimmed
+        set skip 1
+      }
+      continue
+    }
+    if {!$skip} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  if {[dict size $patched]} {
+    error "tree nets without an entry in the incremental route's guides: [dict keys $patched]"
+  }
+  read_guides $tree_file
+  note "changed tree nets: [dict size $tree], [expr {[dict size $tree] - $new_nets - [llength $far_nets]}] on their former guides with $patch_boxes boxes added, $new_nets new, [llength $far_nets] with a pin beyond $tree_guide_reach gcells on the incremental route's guides[expr {[llength $far_nets] ? " ([join $far_nets {, }])" : ""}]"
+}
+
 # The trunk rule stops the global router's incremental maze stage with
 # GRT-0183, so the trunks lose it while the global router works and get it
 # back before each detailed route.
@@ -359,6 +526,7 @@ if {$need_repair} {
 
   eco_clear_wires $changed repair
   global_route -end_incremental -allow_congestion
+  tree_guides $changed
   trunks_back
   trunk_rules_on
   note "repair: [eco_new_cells] new cells, [dict size $changed] nets to route again"

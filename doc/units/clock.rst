@@ -326,6 +326,29 @@ database that plan lifted 107 branches in its first round and 138 in
 three rounds, against 99 and 128 without that domain; it has not been
 routed.
 
+In run 14 the latest register of ``core_clk`` was at 3.325 ns on the
+extraction that the plan read and at 3.421 ns on the extraction of the
+stage's route. Pin by pin along its clock path the gap lay on one net:
+``clk_hub_group_16_clk``, where a lift 11 um from the load that it took
+over had come with 661 um of wire against the former 349 um (0.138 pF
+against 0.078 pF), through a loop north of the hub; of the 2,020 tree
+nets that both extractions hold, no other changed by more than 0.010 pF.
+The round's incremental global route had routed the changed tree nets
+among the signals and around the hub's congestion, where the global route
+stage routes the tree alone. A changed tree net now keeps the guide that
+the global route stage gave it, with a box on every layer up to met4 from
+each of its pins outside it to the nearest gcell of that guide; a net with
+a pin more than four gcells away, and a new net, keep the incremental
+route's guide. On run 14's routed database (3 threads, the stage's
+repair round alone) the 59 changed tree nets that are not new kept their
+former guides with 645 boxes added, the round's route went from 1,135
+violations after its first step to 0 after its seventeenth, and the
+flow's extraction of that route gave ``core_clk`` 3.339 ns of insertion
+and 0.412 ns of skew with ``axi_clk`` at ss in ``func``, and ``scan_clk``
+0.563 ns of skew in ``shift``. The flow's extraction of run 14's own
+repair stage database gave 3.421 and 0.528 ns, and that of its final
+database 0.647 ns in ``shift``.
+
 2.4 Repair
 ~~~~~~~~~~
 
