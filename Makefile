@@ -235,17 +235,28 @@ $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
 $(BUILD_DIR)/8_0_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl
 
-$(STAMPS)/route_extract.sum: $(BUILD_DIR)/8_0_route.odb FORCE
-	@$(STAMP) $@ flow/route_extract.tcl flow/net_names.tcl $(FLOW_COMMON) $<
+# The flow's corners, as flow/settings.tcl sets them.
+FLOW_CORNERS := $(shell sed -n 's/^set flow_corners {\(.*\)}$$/\1/p' flow/settings.tcl)
+ifeq ($(strip $(FLOW_CORNERS)),)
+$(error no flow_corners in flow/settings.tcl)
+endif
 
-$(BUILD_DIR)/8_0_route.spef: $(STAMPS)/route_extract.sum
-	$(RUN) $(OPENROAD) flow/route_extract.tcl
+# The route is extracted at each flow corner with that corner's kit rules
+# (flow/extract.tcl), one session a corner.
+ROUTE_SPEFS := $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/8_0_route.$(corner).spef)
+EXTRACT_SCRIPTS := flow/route_extract.tcl flow/extract.tcl flow/net_names.tcl
 
-# The repair stage runs flow/route_extract.tcl on a database that it keeps,
-# and that script's changes reach it through 8_0_route.spef.
-$(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(BUILD_DIR)/8_0_route.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/net_names.tcl flow/trunk_rules.tcl \
-	  $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_0_route.spef $(BUILD_DIR)/8_detail_route.guide
+$(STAMPS)/route_extract_%.sum: $(BUILD_DIR)/8_0_route.odb FORCE
+	@$(STAMP) $@ $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $< -- $*
+
+$(BUILD_DIR)/8_0_route.%.spef: $(STAMPS)/route_extract_%.sum
+	EXTRACT_CORNER=$* $(RUN) $(OPENROAD) flow/route_extract.tcl
+
+# The repair stage runs flow/route_extract.tcl on the database that it
+# writes or keeps.
+$(STAMPS)/route_repair.sum: $(BUILD_DIR)/8_0_route.odb $(ROUTE_SPEFS) FORCE
+	@$(STAMP) $@ flow/route_repair.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
+	  $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINTS) $< $(ROUTE_SPEFS) $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 	$(RUN) $(OPENROAD) flow/route_repair.tcl
@@ -253,8 +264,8 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
 $(STAMPS)/route_hold.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
-	@$(STAMP) $@ flow/route_hold.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
-	  $(FLOW_COMMON) $(CONSTRAINTS) $(CAPTURE_SDC) $< $(BUILD_DIR)/8_detail_route.spef $(BUILD_DIR)/8_detail_route.guide
+	@$(STAMP) $@ flow/route_hold.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl flow/extract.tcl \
+	  $(FLOW_COMMON) $(CONSTRAINTS) $(CAPTURE_SDC) $< $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/8_detail_route.$(corner).spef) $(BUILD_DIR)/8_detail_route.guide
 
 $(BUILD_DIR)/8_hold.odb: $(STAMPS)/route_hold.sum
 	$(RUN) $(OPENROAD) flow/route_hold.tcl
@@ -262,7 +273,7 @@ $(BUILD_DIR)/8_hold.odb: $(STAMPS)/route_hold.sum
 route_hold: $(BUILD_DIR)/8_hold.odb
 
 $(STAMPS)/final.sum: $(BUILD_DIR)/8_hold.odb FORCE
-	@$(STAMP) $@ flow/final.tcl flow/net_names.tcl $(FLOW_COMMON) $(CONSTRAINTS) $<
+	@$(STAMP) $@ flow/final.tcl $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 # VIEWS_ONLY=1 takes the final database as it stands and checks none of the
 # stages before it, for views of a build that was copied from an earlier
@@ -346,7 +357,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/sdc_%.sum
 
 # Parasitics and Liberty model of each corner
 $(STAMPS)/spef_%.sum: $(BUILD_DIR)/9_final.odb FORCE
-	@$(STAMP) $@ flow/view_spef.tcl $(FLOW_COMMON) $< -- $*
+	@$(STAMP) $@ flow/view_spef.tcl flow/extract.tcl $(FLOW_COMMON) $< -- $*
 
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAMPS)/spef_%.sum
 	VIEW_CORNER=$* $(RUN) $(OPENROAD) flow/view_spef.tcl

@@ -35,9 +35,8 @@ puts "nets renamed: [rename_instance_nets]"
 set ::clock_tree_built 1
 read_mode func
 free_test_pins
-foreach corner $flow_corners {
-  read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
-}
+source flow/extract.tcl
+read_stage_spefs 8_detail_route $flow_corners
 report_stage 8_eco_input
 
 # Drivers are chosen below the limit by a margin. On run 11's final
@@ -317,12 +316,8 @@ write_stage_db 8_eco
 # Extraction and reports
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-write_spef [file join $build_dir 8_eco.spef]
-foreach corner $flow_corners {
-  read_spef -corner $corner [file join $build_dir 8_eco.spef]
-}
+extract_stage 8_eco $flow_corners
+read_stage_spefs 8_eco $flow_corners
 report_stage 8_eco
 
 set output_pins [slew_pins $data_max_transition [file join $report_dir 8_eco_slew_output.rpt]]

@@ -54,18 +54,17 @@ write_verilog -include_pwr_gnd [file join $build_dir 9_final_power.v]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's rules hold one process corner, so one SPEF serves the slow,
-# typical and fast corners alike.
-set rcx_rules [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir 9_final.spef]
+# Each flow corner is extracted with the kit's rules of that corner, in a
+# session of its own (flow/extract.tcl). Sign-off and the views extract
+# on their own.
+source flow/extract.tcl
+extract_stage 9_final $flow_corners
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-read_spef [file join $build_dir 9_final.spef]
+read_stage_spefs 9_final $flow_corners
 
 report_stage 9_final
 set report [file join $report_dir 9_final.txt]

@@ -44,9 +44,8 @@ if {$step in {shift capture}} {
 
   set ::clock_tree_built 1
   read_mode $step
-  foreach corner $flow_corners {
-    read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
-  }
+  source flow/extract.tcl
+  read_stage_spefs 8_detail_route $flow_corners
   report_stage 8_hold_${step}_before_repair
   set hold [worst_hold]
   puts [format "STEP %s: hold %.3f ns on the routed wires" $step $hold]

@@ -92,15 +92,15 @@ note "met5 corridors: [llength $met5_boxes] boxes"
 # Nets named after an instance are renamed first, since their SPEF nodes
 # would otherwise read as that instance's pins (STA-1652, 1,001 warnings and
 # func hold at -0.155 ns at ff in run 08, against +0.047 ns at sign-off).
-# The extraction runs in a session of its own (flow/route_extract.tcl).
+# The extraction runs in a session of its own for each corner, with that
+# corner's kit rules (flow/route_extract.tcl, flow/extract.tcl).
 source flow/net_names.tcl
 puts "nets renamed: [rename_instance_nets]"
 set ::clock_tree_built 1
 read_mode func
 free_test_pins
-foreach corner $flow_corners {
-  read_spef -corner $corner [file join $build_dir 8_0_route.spef]
-}
+source flow/extract.tcl
+read_stage_spefs 8_0_route $flow_corners
 
 proc hold_slack {} {
   global flow_corners
@@ -289,11 +289,14 @@ set func_hold  [hold_slack]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 
-# Sign-off's extraction reads more slew than this stage's: 0.909 ns on
-# four pins of run 13 that passed here, 0.910 ns against 0.855 ns at
-# _062081_/Y in run 14 (6.5% more, with a margin of 5% here), and up to 11%
-# more on run 11's final database. A pin within electrical_margin of its
-# limit calls for a round too, and the round repairs to that margin.
+# Sign-off's extraction read more slew than this stage's while the stage
+# extracted with the platform's nominal rules: 0.909 ns on four pins of
+# run 13 that passed here, 0.910 ns against 0.855 ns at _062081_/Y in run
+# 14 (6.5% more, with a margin of 5% here), and up to 11% more on run 11's
+# final database. The stage now extracts with sign-off's rule sets
+# (flow/extract.tcl); the margin stays until a run measures what is left
+# of the difference. A pin within electrical_margin of its limit calls for
+# a round too, and the round repairs to that margin.
 set electrical_margin 12
 set slew_ratio [sta::max_slew_check_slack_limit]
 set cap_ratio  [sta::max_capacitance_check_slack_limit]
@@ -646,20 +649,14 @@ if {!$route_clean} {
   set kept [file join $build_dir 8_detail_route.odb]
   file copy -force $clean_db $kept
   file mtime $kept [clock seconds]
-  set ::env(EXTRACT_STAGE) 8_detail_route
-  if {[catch {exec openroad -no_init -no_splash -threads [thread_count] -exit flow/route_extract.tcl 2>@1} output]} {
-    puts $output
-    error "extraction of the kept database failed"
-  }
-  note "kept database extracted to 8_detail_route.spef"
+  extract_stage 8_detail_route $flow_corners
+  note "kept database extracted to 8_detail_route.CORNER.spef at $flow_corners"
   exit
 }
 write_stage_db 8_detail_route
 
-define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms sky130hd rcx_patterns.rules]
-write_spef [file join $build_dir 8_detail_route.spef]
-foreach corner $flow_corners {
-  read_spef -corner $corner [file join $build_dir 8_detail_route.spef]
-}
+# The stage's database is extracted in sessions of their own, like the
+# route's (flow/route_extract.tcl), and read back here for its reports.
+extract_stage 8_detail_route $flow_corners
+read_stage_spefs 8_detail_route $flow_corners
 report_stage 8_detail_route

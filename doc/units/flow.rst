@@ -278,10 +278,10 @@ clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk from th
 scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` then ``capture`` constraints, each in a session of its own, hold and removal repair with a 0.10 ns margin, then ``func`` and ``shift`` hold checked
 global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
-route extract  ``flow/route_extract.tcl``  ``8_0_route.spef``      OpenRCX extraction of the route, in a session of its own
+route extract  ``flow/route_extract.tcl``  ``8_0_route.*.spef``    OpenRCX extraction of the route at ss and ff with the kit's rules of each corner, a session each
 route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed tree nets kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to two antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
-final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction
+final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction at ss and ff with the kit's rules of each corner
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 =============  ==========================  ======================  ============================================================================================================================================================================================================================================================================================================================================================================================================
 
@@ -322,9 +322,15 @@ setup at ss, which global route repairs again. Every later stage times
 After detailed routing, the nets that carry an instance's name
 (the tree names each buffer's output net after the buffer) are renamed,
 since their SPEF nodes would read as that instance's pins, and the routed
-wires are extracted. The repair stage then runs a ``func`` repair round
+wires are extracted at ss and ff, each with the kit's OpenRCX rule set of
+its corner (maximum at ss, minimum at ff) and the kit's nominal via
+resistance, as sign-off extracts them (``flow/extract.tcl``). Up to run
+15 the flow extracted once with the platform's nominal rules for both
+corners, and on run 14's routed tree that put ``core_clk``'s latest
+register at 3.421 ns where sign-off read 3.546 ns, and the worst slew pin
+at 0.855 ns where sign-off read 0.910 ns. The repair stage then runs a ``func`` repair round
 only where hold at either corner is under 20 ps or a slew or capacitance
-limit is broken, followed by the antenna rounds. The extraction runs in a
+limit is broken, followed by the antenna rounds. Each extraction runs in a
 session of its own, ahead of the repair stage's session. OpenRCX orders
 the wires of every net that it extracts, and a detailed router that then
 reads those wires stops with DRT-1010 on segments that join at a wire
