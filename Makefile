@@ -451,11 +451,11 @@ CASES_DIR     := $(BUILD_DIR)/cases
 TRUNK_STAGE   ?= 7_global_route
 SIGNOFF_VARS  := CTS_INPUT=5_1_scan CLOCK_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE)
 SIGNOFF_STEPS := signoff-build test-views signoff-run timing-report crossing-report clock-report trunk-report check-floorplan-scan check-derates \
-                 check-scan xcheck test-timing test-crossing test-clocks test-clocks-capture test-trunk test-floorplan-scan test-scan \
+                 check-scan xcheck test-timing test-crossing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-scan \
                  test-shift-hold
 
 .PHONY: signoff signoff-build signoff-run timing-report crossing-report test-crossing clock-report trunk-report check-floorplan-scan xcheck \
-        test-timing test-clocks test-clocks-capture test-trunk test-floorplan-scan
+        test-timing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan
 
 signoff:
 	@failed=""; \
@@ -545,6 +545,14 @@ test-trunk: $(BUILD_DIR)/$(TRUNK_STAGE).odb
 	  flow/run.sh $(LOGS)/$@-case.log $(OPENROAD) tests/cases/trunk/thin_trunk.tcl
 	BUILD_DIR=$(CASES_DIR)/thin_trunk CHECK_STAGE=$(TRUNK_STAGE) PARASITICS=estimate \
 	  flow/expect_fail.sh "under twice the default" $(LOGS)/$@.log $(OPENROAD) scripts/trunk_report.tcl
+
+# The trunk report must fail on a trunk net that the SPEF does not annotate
+test-trunk-spef: $(BUILD_DIR)/$(TRUNK_STAGE).odb
+	mkdir -p $(CASES_DIR)/renamed_trunk
+	CASE_SOURCE=$< CASE_TARGET=$(CASES_DIR)/renamed_trunk/$(TRUNK_STAGE).odb \
+	  flow/run.sh $(LOGS)/$@-case.log $(OPENROAD) tests/cases/trunk/renamed_trunk.tcl
+	BUILD_DIR=$(CASES_DIR)/renamed_trunk CHECK_STAGE=$(TRUNK_STAGE) PARASITICS=spef SPEF_DIR=$(abspath $(SPEF_DIR)) \
+	  flow/expect_fail.sh "has no parasitics in the SPEF" $(LOGS)/$@.log $(OPENROAD) scripts/trunk_report.tcl
 
 # The scan check must fail on a chain that ends on a synchronizer first stage
 test-floorplan-scan: $(BUILD_DIR)/5_1_scan.odb

@@ -278,6 +278,19 @@ report_line "nets on met5 without the trunk rule: $intruders"
 # Driver loads
 # ----------------------------------------------------------------------------
 
+# Extracted loads stand only for nets that the SPEF annotates: a trunk net
+# that it misses (another name, say) would show its pins alone.
+set unannotated {}
+if {[string match extracted* $load_source]} {
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach text [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $text]
+    if {$name ne "" && ![string match Found* $name]} {
+      lappend unannotated $name
+    }
+  }
+}
+
 report_line ""
 report_line "Loads $load_source"
 report_line [format "%-26s %-44s %10s" net driver load_pF]
@@ -291,6 +304,10 @@ foreach net $trunk_nets {
     }
   }
   report_line [format "%-26s %-44s %10.4f" $name $driver $load]
+  set driver_pin [expr {$driver eq "port clk" ? "clk" : "[lindex $driver 0]/X"}]
+  if {$driver_pin in $unannotated} {
+    fail "trunk net $name has no parasitics in the SPEF, so its load is its pins alone"
+  }
   if {$load > $driver_limit_pf} {
     fail "trunk net $name loads its driver with $load pF, over $driver_limit_pf pF"
   }
