@@ -38,10 +38,24 @@ set leaf_cell        sky130_fd_sc_hd__clkbuf_8
 set trunk_ndr_name   clock_trunk
 set trunk_ndr_layers {met4 met5}
 
-# Run 08's extraction gave about 0.2 fF/um for the routed trunk, pins
-# included, and run 11's gave 0.212 pF on a 900 um branch, so each
-# driver sees at most 800 um.
-set trunk_segment 800.0
+# Trunk loads are planned as sign-off extracts them. Run 15's detailed
+# route, extracted with the kit's maximum rules at ss, carried 0.17 to
+# 0.25 fF of wire per um of routed trunk and up to 0.232 fF per um of a
+# trunk net's half perimeter (clk_root_equalizer), and each clkbuf_16
+# input with its diode added 8.9 fF; clk_trunk_0 reached 0.207 pF,
+# clk_root_nw_arm 0.211 pF and clk_root_equalizer 0.201 pF against the
+# plan's 0.2 pF, with runs of 610 to 800 um. Each trunk net is planned at
+# trunk_wire_cap per um of its half perimeter and receiver_cap for each
+# receiver. That sets the longest run from one driver to one receiver
+# (trunk_segment), whose half perimeter is its length, at the limit, and
+# the reach from a root driver to a first-level buffer with its twins
+# (tap_reach, below), whose spread the plan counts less closely, at
+# trunk_load.
+set trunk_wire_cap 0.235e-3
+set receiver_cap   0.0089
+set trunk_limit    0.2
+set trunk_load     0.195
+set trunk_segment  [expr {($trunk_limit - $receiver_cap) / $trunk_wire_cap}]
 
 # Every register clock pin sits three buffers below its region's first-level
 # buffer. A free register hangs on a mid buffer, and a gated register on its
@@ -553,6 +567,9 @@ puts [format "trunk reach: %.0f um through the root, %.0f um through (%.1f, %.1f
 # loads. The root drivers of the regions and of the two multiplexer
 # branches stand in a row across the root's keep-out.
 set root_drivers [expr {[dict size $members] + [llength $mux_pins]}]
+set tap_reach [expr {($trunk_load - ($tap_parts + 1) * $receiver_cap) / $trunk_wire_cap - 12.0 * $tap_parts}]
+puts [format "trunk plan: %.0f um a segment, %.0f um to a first-level buffer, %.3f fF a um, %.3f pF a driver" \
+  $trunk_segment $tap_reach [expr {1e3 * $trunk_wire_cap}] $trunk_load]
 set offset [expr {-6.0 * ($root_drivers - 1)}]
 set tap_nets {}
 set tap_twins {}
@@ -566,17 +583,19 @@ dict for {region list} $members {
   lappend trunk_nets $branch_net
   set offset [expr {$offset + 12.0}]
 
-  # A region farther than one trunk segment gets its first-level buffer at
-  # the segment's end, toward its centre, since a repeater there would add a
-  # stage that every other region must then match.
+  # A region farther than tap_reach gets its first-level buffer at that
+  # distance, toward its centre, since a repeater there would add a stage
+  # that every other region must then match. The branch net reaches the
+  # first-level buffer, up to tap_parts twins 12 um apart and a gates
+  # buffer, so tap_reach leaves their pins and spread within trunk_load.
   set rise   [expr {abs($tap_y - $root_y)}]
   set length [expr {$rise + abs($tap_x - $root_x)}]
-  if {$length > $trunk_segment} {
-    if {$trunk_segment <= $rise} {
+  if {$length > $tap_reach} {
+    if {$tap_reach <= $rise} {
       set tap_x $root_x
-      set tap_y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * $trunk_segment}]
+      set tap_y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * $tap_reach}]
     } else {
-      set tap_x [expr {$root_x + ($tap_x > $root_x ? 1 : -1) * ($trunk_segment - $rise)}]
+      set tap_x [expr {$root_x + ($tap_x > $root_x ? 1 : -1) * ($tap_reach - $rise)}]
     }
   }
   set branch_net [add_run clk_branch_$region $root_x $root_y $tap_x $tap_y $branch_net]
@@ -964,18 +983,6 @@ proc share_single_runs {} {
 }
 share_single_runs
 
-# The plan allows 0.2 pF on each trunk driver. Trunk loads are estimated
-# with met4 wires, then the kit's estimate is restored.
-set_wire_rc -clock -layer met4
-estimate_parasitics -placement
-set channel [open [file join $report_dir 6_cts_trunk.txt] w]
-foreach net $trunk_nets {
-  set sta_net [get_nets [$net getName]]
-  puts $channel [format "%-28s %6.3f pF" [$net getName] [expr {1e12 * [net_load $sta_net]}]]
-}
-close $channel
-source $kit_rc_script
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Region balance
@@ -1261,6 +1268,46 @@ foreach net $trunk_nets {
   }
 }
 puts "trunk receiver diodes: $diodes"
+
+# The plan allows 0.2 pF on each trunk driver. Each trunk net's load is
+# planned at trunk_wire_cap per um of its pins' half perimeter and
+# receiver_cap for each receiver with its diode (section Tree settings);
+# a net over the plan's limit stops the stage, since the route would only
+# carry it to sign-off.
+set over {}
+set channel [open [file join $report_dir 6_cts_trunk.txt] w]
+puts $channel [format "%-28s %9s %9s %9s" net hpwl_um receivers plan_pF]
+foreach net $trunk_nets {
+  set xs {}
+  set ys {}
+  set receivers 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs [um $x]
+    lappend ys [um $y]
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode_master} {
+      incr receivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set plan [expr {$hpwl * $trunk_wire_cap + $receivers * $receiver_cap}]
+  puts $channel [format "%-28s %9.1f %9d %9.3f" [$net getName] $hpwl $receivers $plan]
+  if {$plan > $trunk_limit} {
+    lappend over [format "%s %.3f pF" [$net getName] $plan]
+  }
+}
+close $channel
+if {[llength $over]} {
+  error "trunk nets planned over $trunk_limit pF: [join $over {, }]"
+}
 
 detailed_placement
 

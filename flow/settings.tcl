@@ -120,7 +120,11 @@ set notch_pin_pitch 2.76
 # root drivers (width, height). It lies south of the hub's read select and
 # broadcast, where the repair routes of runs 09 and 11 did not converge,
 # within one trunk segment of the clk pin and two of each clock multiplexer.
-set clock_root         {1450 700}
+# At (1450, 700) the net from clk_trunk_0 to the seven root drivers ran
+# 628 um and reached 0.207 pF on run 15's extraction with the kit's
+# maximum rules; at (1500, 790) the tree stage plans it at 552 um of half
+# perimeter and 0.192 pF (clock tree document, section 2.1).
+set clock_root         {1500 790}
 set clock_root_keepout {120 22}
 
 # Taps every 14 um keep each cell within 7 um of a tap, under the kit's 15 um.

@@ -27,10 +27,21 @@ to the multiplexer's shift input. A run longer than one segment is split
 by ``clkbuf_16`` repeaters (``clk_trunk_N``, ``clk_branch_NAME_N``) at
 equal distances along its path, vertical leg first.
 
-A segment is at most 800 um. The routed trunk of run 08 extracted at about
-0.2 fF/um with its pins, and with 900 um segments run 11's extraction put
-``clk_root_equalizer`` at 0.212 pF, over the 0.2 pF allowed on a trunk
-driver.
+Each trunk net is planned as sign-off extracts it: 0.235 fF for each um
+of the half perimeter of its pins and 8.9 fF for each receiver, a
+``clkbuf_16`` input with its diode. Run 15's detailed route, extracted
+with the kit's maximum rules at ss as sign-off extracts it, carried 0.17
+to 0.25 fF of wire for each um of routed trunk and up to 0.232 fF for each
+um of half perimeter (``clk_root_equalizer``), and put ``clk_trunk_0`` at
+0.207 pF, ``clk_root_nw_arm`` at 0.211 pF and ``clk_root_equalizer`` at
+0.201 pF, over the 0.2 pF allowed on a trunk driver, with runs of 610 to
+800 um. Up to run 15 a segment was 800 um, from run 08's extraction of
+about 0.2 fF/um with the pins. A segment to one receiver is now at most
+(0.2 - 0.0089) / 0.235e-3 = 813 um, and a branch to a first-level buffer
+with up to three twins and a gates buffer, 12 um apart, reaches at most
+(0.195 - 5 x 0.0089) / 0.235e-3 - 48 = 592 um, which leaves 5 fF for the
+spread of those receivers. The stage writes each trunk net's planned load
+to ``reports/6_cts_trunk.txt`` and stops on one over 0.2 pF.
 
 The root is fixed in the settings (``clock_root``) and is not derived from
 the placed loads. The floorplan puts a soft placement blockage of 120 x
@@ -44,7 +55,7 @@ Item                        Place                  Note
 ==========================  =====================  ==========================================
 ``clk`` pin                 (1,692.80, 1,117.42)   met2, (1,702.92, 1,128.30) on the die
 ``clk_trunk_0``             (1,692.80, 1,102.42)   15 um below the pin
-root                        (1,450.00, 700.00)     keep-out of 120 x 22 um
+root                        (1,500.00, 790.00)     keep-out of 120 x 22 um
 ``u_axi_clk_mux.u_cell``    (1,925.2, 416.9)       centre of the ``axi_clk`` clock pins
 ``u_smp_clk_mux.u_cell``    (193.8, 1,028.0)       centre of the ``sample_clk`` clock pins
 ==========================  =====================  ==========================================
@@ -53,11 +64,41 @@ The ``clk`` pin group is set 20 um east of the die's notch corner, which
 the pin pitch of 2.76 um rounds up to 22.08 um. The root lies south of the
 hub's read select and broadcast, and outside the area where the repair
 routes of runs 09 and 11 did not converge (x 1,300 to 1,600 um, y 850 to
-1,060 um). The run from ``clk_trunk_0`` to the root is 645 um, within one
-segment, and the root lies within two segments of each clock multiplexer,
+1,060 um). The root lies within two segments of each clock multiplexer,
 both where placement puts it and where the stage moves it. In run 11 the pin stood on the south
 edge between ``cap1`` and ``cap2`` and the root at the centroid of the L,
 and the run between them had a repeater (``clk_trunk_1``).
+
+Up to run 15 the root stood at (1,450, 700) um, and the net from
+``clk_trunk_0`` to the seven root drivers ran 628 um (met4 and met5) and
+carried 0.207 pF on run 15's extraction with the kit's maximum rules, of
+which 0.062 pF are the drivers' inputs and their diodes. Within 0.2 pF
+that net's half perimeter is at most about 585 um, so the root moved
+toward the pin. On run 15's floorplan inputs (3 threads, the flow from the
+floorplan to the global route with the trunk plan above) the root at
+(1,500, 790) um gave the figures below, against run 15's own stages.
+
+=============================================  ===============  ===============
+Figure                                         Run 15           Trial
+=============================================  ===============  ===============
+root                                           (1,450, 700)     (1,500, 790)
+``clk_trunk_0`` half perimeter, plan           692 um (1)       552 um, 0.192 pF
+largest planned trunk load                     -                0.199 pF
+                                                                (``clk_root_u_smp_clk_mux``)
+tree stage: latest register after the balance  3.242 ns         3.183 ns
+tree stage: setup / hold after repair          +0.039 /         +0.084 /
+                                               +0.039 ns        +0.043 ns
+scan hold stage, ``core_clk`` insertion, skew  3.271, 0.426 ns  3.247, 0.430 ns
+with ``axi_clk`` (clock report, estimate, ss)
+``scan_clk`` in ``shift``, same report         3.275, 0.407 ns  3.247, 0.430 ns
+global route: end setup / hold                 -0.113 /         -0.012 /
+                                               +0.100 ns        +0.100 ns
+global route: overflow                         0                0
+=============================================  ===============  ===============
+
+(1) Run 15's tree stage with the trunk plan on its own scan database and
+the root at (1,450, 700) um, the tree stage alone; it stopped on
+``clk_trunk_0`` planned at 0.225 pF, and its latest register was 3.227 ns.
 
 The root should stand where the latest first-level buffer is earliest. The
 stage logs the length from ``clk_trunk_0`` through the root to the farthest
@@ -97,8 +138,8 @@ The regions are derived from the placed loads of the area level (mid
 buffers, clock gates with their registers, and the SRAM clock buffers) and
 from the large clock gates. Each is assigned to the nearest of five seeds,
 and each seed then moves to the centre of its loads for eight rounds. The
-first-level buffer of a region is placed at that centre, or at the end of
-one trunk segment on the way there when the centre is farther from the root,
+first-level buffer of a region is placed at that centre, or 592 um from
+the root on the way there (vertical leg first) when the centre is farther,
 since a repeater would add a stage that every other region must then match.
 The seeds, in um from the core's southwest corner, are west (500, 550), hub
 (1,325, 1,100), NW arm (800, 1,700), equalizer (2,450, 800) and AXI (2,300,
