@@ -5,14 +5,7 @@
 # Writes CASE_TARGET, a copy of CASE_SOURCE in which the net driven by
 # clk_trunk_0 carries another name, so that the stage's SPEF, written
 # before, holds no parasitics for it and its load reads as its pins alone.
-read_db $::env(CASE_SOURCE)
-
-set block  [ord::get_db_block]
-set driver [$block findInst clk_trunk_0]
-if {$driver eq "NULL"} {
-  error "no clk_trunk_0 in $::env(CASE_SOURCE)"
-}
-set net [[$driver findITerm X] getNet]
+source [file join [file dirname [info script]] trunk_case.tcl]
 $net rename "[$net getName]_unextracted"
 
 write_db $::env(CASE_TARGET)

@@ -5,14 +5,7 @@
 # Writes CASE_TARGET, a copy of CASE_SOURCE in which the net driven by
 # clk_trunk_0 loses the trunk rule. Once the net is routed, its wire is
 # replaced by one default-width met3 path of 200 um from the driver.
-read_db $::env(CASE_SOURCE)
-
-set block  [ord::get_db_block]
-set driver [$block findInst clk_trunk_0]
-if {$driver eq "NULL"} {
-  error "no clk_trunk_0 in $::env(CASE_SOURCE)"
-}
-set net [[$driver findITerm X] getNet]
+source [file join [file dirname [info script]] trunk_case.tcl]
 $net setNonDefaultRule NULL
 
 if {[$net getWire] ne "NULL"} {
