@@ -484,7 +484,8 @@ parasitics. The cases found are listed below.
        ``shift`` as in ``func``; run 14, with the tree balanced again on the
        routed wires, 3.546 ns and 0.650 ns in ``shift`` and ``capture`` on
        sign-off's extraction, the ``sample_clk`` domain holding the
-       earliest registers.
+       earliest registers; run 15, with that domain in the routed balance,
+       3.411 ns and 0.489 ns, within both limits.
    * - T2
      - With ``axi_clk`` beside ``clk`` at the inner corner, about 1.6 mm
        would lie between the ``axi_clk`` pin and its multiplexer near the
@@ -506,7 +507,8 @@ parasitics. The cases found are listed below.
        extraction; run 13, 3.356 ns and 3.591 ns on the flow's extraction;
        run 14, 3.222 ns and 3.546 ns, skew 0.528 ns, on sign-off's
        extraction, and an alignment budget of 0.197 ns late and 0.068 ns
-       early from run 14's crossing report.
+       early from run 14's crossing report; run 15, 3.118 ns and 3.411 ns,
+       skew 0.560 ns, and a budget of 0.146 ns late and 0.136 ns early.
    * - T3
      - With 900 um segments, run 11's extraction put ``clk_root_equalizer``
        at 0.212 pF (``clk_root_nw_arm`` at 0.180 pF). From a root placed
@@ -521,7 +523,11 @@ parasitics. The cases found are listed below.
      - The trunk report on the routed database. Run 12 (sign-off's
        extraction): ``clk_trunk_0`` at 0.209 pF, every other trunk driver
        under 0.2 pF. Run 14 (sign-off's extraction): ``clk_trunk_0`` at
-       0.210 pF and ``clk_root_nw_arm`` at 0.209 pF.
+       0.210 pF and ``clk_root_nw_arm`` at 0.209 pF. Run 15: 0.209 pF and
+       0.213 pF, ``clk_root_equalizer`` at 0.200 pF. The tree stage now
+       plans each trunk net at sign-off's figures and stops over 0.2 pF,
+       with the root moved to (1,500, 790) um (commit 0bccf95), judged at
+       the global route only (run 15 record, section 9.2).
    * - T4
      - The repair routes of runs 09 and 11 did not converge at x 1,300 to
        1,600 um, y 850 to 1,060 um (316 and 35 violations). A root at the
@@ -541,7 +547,12 @@ parasitics. The cases found are listed below.
        the earliest register at 2.911 ns. The detailed routes of runs 12
        and 13 ended with no violation (run 13 after 31 iterations, 2 or 3
        violations in the hub from the 17th to the 30th), and run 13's
-       repair stage routed its rounds there to none (runs 12 and 13).
+       repair stage routed its rounds there to none (runs 12 and 13). Run
+       15's routes ended at none too, but its repair round's route
+       lengthened three signal nets in the hub (x 1,340 to 1,533 um, y 905
+       to 938 um) to 14 slew pins over the limit. The root at (1,500,
+       790) um of commit 0bccf95 lies south of the area too; its global
+       route trial ended with no overflow.
    * - T5
      - A limit entry naming a mode that the project did not yet have could
        fail the sdc check, and CI with it, as soon as the limits were
@@ -553,8 +564,8 @@ parasitics. The cases found are listed below.
        3c288fd). The tester's port budgets in ``capture`` are the
        project's own, 20.0 ns in and out of the 50 ns period as in
        ``shift``, since the specification sets none.
-     - The sign-off sdc check in ``capture``, which passes in runs 13
-       and 14.
+     - The sign-off sdc check in ``capture``, which passes in runs 13,
+       14 and 15.
    * - S13
      - The limits carry a ``scan_clk`` period for ``capture``, but no mode
        timed the capture cycle. In it ``test_mode`` is 1 and ``scan_en`` 0,

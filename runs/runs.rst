@@ -54,6 +54,12 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 14   detailed route       40d3ae5     +0.333   0.000     +0.025     -         3     -            ``14_new_tree_and_routed_balance.rst``
 14   repair stage         40d3ae5     -        -         -          -         0     -            ``14_new_tree_and_routed_balance.rst``
 14   sign-off             40d3ae5     +0.200   0.000     +0.024     -         0     645,030      ``14_new_tree_and_routed_balance.rst``
+15   clock tree           ce76217     +0.039   0.000     +0.039     -         -     -            ``15_release_1_0.rst``
+15   global route         ce76217     -0.113   -0.369    +0.100     0         -     -            ``15_release_1_0.rst``
+15   detailed route       ce76217     +0.343   0.000     +0.048     -         0     -            ``15_release_1_0.rst``
+15   repair stage         ce76217     +0.368   0.000     +0.046     -         0     -            ``15_release_1_0.rst``
+15   sign-off             ce76217     +0.119   0.000     +0.012     -         0     645,540      ``15_release_1_0.rst``
+15   global route (4)     0bccf95     -0.012   -0.021    +0.100     0         -     -            ``15_release_1_0.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -94,3 +100,15 @@ the repair round's route cleared. Its repair stage row has no timing,
 since the stage kept its repair round's database after its antenna round
 stopped and extracted it in a session of its own without a timing
 report. Its sign-off hold is the worst of every mode.
+
+Run 15 is release 1.0, ``make signoff`` on a clean checkout of its commit.
+Its detailed route row gives the repair stage's extraction of the route
+after the routing stage's antenna round, and its repair stage row that
+stage's own extraction at its end, both with the platform's nominal rules.
+Its sign-off hold is the worst of every mode, ``shift`` and ``capture`` at
+ff; ``func`` hold is +0.013 ns at ff. Its timing, trunk and clock crossing
+reports are excerpted in ``15_reports.rst``.
+
+(4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
+floorplan inputs, from the floorplan to the global route with 3 threads,
+not routed in detail (run 15 record, section 9.2).

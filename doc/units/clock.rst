@@ -34,8 +34,9 @@ with the kit's maximum rules at ss as sign-off extracts it, carried 0.17
 to 0.25 fF of wire for each um of routed trunk and up to 0.232 fF for each
 um of half perimeter (``clk_root_equalizer``), and put ``clk_trunk_0`` at
 0.207 pF, ``clk_root_nw_arm`` at 0.211 pF and ``clk_root_equalizer`` at
-0.201 pF, over the 0.2 pF allowed on a trunk driver, with runs of 610 to
-800 um. Up to run 15 a segment was 800 um, from run 08's extraction of
+0.201 pF, with runs of 610 to 800 um; sign-off's own extraction of the
+final database read 0.209, 0.213 and 0.200 pF, against the 0.2 pF allowed
+on a trunk driver. Up to run 15 a segment was 800 um, from run 08's extraction of
 about 0.2 fF/um with the pins. A segment to one receiver is now at most
 (0.2 - 0.0089) / 0.235e-3 = 813 um, and a branch to a first-level buffer
 with up to three twins and a gates buffer, 12 um apart, reaches at most
