@@ -309,7 +309,7 @@ note [format "extraction: func hold %.3f ns, %d slew and %d capacitance pins, le
 eco_snapshot
 
 # ----------------------------------------------------------------------------
-# Guides of the changed tree nets
+# Guides of the changed nets
 # ----------------------------------------------------------------------------
 
 # The global route stage routes the tree alone on met3 and met4
@@ -326,6 +326,14 @@ eco_snapshot
 # every layer up to met4 from each of its pins outside it to the nearest
 # gcell of that guide. A net with a pin more than tree_guide_reach gcells
 # from the guide, and a new net, keep the incremental route's guide.
+#
+# Signal nets fared the same way in run 15: the round resized or moved the
+# cells of _035053_ and reg_status[49] in the hub, and its route took them
+# from 0.024 and 0.054 pF to 0.156 and 0.194 pF (kit's maximum rules),
+# 14 pins over the slew limit at sign-off, which no later stage repairs.
+# Every changed net that is not a lift's trunk net is therefore kept so,
+# signal nets as tree nets (guide_nets signal).
+set guide_nets        signal
 set tree_guide_reach  4
 set tree_guide_layers {li1 met1 met2 met3 met4}
 
@@ -352,12 +360,21 @@ proc guide_file_entries {file wanted} {
 }
 
 proc tree_guides {changed} {
-  global block build_dir tree_roots lift_trunks tree_guide_reach tree_guide_layers
+  global block build_dir tree_roots lift_trunks tree_guide_reach tree_guide_layers guide_nets
   set tree [dict create]
   foreach root $tree_roots {
     foreach net [lindex [tree_walk [lindex $root 0]] 0] {
       set name [$net getName]
       if {[dict exists $changed $name] && ![dict exists $lift_trunks $name]} {
+        dict set tree $name 1
+      }
+    }
+  }
+  set tree_count [dict size $tree]
+  if {$guide_nets eq "signal"} {
+    dict for {name -} $changed {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $lift_trunks $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         dict set tree $name 1
       }
     }
@@ -461,7 +478,7 @@ proc tree_guides {changed} {
     error "tree nets without an entry in the incremental route's guides: [dict keys $patched]"
   }
   read_guides $tree_file
-  note "changed tree nets: [dict size $tree], [expr {[dict size $tree] - $new_nets - [llength $far_nets]}] on their former guides with $patch_boxes boxes added, $new_nets new, [llength $far_nets] with a pin beyond $tree_guide_reach gcells on the incremental route's guides[expr {[llength $far_nets] ? " ([join $far_nets {, }])" : ""}]"
+  note "changed nets: [dict size $tree] ($tree_count of the tree), [expr {[dict size $tree] - $new_nets - [llength $far_nets]}] on their former guides with $patch_boxes boxes added, $new_nets new, [llength $far_nets] with a pin beyond $tree_guide_reach gcells on the incremental route's guides[expr {[llength $far_nets] ? " ([join $far_nets {, }])" : ""}]"
 }
 
 # The trunk rule stops the global router's incremental maze stage with

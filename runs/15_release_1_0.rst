@@ -345,15 +345,46 @@ clock report gave ``core_clk`` 3.247 ns of insertion and 0.430 ns of skew
 with ``axi_clk`` against 3.271 and 0.426 ns in run 15. None of these
 trials was routed in detail.
 
+9.3 Former Guides for the Changed Signal Nets
+---------------------------------------------
+
+Since ce76217 the repair round's changed tree nets keep the global route
+stage's guides. The change after this run keeps every changed net that is
+not a lift's trunk net so, signal nets as tree nets. A trial of the repair
+stage with it and with the extraction of section 9.1 ran on this run's
+detailed route (6 threads, in a build of its own); the figures below are
+on the extraction of its repair round's route (``8_1_repair``) with the
+kit's maximum rules at ss, against the same extraction of this run's own
+``8_1_repair``:
+
+=========================================  ==============  ==============
+Figure                                     Run 15          Trial
+=========================================  ==============  ==============
+changed nets on their former guides        59 (tree only)  233, 161 new
+repair round's route                       0 in 10 steps   0 in 11 steps
+``_035053_``                               0.156 pF        0.025 pF
+``reg_status[49]``                         0.194 pF        0.054 pF
+pins over 0.9 ns of slew, ss               16              18
+pins over their capacitance limit, ss      1               3
+=========================================  ==============  ==============
+
+The two nets that the round had lengthened kept their length. Every pin
+over the limit in the trial lies on the six nets of the round's new wire
+buffers (``wire21420`` to ``wire21425``, each a ``clkbuf_1``), which are
+new nets and take the incremental route's guides; in this run one such net
+(``net21420``) was among the three. The trial's repair, on the maximum
+rules, placed 161 cells against run 15's 138. Open: the new nets' routes
+in the hub and the weak wire buffers that drive them.
+
 10 Open and Unchecked
 =====================
 
 - Electrical (section 7): three nets lengthened by the repair round's
-  route, with no repair after it. Leads: the round's changed signal nets
-  kept on their former guides as the tree nets are, a slew and
-  capacitance check on the repair stage's last extraction, and the ECO
-  stage (``flow/eco.tcl``, run 12's trial, not in the Makefile) on the
-  nets it finds.
+  route, with no repair after it. The changed signal nets now keep their
+  former guides (section 9.3); the round's new wire-buffer nets still
+  detour in the hub. Leads: a slew and capacitance check on the repair
+  stage's last extraction, and the ECO stage (``flow/eco.tcl``, run 12's
+  trial, not in the Makefile) on the nets it finds.
 - Antenna: one SRAM input (``u_seq.u_nbr.u_macro/csb1``) on met3.
 - Trunk: two drivers over 0.2 pF (fix in 0bccf95, judged at global route
   only) and the single-width runs of section 5 (no fix).
