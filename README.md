@@ -46,9 +46,12 @@ input, two trunk drivers over 0.2 pF and two single-width trunk runs. The
 record's excepted endpoints (136 against 166) follow the diodes on the
 `rst_n` nets; they were traced and the record renewed. Every miss stands
 in `signoff/pending` with its figure. The commits after ce76217 extract
-the flow's corners with sign-off's rule sets and plan the trunk loads as
-sign-off extracts them, with the clock root moved; they are judged at the
-global route only and were not part of the release.
+the flow's corners with sign-off's rule sets, plan the trunk loads as
+sign-off extracts them with the clock root moved (judged at the global
+route), and keep the repair round's changed signal nets on their former
+guides (judged on the repair round's route, where the round's new
+wire-buffer nets still detour); none was part of the release, and none
+has been through a full run.
 
 The table below gives each target against its measured figure and the run
 that measured it.
