@@ -300,8 +300,37 @@ The stage's plan on the maximum rules put the latest register at
 where the nominal rules put it 0.12 ns early. The trunk loads on the
 maximum rules (``clk_trunk_0`` 0.207 pF, ``clk_root_nw_arm`` 0.211 pF,
 ``clk_root_equalizer`` 0.201 pF, pins included) are within 0.003 pF of
-sign-off's. The trial repair stage on these extractions (3 threads, in a
-build of its own) is recorded with its outcome in section 10.
+sign-off's. The whole repair stage then ran on these extractions (3
+threads, in a build of its own, 8,304 s), with run 15's scripts
+otherwise. Its figures, on its own extraction of its database at each
+corner with the kit's rules:
+
+=============================================  ==============  ==============
+Figure                                         Run 15          Trial
+=============================================  ==============  ==============
+repair round: cells, nets routed               138, 306        161, 394
+repair round's route                           0 in 10 steps   0 in 13 steps
+antenna rounds                                 19, 2, 1 net    17, 3, 1 net
+setup / hold at the stage's end                +0.368 /        +0.102 /
+                                               +0.046 ns (1)   +0.047 ns
+``core_clk`` insertion, ss                     3.411 ns (2)    3.414 ns
+skew, ``core_clk`` and ``axi_clk``, ss         0.560 ns (2)    0.434 ns
+``scan_clk`` skew in ``shift``, ss             0.489 ns (2)    0.409 ns
+pins over 0.9 ns of slew, ss                   14 (2)          27
+``clk_trunk_0``, ``clk_root_nw_arm``           0.209,          0.208,
+                                               0.213 pF (2)    0.214 pF
+=============================================  ==============  ==============
+
+(1) On the platform's nominal extraction. (2) On sign-off's extraction of
+the final database.
+
+The balance on the maximum rules brought the skew down by 0.13 ns at the
+same insertion. The slew pins lie on the new wire-buffer nets of section
+9.3 and on the two nets of section 7. The session stopped with a Tcl
+error after its last report, once its databases and extractions had been
+written: its script had been edited on disk during the trial (section
+9.3's change), and the session, which reads its script as it runs, met
+the changed text at its end.
 
 9.2 Trunk Plan and Root
 -----------------------
@@ -392,4 +421,5 @@ in the hub and the weak wire buffers that drive them.
   passes will move it again.
 - The figures of sections 4 and 5 before sign-off come from the platform's
   nominal extraction, which read the tree 0.12 ns early (section 9.1).
-- TRIAL16_RESULT
+- A flow script edited on disk while a session runs it can stop that
+  session (section 9.1); a run's scripts stay untouched until it ends.
