@@ -227,7 +227,7 @@ reset-cone: $(BUILD_DIR)/9_final.odb
 # Routing, final database and views
 # ----------------------------------------------------------------------------
 
-.PHONY: detail_route route_hold final gds views netlist spef sdc lef lib test-views
+.PHONY: detail_route route_hold eco final gds views netlist spef sdc lef lib test-views
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
@@ -272,7 +272,19 @@ $(BUILD_DIR)/8_hold.odb: $(STAMPS)/route_hold.sum
 
 route_hold: $(BUILD_DIR)/8_hold.odb
 
-$(STAMPS)/final.sum: $(BUILD_DIR)/8_hold.odb FORCE
+# The ECO stage resizes drivers over the slew or capacitance limit on the
+# extraction of the route hold stage's database and routes their nets
+# again (flow/eco.tcl); it writes its input unchanged when there is none.
+$(STAMPS)/eco.sum: $(BUILD_DIR)/8_hold.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
+	  $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_hold_capture.guide
+
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum
+	$(RUN) $(OPENROAD) flow/eco.tcl
+
+eco: $(BUILD_DIR)/8_eco.odb
+
+$(STAMPS)/final.sum: $(BUILD_DIR)/8_eco.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINTS) $<
 
 # VIEWS_ONLY=1 takes the final database as it stands and checks none of the

@@ -4,11 +4,23 @@
 
 source flow/common.tcl
 
-read_stage_db 8_detail_route
+# The ECO stage takes the route hold stage's database, the last one that
+# routes, and ends the flow's repairs: every driver whose net is over the
+# slew target at a flow corner, or over its capacitance limit, on that
+# database's extraction with the kit's rule sets, takes the smallest
+# stronger cell of its family that fits its row, and its nets are routed
+# again step by step. Run 15's repair round lengthened three nets in the
+# hub (_035053_, reg_status[49], net21420: 0.024 to 0.194 pF), and sign-off
+# read 14 slew pins up to 2.599 ns and one capacitance pin there, which no
+# stage after that round looked at. A database with nothing to resize, or
+# whose ECO route does not end clean, goes on as it came.
+set input_stage 8_hold
+read_stage_db $input_stage
 set_dont_use $dont_use_cells
 
 set trunk_layers met4-met5
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set tree_layers  met3-met4
+set_routing_layers -signal $signal_layers -clock $tree_layers
 
 source flow/step_notes.tcl
 notes_begin 8_eco_steps.txt w
@@ -21,14 +33,16 @@ set block [ord::get_db_block]
 
 source flow/met5_keepout.tcl
 source flow/eco_route.tcl
-eco_read_guides [file join $build_dir 8_detail_route.guide] [file join $build_dir 8_eco_input.guide]
-set met5_boxes [eco_met5_boxes [file join $build_dir 8_detail_route.guide]]
+source flow/trunk_rules.tcl
+set guide_file [file join $build_dir 8_hold_capture.guide]
+eco_read_guides $guide_file [file join $build_dir 8_eco_input.guide]
+set met5_boxes [eco_met5_boxes $guide_file]
 
 # ----------------------------------------------------------------------------
-# Slew on the extracted wires
+# Slew and capacitance on the extracted wires
 # ----------------------------------------------------------------------------
 
-# The SPEF of the routed database comes from a session of its own, since the
+# The input is extracted in sessions of its own, one a corner, since the
 # router cannot read wires that OpenRCX has reordered (DRT-1010, run 09).
 source flow/net_names.tcl
 puts "nets renamed: [rename_instance_nets]"
@@ -36,7 +50,8 @@ set ::clock_tree_built 1
 read_mode func
 free_test_pins
 source flow/extract.tcl
-read_stage_spefs 8_detail_route $flow_corners
+extract_stage $input_stage $flow_corners
+read_stage_spefs $input_stage $flow_corners
 report_stage 8_eco_input
 
 # Drivers are chosen below the limit by a margin. On run 11's final
@@ -82,8 +97,34 @@ proc net_slew {net} {
   return $worst
 }
 
+# Drivers over their capacitance limit, named as the report names them
+proc cap_pins {file} {
+  global slow_corner
+  report_check_types -max_capacitance -violators -corner $slow_corner > $file
+  set channel [open $file]
+  set pins {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin cap]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
 set input_pins [slew_pins $data_max_transition [file join $report_dir 8_eco_slew_input.rpt]]
-note "input: [llength $input_pins] pins over $data_max_transition ns at ss"
+set input_caps [cap_pins [file join $report_dir 8_eco_cap_input.rpt]]
+note "input: [llength $input_pins] pins over $data_max_transition ns and [llength $input_caps] drivers over their capacitance limit at ss"
+
+# The stage's output when it changes nothing, or when its route does not
+# end clean: the input database as it came.
+proc keep_input {reason} {
+  global build_dir input_stage
+  note "$reason: the stage writes $input_stage as it came"
+  file copy -force [file join $build_dir $input_stage.odb] [file join $build_dir 8_eco.odb]
+  file mtime [file join $build_dir 8_eco.odb] [clock seconds]
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Resizing in place
@@ -244,7 +285,8 @@ proc resize_driver {inst sta_inst net} {
 
 # A second pass takes the drivers whose loads grew with the first.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set pins [slew_pins $slew_target [file join $report_dir 8_eco_slew_target_$pass.rpt]]
+  set pins [concat [slew_pins $slew_target [file join $report_dir 8_eco_slew_target_$pass.rpt]] \
+             [cap_pins [file join $report_dir 8_eco_cap_$pass.rpt]]]
   set drivers [dict create]
   foreach pin $pins {
     set net [get_nets -of_objects [sta_pin $pin]]
@@ -303,13 +345,51 @@ dict for {name net} $eco_nets {
 }
 note "nets to route again: [dict size $eco_nets] with $eco_pins pins"
 
+
 # ----------------------------------------------------------------------------
-# Route of the changed nets
+# Route of the changed nets and antenna rounds
 # ----------------------------------------------------------------------------
 
-set drc_file [file join $report_dir 8_eco_drc.rpt]
-set count [eco_route $drc_file $met5_boxes $trunk_layers "ECO route"]
+# A route that stops, or ends with a router violation, leaves the input
+# database to the next stage.
+proc eco_route_clean {file label} {
+  global met5_boxes trunk_layers
+  if {[catch {eco_route $file $met5_boxes $trunk_layers $label} count]} {
+    keep_input "$label stopped: $count"
+  }
+  if {$count != 0} {
+    keep_input "$label ended with $count violations"
+  }
+}
+if {[dict size $resized]} {
+  eco_route_clean [file join $report_dir 8_eco_drc.rpt] "ECO route"
+}
 
+# Rerouted nets can break the antenna rule again, as in the repair stage's
+# rounds (flow/route_repair.tcl), which this follows with the trunks aside.
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
+set antenna_repaired 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file [file join $report_dir 8_eco_antenna_round_$round.txt]]
+  note "ECO antenna check $round: $violations nets"
+  if {$violations == 0} break
+  set antenna_repaired 1
+  trunk_rules_off
+  note "trunk nets kept out of the antenna repair: [trunks_aside]"
+  repair_antennas $diode_cell -ratio_margin 10
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  trunks_back
+  trunk_rules_on
+  check_placement -verbose
+  global_connect
+  eco_route_clean [file join $report_dir 8_eco_drc_antenna_$round.rpt] "ECO route after antenna repair $round"
+}
+
+if {![dict size $resized] && !$antenna_repaired} {
+  keep_input "no driver resized and no antenna net"
+}
 write_stage_db 8_eco
 
 # ----------------------------------------------------------------------------
@@ -322,7 +402,8 @@ report_stage 8_eco
 
 set output_pins [slew_pins $data_max_transition [file join $report_dir 8_eco_slew_output.rpt]]
 set target_pins [slew_pins $slew_target [file join $report_dir 8_eco_slew_target.rpt]]
-note "output: [llength $output_pins] pins over $data_max_transition ns, [llength $target_pins] over $slew_target ns at ss"
+set output_caps [cap_pins [file join $report_dir 8_eco_cap_output.rpt]]
+note "output: [llength $output_pins] pins over $data_max_transition ns, [llength $target_pins] over $slew_target ns, [llength $output_caps] drivers over their capacitance limit at ss"
 set report [file join $report_dir 8_eco.txt]
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
@@ -333,4 +414,4 @@ dict for {name entry} $resized {
 }
 close $resize_report
 set antenna_nets [check_antennas -report_violating_nets -report_file [file join $report_dir 8_eco_antennas.txt]]
-note "after the route: $antenna_nets antenna nets, [detailed_route_num_drvs] router violations"
+note "after the route: $antenna_nets antenna nets"

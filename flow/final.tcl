@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_stage_db 8_hold
+read_stage_db 8_eco
 set ::clock_tree_built 1
 read_mode func
 

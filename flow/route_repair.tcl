@@ -608,12 +608,14 @@ if {!$need_repair && $base_violations > 0} {
 # 2,800 diodes at 30% and its route stood at 5,002 violations after six
 # iterations.
 #
-# Two rounds: run 13's one round took 9 nets to 2, and its step-by-step
+# Three rounds: runs 14 and 15 ended their second round with one net left
+# at an SRAM input (u_seq.u_nbr.u_macro/csb1 in run 15), which sign-off then
+# read as an antenna violation. Run 13's one round took 9 nets to 2, and its step-by-step
 # route of the diodes' nets took 39 minutes, 18 of them in incremental
 # steps that stood at 4 violations, which the route now leaves early.
 set diode_cell     sky130_fd_sc_hd__diode_2
 set ratio_margin   10
-set antenna_rounds 2
+set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   set violations [check_antennas -report_file [file join $report_dir 8_antenna_round_$round.txt]]
   note "antenna check $round: $violations nets"

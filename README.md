@@ -144,8 +144,10 @@ and `views` take it further. `make views` writes the GDS, abstract,
 netlists, SPEF and Liberty of each corner and SDC of each mode to
 `build/serang_acq/views/` and reads each back with the tool that consumes
 it; `doc/integration.rst` describes them for the integrating level. `make
-route_hold` repairs `shift` and `capture` hold on the routed wires, between
-the repair stage and `final`. Each stage keeps a database and is
+route_hold` repairs `shift` and `capture` hold on the routed wires, after
+the repair stage, and `make eco` then resizes in place every driver over the
+slew or capacitance limit on that database's extraction and routes its nets
+again, or passes the database on unchanged, ahead of `final`. Each stage keeps a database and is
 rerun only when the content of its inputs changes. `THREADS` sets the thread count
 (default 8). `make signoff` builds the views, runs `signoff run
 signoff/serang_acq.toml` and every project script, and fails at the end if
