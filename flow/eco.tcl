@@ -54,6 +54,17 @@ extract_stage $input_stage $flow_corners
 read_stage_spefs $input_stage $flow_corners
 report_stage 8_eco_input
 
+# Worst setup slack at ss and worst hold slack over the flow corners, ns
+proc eco_slacks {} {
+  global flow_corners
+  set setup [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max]}]
+  set hold [tcl::mathfunc::min {*}[lmap corner $flow_corners {
+    expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}
+  }]]
+  return [list $setup $hold]
+}
+lassign [eco_slacks] input_setup input_hold
+
 # Drivers are chosen below the limit by a margin. On run 11's final
 # database the sign-off extraction read up to 11% more slew than the flow's
 # extraction on the same net (_100584_/Y: 0.940 against 0.848 ns at ss).
@@ -322,6 +333,143 @@ check_placement -verbose
 note "resized: [dict size $resized], left: [dict size $skipped]"
 
 # ----------------------------------------------------------------------------
+# Buffers where resizing is not enough
+# ----------------------------------------------------------------------------
+
+# A net that stays over the slew limit or its driver's capacitance limit
+# after the resizing, whose driver is a register, the strongest cell of its
+# family or has no room in its row, gets a buffer beside its driver that
+# takes over every load, so that the driver sees only the short net to the
+# buffer. On run 15's 8_hold the resizing left _098908_ (nand4_4) at
+# 1.414 ns and u_seq.u_freq.g_group[1].bits[21]_reg/Q at 1.503 ns. Clock and
+# trunk nets are left as they are. The buffered net keeps its name and its
+# guide, with the buffer's gcells added on li1 to met3, and the driver's new
+# net gets a guide over the gcells of the driver and the buffer.
+set buffer_cell sky130_fd_sc_hd__buf_8
+set buffer_layers {li1 met1 met2 met3}
+
+proc gcell_span {lo hi grid} {
+  set from [lindex $grid 0]
+  set to   [lindex $grid end]
+  foreach edge $grid {
+    if {$edge <= $lo} { set from $edge }
+  }
+  foreach edge [lreverse $grid] {
+    if {$edge > $hi} { set to $edge }
+  }
+  return [list $from $to]
+}
+
+proc gcell_boxes {x0 y0 x1 y1} {
+  global block buffer_layers
+  set grid [$block getGCellGrid]
+  lassign [gcell_span $x0 $x1 [$grid getGridX]] gx0 gx1
+  lassign [gcell_span $y0 $y1 [$grid getGridY]] gy0 gy1
+  return [lmap layer $buffer_layers {list $gx0 $gy0 $gx1 $gy1 $layer}]
+}
+
+set left_nets [dict create]
+foreach pin [concat [slew_pins $data_max_transition [file join $report_dir 8_eco_slew_left.rpt]] \
+                    [cap_pins [file join $report_dir 8_eco_cap_left.rpt]]] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [sta_pin $pin]]]
+  dict set left_nets [$net getName] $net
+}
+eco_snapshot
+set buffered [dict create]
+set buffer_guides [dict create]
+set buffer_index 0
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+dict for {name net} $left_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    dict set skipped $name "net left over the limit: no cell driver, or a clock or trunk net"
+    continue
+  }
+  set inst [$driver getInst]
+  set box  [$inst getBBox]
+  set buffer_name eco_buffer_$buffer_index
+  incr buffer_index
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $block ${buffer_name}_in]
+  $driver disconnect
+  $driver connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  dict set buffered $name [list [$inst getName] $buffer_name]
+}
+# The trunks' cells are held as in the repair stage's legalization
+# (flow/trunk_rules.tcl): on run 15's database a legalization without that
+# moved a cell of the trunk net clk.
+if {[dict size $buffered]} {
+  trunk_rules_off
+  note "trunk nets kept out of the legalization: [trunks_aside]"
+  eco_legalize
+  trunks_back
+  trunk_rules_on
+}
+dict for {name entry} $buffered {
+  lassign $entry driver_name buffer_name
+  set a [[$block findInst $driver_name] getBBox]
+  set b [[$block findInst $buffer_name] getBBox]
+  set x0 [expr {min([$a xMin], [$b xMin])}]
+  set y0 [expr {min([$a yMin], [$b yMin])}]
+  set x1 [expr {max([$a xMax], [$b xMax])}]
+  set y1 [expr {max([$a yMax], [$b yMax])}]
+  set boxes [gcell_boxes $x0 $y0 $x1 $y1]
+  dict set buffer_guides ${buffer_name}_in $boxes
+  dict set buffer_guides $name $boxes
+  note [format "buffer %s on %s after %s, %.1f um from it" $buffer_name $name $driver_name \
+    [expr {(abs([$b xMin] - [$a xMax]) + abs([$b yMin] - [$a yMin])) / double([$block getDbUnitsPerMicron])}]]
+}
+# The nets that the buffers and their legalization changed, against the
+# snapshot, which eco_route.tcl keeps in the global eco_nets until the list
+# of nets to route again takes that name below.
+set buffer_changed [dict keys [eco_changed_nets]]
+note "buffered nets: [dict size $buffered], [llength $buffer_changed] nets changed"
+
+# The guides of the buffered nets: their former entries with the new boxes,
+# and an entry for each driver's new net.
+if {[dict size $buffer_guides]} {
+  set source [open [file join $build_dir 8_eco_input.guide]]
+  set target [open [file join $build_dir 8_eco_buffer.guide] w]
+  set patch ""
+  while {[gets $source line] >= 0} {
+    set trimmed [string trim $line]
+    puts $target $line
+    if {$trimmed eq "(" && $patch ne ""} {
+      foreach box [dict get $buffer_guides $patch] {
+        puts $target [join $box " "]
+      }
+      dict unset buffer_guides $patch
+      set patch ""
+    } elseif {[llength [split $trimmed]] == 1 && $trimmed ni {( )} && [dict exists $buffer_guides $trimmed]} {
+      set patch $trimmed
+    }
+  }
+  dict for {name boxes} $buffer_guides {
+    if {![string match *_in $name]} {
+      error "buffered net without an entry in the guides: $name"
+    }
+    puts $target $name
+    puts $target "("
+    foreach box $boxes {
+      puts $target [join $box " "]
+    }
+    puts $target ")"
+  }
+  close $source
+  close $target
+  read_guides [file join $build_dir 8_eco_buffer.guide]
+}
+
+# ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
 
@@ -331,6 +479,15 @@ dict for {name entry} $resized {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set eco_nets [$net getName] $net
+  }
+}
+foreach name $buffer_changed {
+  dict set eco_nets $name [$block findNet $name]
+}
+dict for {name entry} $eco_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $entry ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] && ![dict exists $resized $name]} {
+    note "moved by the legalization: $name from $entry to [$inst getLocation]"
   }
 }
 set eco_pins 0
@@ -361,7 +518,7 @@ proc eco_route_clean {file label} {
     keep_input "$label ended with $count violations"
   }
 }
-if {[dict size $resized]} {
+if {[dict size $eco_nets]} {
   eco_route_clean [file join $report_dir 8_eco_drc.rpt] "ECO route"
 }
 
@@ -387,7 +544,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   eco_route_clean [file join $report_dir 8_eco_drc_antenna_$round.rpt] "ECO route after antenna repair $round"
 }
 
-if {![dict size $resized] && !$antenna_repaired} {
+if {![dict size $eco_nets] && !$antenna_repaired} {
   keep_input "no driver resized and no antenna net"
 }
 write_stage_db 8_eco
@@ -399,6 +556,14 @@ write_stage_db 8_eco
 extract_stage 8_eco $flow_corners
 read_stage_spefs 8_eco $flow_corners
 report_stage 8_eco
+
+# A result that misses setup or hold where the input did not, or by more
+# than the input did, is not taken: the input goes on instead.
+lassign [eco_slacks] output_setup output_hold
+note [format "slack: setup %.3f to %.3f ns, hold %.3f to %.3f ns" $input_setup $output_setup $input_hold $output_hold]
+if {$output_setup < min(0.0, $input_setup) || $output_hold < min(0.0, $input_hold)} {
+  keep_input "the ECO's timing is worse below zero"
+}
 
 set output_pins [slew_pins $data_max_transition [file join $report_dir 8_eco_slew_output.rpt]]
 set target_pins [slew_pins $slew_target [file join $report_dir 8_eco_slew_target.rpt]]

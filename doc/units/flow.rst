@@ -279,8 +279,9 @@ scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` the
 global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.*.spef``    OpenRCX extraction of the route at ss and ff with the kit's rules of each corner, a session each
-route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to two antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
+route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to three antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
+ECO            ``flow/eco.tcl``            ``8_eco.odb``           on the route hold stage's extraction (kit rule sets, ss and ff): drivers over 0.81 ns of slew or their capacitance limit resized in place, nets still over a limit buffered at their driver, the changed nets routed step by step, up to three antenna rounds; the input passed on where nothing changes, the route does not end clean or timing gets worse below zero
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction at ss and ff with the kit's rules of each corner
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 =============  ==========================  ======================  ============================================================================================================================================================================================================================================================================================================================================================================================================
@@ -318,6 +319,30 @@ multiplexer is hold delay on every path from the core registers into its
 domain. A check fails the stage where hold at ff is no longer met, and logs
 setup at ss, which global route repairs again. Every later stage times
 ``func`` alone, and ``shift`` and ``capture`` are judged at sign-off.
+
+The ECO stage (``flow/eco.tcl``) ends the flow's repairs on the route hold
+stage's database. In run 15 the repair round's route had lengthened three
+nets in the hub (``_035053_``, ``reg_status[49]`` and ``net21420``, from
+0.024 and 0.054 pF to 0.156 and 0.194 pF), and sign-off read 14 slew pins,
+up to 2.599 ns, and one capacitance pin there, which no later stage looked
+at. The stage extracts its input at ss and ff with the kit's rule sets, and
+every driver whose net is over 0.81 ns of slew (the 0.9 ns limit less 10%)
+or over its capacitance limit at ss takes the smallest stronger cell of its
+family that fits its row without moving a neighbour. A net still over a
+limit, whose driver is a register, the strongest of its family or has no
+room, gets a ``buf_8`` beside its driver that takes over every load; the
+net keeps its guide, with the buffer's gcells added, and the driver's new
+net gets a guide over the two cells' gcells. The changed nets are routed
+step by step (``flow/eco_route.tcl``) and up to three antenna rounds
+follow. A route that does not end clean, or a result that misses setup or
+hold where the input did not (or by more than it did), leaves the input
+database to ``final``, as does an input with nothing to change. Trial on
+run 15's ``8_hold.odb`` (3 threads): the stage read the same 14 slew pins
+and one capacitance pin as sign-off, resized 9 drivers (``_098908_``,
+``nand4_2`` to ``nand4_4``: 2.599 to 1.414 ns; ``wire21420``, ``clkbuf_1``
+to ``clkbuf_2``: 1.278 to 0.579 ns), buffered ``reg_status[49]``,
+``_035053_`` and ``_035170_``, and routed 34 nets to 0 violations in 11
+steps; its first antenna round took 2 nets to 1.
 
 After detailed routing, the nets that carry an instance's name
 (the tree names each buffer's output net after the buffer) are renamed,
