@@ -337,6 +337,10 @@ TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # Stamps and views made by pattern rules are kept, or make would delete
 # them as intermediate files and rebuild the views on every run.
+# The route's extraction stamps too: run 16's make signoff deleted them at
+# the end of its first step, and each later step extracted the route again,
+# whose SPEF dates then ran the repair stage again (5,388 s a step).
+.PRECIOUS: $(STAMPS)/route_extract_%.sum
 .PRECIOUS: $(STAMPS)/sdc_%.sum $(STAMPS)/lib_%.sum $(STAMPS)/spef_%.sum \
            $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib
 

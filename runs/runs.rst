@@ -109,6 +109,12 @@ Its sign-off hold is the worst of every mode, ``shift`` and ``capture`` at
 ff; ``func`` hold is +0.013 ns at ff. Its timing, trunk and clock crossing
 reports are excerpted in ``15_reports.rst``.
 
+Run 16 is ``make signoff`` on a clean checkout of f65b3f2, whose ECO stage
+took 20986c9 before it ran; its sign-off step ended SIGNOFF FAIL on three
+open nets, func setup -0.003 ns and the record, with electrical and
+antenna passing. Its record is ``16_eco_stage.rst``; it has no row in the
+table above, since its project reports did not run.
+
 (4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
 floorplan inputs, from the floorplan to the global route with 3 threads,
 not routed in detail (run 15 record, section 9.2).

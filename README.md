@@ -53,6 +53,15 @@ guides (judged on the repair round's route, where the round's new
 wire-buffer nets still detour); none was part of the release, and none
 has been through a full run.
 
+Run 16 (`make signoff THREADS=12` on a clean checkout of f65b3f2, whose
+ECO stage took commit 20986c9 before it ran; record in
+`runs/16_eco_stage.rst`) built the post-release commits with the ECO
+stage: sign-off's electrical and antenna checks pass there, and its
+pending rows are removed. It ended SIGNOFF FAIL on three open nets
+(routing, LVS, parasitics), func setup at -0.003 ns on one endpoint at ss,
+and the record (182 excepted endpoints against 136); these stand in
+`signoff/pending`. The release figures above remain run 15's.
+
 The table below gives each target against its measured figure and the run
 that measured it.
 
