@@ -135,8 +135,8 @@ module sequencer
   localparam logic [1:0] MODE_SEARCH = 2'd1;
   localparam logic [1:0] MODE_EQ     = 2'd2;
 
-  localparam logic [15:0] FRAME       = 16'd2500;
-  localparam logic [15:0] WINDOW_OFS  = 16'd1400;
+  localparam logic [23:0] FRAME       = 24'd2500;
+  localparam logic [23:0] WINDOW_OFS  = 24'd1400;
   localparam logic [11:0] POS_MIN     = 12'd84;
   localparam logic [11:0] POS_MAX     = 12'd2281;
   localparam logic [12:0] SB_END      = 13'd2583;
@@ -179,12 +179,12 @@ module sequencer
 
   logic        ring_run_q;
   logic        ring_start_q;
-  logic [15:0] base_q;
-  logic [15:0] target_q;
+  logic [23:0] base_q;
+  logic [23:0] target_q;
   logic [3:0]  frames_left_q;
-  logic [15:0] goal_q;
+  logic [23:0] goal_q;
   logic        passed_q;
-  logic [15:0] diff_q;
+  logic [23:0] diff_q;
   logic [11:0] count_q;
   logic        fb_active_q;
   logic        over_q;
@@ -299,6 +299,8 @@ module sequencer
   logic       fn_loaded;
   logic       fn_start;
   logic       timeout_hit;
+  logic [8:0] tries_limit;
+  logic       tries_out;
   logic       pos_bad;
   logic [7:0] flags_value;
   logic [3:0] step;
@@ -366,6 +368,8 @@ module sequencer
   // The count is compared for equality in its own cycle, so that the FB read
   // reaches the oldest sample before the next write even with a sample every
   // sample_clk cycle; passed_q only guards against a goal that was missed.
+  // Positions are as wide as the ring count, since the SB goal lies up to
+  // 2,500 x 15 + 4,095 + 1,400 samples after the frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       goal_q      <= '0;
@@ -376,15 +380,15 @@ module sequencer
       over_q      <= 1'b0;
     end else begin
       goal_q      <= base_q + target_q;
-      passed_q    <= !diff_q[15] && (diff_q != 16'd0);
-      diff_q      <= ring_count[15:0] - goal_q;
+      passed_q    <= !diff_q[23] && (diff_q != 24'd0);
+      diff_q      <= ring_count - goal_q;
       count_q     <= sched_count;
       fb_active_q <= (state_q == S_FB_READ) && sched_busy;
-      over_q      <= fb_active_q && (diff_q[15] == 1'b0) && (diff_q >= {4'd0, count_q}) && (diff_q != 16'd0);
+      over_q      <= fb_active_q && (diff_q[23] == 1'b0) && (diff_q >= {12'd0, count_q}) && (diff_q != 24'd0);
     end
   end
 
-  assign count_reached = (wait_q == 6'd0) && ((ring_count[15:0] == goal_q) || passed_q);
+  assign count_reached = (wait_q == 6'd0) && ((ring_count == goal_q) || passed_q);
   assign ring_restart  = ring_broken && (wait_q == 6'd0) && ((state_q == S_RING_WAIT) || (state_q == S_FB_READ) || (state_q == S_FB_WAIT) || (state_q == S_FB_TARGET) || (state_q == S_SB_WAIT));
   assign fb_start      = (state_q == S_RING_WAIT) && !ring_restart && count_reached && (mode_q == CMD_ACQUIRE);
   assign freeze        = !ring_restart && count_reached && (((state_q == S_RING_WAIT) && (mode_q != CMD_ACQUIRE)) || (state_q == S_SB_WAIT));
@@ -406,7 +410,10 @@ module sequencer
 
   assign fn_window   = acquire_like && ((state_q == S_FN_WAIT) || ((state_q == S_SOFT_WAIT) && (wait_q == 6'd0) && soft_done));
   assign fn_take     = fn_valid && fn_window;
-  assign timeout_hit = (state_q == S_FN_WAIT) && !fn_take && (fn_timeout != 8'd0) && (timeout_q == fn_timeout);
+  // The limits are read live, so a count at or past a lowered limit ends the step.
+  assign timeout_hit = (state_q == S_FN_WAIT) && !fn_take && (fn_timeout != 8'd0) && (timeout_q >= fn_timeout);
+  assign tries_limit = (fb_tries == 8'd0) ? 9'd256 : {1'b0, fb_tries};
+  assign tries_out   = ({1'b0, tries_q} + 9'd1) >= tries_limit;
   assign fn_start    = (state_q == S_FN_APPLY) && (apply_q == 2'd0) && guard_ok;
   assign fn_loaded   = fn_start;
 
@@ -555,11 +562,11 @@ module sequencer
 
           S_FB_WAIT: begin
             if (fb_hit) begin
-              target_q      <= {4'd0, fb_pos} + WINDOW_OFS;
+              target_q      <= {12'd0, fb_pos} + WINDOW_OFS;
               frames_left_q <= (sb_frames == 4'd0) ? 4'd1 : sb_frames;
               state_q       <= S_FB_TARGET;
             end else if (fb_result) begin
-              if ((tries_q + 8'd1) == fb_tries) begin
+              if (tries_out) begin
                 err_q   <= 1'b1;
                 state_q <= S_FINISH;
               end else begin
@@ -779,7 +786,7 @@ module sequencer
         if (fb_result) begin
           tries_q <= tries_q + 8'd1;
         end
-        if (fb_result && !fb_found && ((tries_q + 8'd1) == fb_tries)) begin
+        if (fb_result && !fb_found && tries_out) begin
           fb_fail_q <= 1'b1;
         end
         if ((state_q == S_FB_READ) && over_q && !abort_now && !ring_restart) begin
@@ -794,7 +801,7 @@ module sequencer
         if (ring_restart) begin
           broken_q <= 1'b1;
         end
-        if ((state_q == S_FINISH) && !err_q) begin
+        if ((state_q == S_FINISH) && !err_q && !abort_now) begin
           result_q <= 1'b1;
         end
         if (fn_valid && !fn_take) begin

@@ -319,16 +319,28 @@ module serang_acq
   logic       soft_rd_en;
   logic [9:0] soft_raddr;
   logic [7:0] soft_rdata;
+  logic       soft_bank_q;
+
+  // The buffer holds two bursts in its halves. The port streams the half that
+  // it took at its last start, the trellis writes the other, and the port takes
+  // that one at its next start, so a burst held in the port is never overwritten.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      soft_bank_q <= 1'b0;
+    end else if (soft_start && soft_done) begin
+      soft_bank_q <= !soft_bank_q;
+    end
+  end
 
   sram_1024x8 u_soft_mem (
     .clk    (clk),
     .en0    (soft_we),
     .we0    (soft_we),
-    .addr0  (soft_waddr),
+    .addr0  ({!soft_bank_q, soft_waddr[8:0]}),
     .wdata0 (soft_wdata),
     .rdata0 (),
     .en1    (soft_rd_en),
-    .addr1  (soft_raddr),
+    .addr1  ({soft_bank_q, soft_raddr[8:0]}),
     .rdata1 (soft_rdata)
   );
 
