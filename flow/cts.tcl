@@ -685,15 +685,24 @@ dict for {region list} $members {
 
 # Each clock multiplexer's shift input gets a root driver and a branch of
 # its own, split into equal segments, so that scan_clk reaches the
-# multiplexer as early as a first-level buffer of the core tree.
+# multiplexer as early as a first-level buffer of the core tree. The branch
+# starts at its driver, which stands beside the root in the row of root
+# drivers, and its
+# segments leave mux_pin_allowance for the pins' offsets in their cells and
+# legalization: measured from the root, run 17's first segment to the
+# sample-clock multiplexer came out at 814.4 um against 813.2.
+set mux_pin_allowance 12.0
 foreach load $mux_pins {
   lassign $load iterm x y
   set name [lindex [split [[$iterm getInst] getName] .] 0]
-  set root [add_buffer clk_root_$name $trunk_cell [expr {$root_x + $offset}] $root_y $trunk_net]
+  set driver_x [expr {$root_x + $offset}]
+  set root [add_buffer clk_root_$name $trunk_cell $driver_x $root_y $trunk_net]
   set branch_net [[$root findITerm X] getNet]
   lappend trunk_nets $branch_net
   set offset [expr {$offset + 12.0}]
-  $iterm connect [add_run clk_branch_$name $root_x $root_y $x $y $branch_net]
+  set length [expr {abs($x - $driver_x) + abs($y - $root_y)}]
+  set pieces [expr {int(ceil(($length + $mux_pin_allowance) / $trunk_segment))}]
+  $iterm connect [add_run clk_branch_$name $driver_x $root_y $x $y $branch_net $pieces]
   puts [format "%s shift input: branch of %.0f um from the root" $name [expr {abs($x - $root_x) + abs($y - $root_y)}]]
 }
 
