@@ -155,9 +155,11 @@ is in reset. The minimum lengths are given below.
 ==================  =============================================  ==========================================================
 Reset               Minimum length                                 Cleared
 ==================  =============================================  ==========================================================
-``rst_n``           32 ``clk`` cycles and 4 ``sample_clk`` cycles  sequencer, all processing units, timebase, decoder
-                                                                   ports, FIFO read side and both FIFO pointers
-``axi_aresetn``     16 ``axi_clk`` cycles                          AXI slave, register file, interrupt status
+``rst_n``           32 ``clk`` cycles and 4 ``sample_clk`` cycles  sequencer with ``STATUS`` and the result registers,
+                                                                   all processing units, timebase, decoder ports, FIFO
+                                                                   read side and both FIFO pointers
+``axi_aresetn``     16 ``axi_clk`` cycles                          AXI slave, register file (``CONTROL``, ``SETTINGS``,
+                                                                   ``INT_STATUS``, ``INT_ENABLE``)
 ``sample_rst_n``    4 ``sample_clk`` cycles and 32 ``clk`` cycles  input register, FIFO (both pointers)
 ==================  =============================================  ==========================================================
 
@@ -178,9 +180,12 @@ written word.
   the same write made after ``CORE_READY`` has returned starts its command.
   A command toggle that was in flight when the reset asserted is discarded,
   so after the reset no command starts until the next COMMAND write or
-  wake. The register file keeps its contents, so the configuration survives.
-- ``axi_aresetn`` alone: every register returns to its reset value, the
-  interrupt status clears and ``irq`` falls. A command already running
+  wake. ``STATUS`` and the result registers, which are core registers,
+  clear to 0. The register file keeps its contents, so the configuration
+  survives.
+- ``axi_aresetn`` alone: the register file returns to its reset values, so
+  the interrupt status clears and ``irq`` falls. ``STATUS`` and the result
+  registers keep their values. A command already running
   continues, and reads the configuration registers at their reset values
   from then on. The sequencer sees the command request return to code 0
   (NOP) and ignores it. A neighbor-table write whose request had not been
@@ -250,19 +255,25 @@ Register        Bits     Field            Reset    Meaning
 ==============  =======  ===============  =======  ==========================================================
 ``ID``          [31:16]  ``MAGIC``        0x5341   constant
 ``ID``          [15:8]   ``REVISION``     0x01     constant
-``ID``          [7:0]    ``LAGS``         LAGS     number of correlator lags (32)
+``ID``          [7:0]    ``LAGS``         LAGS     number of correlator lags (29)
 ``CONTROL``     [0]      ``WAKE_EN``      0        ``tb_wake`` starts ACQUIRE
 ``CONTROL``     [3:1]    ``TSC``          0        training sequence code for NB_ESTIMATE
 ``CONTROL``     [7:4]    ``CELL``         0        neighbor-table cell of SB_ONLY, NB_ESTIMATE,
                                                    HANDOFF and of the result write
 ``COMMAND``     [3:0]    ``CODE``         -        command (section 4)
 ``SETTINGS``    [7:0]    ``FB_THRESH``    0x40     FB detector threshold
-``SETTINGS``    [15:8]   ``FB_TRIES``     12       frames read for the FB before failing (0 means 256)
+``SETTINGS``    [15:8]   ``FB_TRIES``     12       frames read for the FB before failing (0 means 256). A
+                                                   value at or below the tries already made ends step FB
+                                                   at the end of the try being read, with ``FB_FAIL`` if
+                                                   that try finds no FB
 ``SETTINGS``    [19:16]  ``SB_FRAMES``    1        frames from FB to SB (0 is taken as 1)
-``SETTINGS``    [31:24]  ``FN_TIMEOUT``   4        frame ticks to wait for the frame number (0: no limit)
+``SETTINGS``    [31:24]  ``FN_TIMEOUT``   4        frame ticks to wait for the frame number (0: no limit).
+                                                   A value at or below the ticks already counted in step
+                                                   FN ends the step with ``FN_TIMEOUT`` in the next cycle
 ``INT_STATUS``  [0]      ``DONE``         0        a command ended with success
 ``INT_STATUS``  [1]      ``ERROR``        0        a command ended with failure or ABORT
-``INT_STATUS``  [2]      ``TIMING``       0        a timing record entered the handoff port
+``INT_STATUS``  [2]      ``TIMING``       0        a timing record entered the handoff port, in the first
+                                                   cycle with its beat 0 on ``handoff_data``
 ``INT_ENABLE``  [2:0]    ``ENABLE``       0        enables of ``INT_STATUS[2:0]``
 ==============  =======  ===============  =======  ==========================================================
 
@@ -282,7 +293,7 @@ Register        Bits     Field            Meaning
 ``STATUS``      [9]      ``OVERRUN``      the ring writer reached an address before the FB reader
 ``STATUS``      [10]     ``EQ_RANGE``     the SB burst reaches outside the frozen ring
 ``STATUS``      [11]     ``FN_EARLY``     a frame number arrived before step FN and was dropped
-``STATUS``      [12]     ``FN_EXTRA``     a frame number arrived after step FN or while idle, dropped
+``STATUS``      [12]     ``FN_EXTRA``     any other frame number that was dropped (section 8)
 ``STATUS``      [13]     ``FN_TIMEOUT``   no frame number within ``FN_TIMEOUT`` frame ticks
 ``STATUS``      [14]     ``BROKEN``       the capture was restarted after a sample reset
 ``STATUS``      [15]     ``RESULT``       the last command ended with success
@@ -292,21 +303,27 @@ Register        Bits     Field            Meaning
 
 The result registers are given below. They are loaded when the step that
 produces them ends, and they hold their value until that step runs again, so
-a command that fails leaves the earlier results in place. HANDOFF loads them
-from the table. Signed values are sign-extended to 32 bits.
+a command that fails leaves the earlier results in place. An ``FB_FAIL``
+leaves ``FB_FREQ`` and ``FB_POS`` as they were. HANDOFF loads the registers
+from the table, except ``FB_POS.METRIC`` and ``FREEZE``, which the table does
+not hold and which HANDOFF leaves unchanged.
 
 ==============  =======  ===============  ==========================================================
 Register        Bits     Field            Meaning
 ==============  =======  ===============  ==========================================================
-``FB_FREQ``     [31:0]   ``FREQ``         signed 24-bit NCO word (turns per sample x 2^24)
+``FB_FREQ``     [31:0]   ``FREQ``         signed 24-bit NCO word (turns per sample x 2^24),
+                                          sign-extended to 32 bits
 ``FB_POS``      [11:0]   ``POS``          FB position within the frame read (detector output)
 ``FB_POS``      [31:16]  ``METRIC``       FB detector metric
 ``FREEZE``      [23:0]   ``COUNT``        samples written since ``ring_start`` when the ring froze
 ``SB_POS``      [11:0]   ``POS``          peak position p0, unwrapped index from the oldest sample
-``SB_POS``      [17:12]  ``FRAC``         fraction of a sample (correlator output)
+``SB_POS``      [17:12]  ``FRAC``         fraction of a sample (correlator output), 6-bit two's
+                                          complement, with bits [31:18] zero
 ``SB_METRIC``   [31:0]   ``METRIC``       peak metric
-``TAPk``        [15:0]   ``I``            signed 11-bit in-phase part of tap hk
-``TAPk``        [31:16]  ``Q``            signed 11-bit quadrature part of tap hk
+``TAPk``        [15:0]   ``I``            signed 11-bit in-phase part of tap hk, sign-extended to
+                                          16 bits
+``TAPk``        [31:16]  ``Q``            signed 11-bit quadrature part of tap hk, sign-extended to
+                                          16 bits
 ``EQ_RESULT``   [3:0]    ``STATE``        equalizer end state
 ``EQ_RESULT``   [27:16]  ``METRIC``       equalizer end metric
 ``FN_RESULT``   [18:0]   ``FN``           reduced frame number as returned
@@ -332,7 +349,7 @@ Word  Bits     Field            Content
 0     [23:0]   ``FREQ``         signed NCO frequency word, used by SB_ONLY and NB_ESTIMATE
 1     [11:0]   ``POS``          SB peak position p0
 1     [17:12]  ``FRAC``         SB peak fraction
-1     [29:18]  ``FB_POS``       FB position
+1     [29:18]  ``FB_POS``       ``FB_POS.POS``
 2-6   [21:0]   ``TAP``          tap h(w-2), {Q[10:0], I[10:0]}, ``taps[22k+21:22k]``
 7     [31:0]   ``METRIC``       peak metric
 8     [3:0]    ``EQ_STATE``     equalizer end state
@@ -342,6 +359,9 @@ Word  Bits     Field            Content
 9     [18:0]   ``FN``           reduced frame number
 9     [31:19]  ``SB_QBIT``      quarter bit Qsb of the SB's first symbol
 ====  =======  ===============  ============================================================
+
+The sequencer writes 0 to the bits that the layout does not list (word 0
+[31:24], word 1 [31:30] and words 2 to 6 [31:22]).
 
 4 Commands
 ==========
@@ -359,7 +379,7 @@ ERROR otherwise. The codes are listed below.
 ====  ===============  ==================================================================
 Code  Command          Action
 ====  ===============  ==================================================================
-0     NOP              nothing
+0     NOP              nothing, also while a command runs (not rejected)
 1     ACQUIRE          steps 1 to 9 of section 4.2
 2     SB_ONLY          capture one frame, freeze it, search with the frequency of the
                        cell, then steps 5 to 9
@@ -372,11 +392,14 @@ Code  Command          Action
 
 A command that arrives while another is running is rejected and sets
 ``STATUS.REJECTED``, and the running command continues. ABORT stops a running
-command at once. The ring is frozen, no further read is issued, and the
-command ends with ERROR and ``STATUS.ABORTED``. A record or soft burst that
-is already in its port is still delivered, and a record that has not yet
-entered the port is dropped. ABORT during the table write leaves the words
-written so far. ABORT while idle has no effect.
+command at once, whenever ``STATUS.BUSY`` is 1, including the command's last
+cycle. The ring is frozen, no further read is issued, and the command ends
+with ERROR, ``STATUS.ABORTED`` set and ``STATUS.RESULT`` 0. A record or soft
+burst that is already in its port is still delivered, and a record that has
+not yet entered the port is dropped. ABORT during the table write leaves the
+words written so far. ABORT in step FN after the first ``tb_adjust`` pulse
+leaves the position changes already made in effect and loads no frame number
+into the timebase. ABORT while idle has no effect.
 For SB_ONLY in dedicated mode, the SB lies in the idle frame 52 frames after
 the FB, so software issues SB_ONLY in that idle frame.
 
@@ -430,10 +453,11 @@ index 1,100. SB_ONLY and NB_ESTIMATE freeze the ring at sample 2,499. The
 -----------------------------------
 
 The start event Z is the first ``clk`` cycle in which the capture unit's
-sample count includes the last sample of the frozen window. The capture
-section gives Z relative to the ``sample_clk`` edge at which ``rx_valid`` of
-that sample is sampled, with the uncertainty of the FIFO crossing. The
-testbench counts from that edge and allows for that uncertainty.
+sample count includes the last sample of the frozen window. With e the
+``sample_clk`` edge that writes that sample into the FIFO (the edge after the
+one at which its ``rx_valid`` is sampled), Z is the cycle that begins at the
+third ``clk`` rising edge after e, or at the fourth when the write pointer's
+synchronizer takes it one edge late.
 
 The first read of the search is issued in cycle Z + 4. With P = ceil(2500 /
 LAGS), pass m (0 to P-1) reads in cycles Z + 4 + m(LAGS + 130) + t for t = 0
@@ -497,7 +521,7 @@ the timing record of HANDOFF. Its fields are given below.
 Beat  Bits     Content
 ====  =======  ==========================================================
 0     [23:0]   NCO frequency word of the SB
-0     [35:24]  FB position (SB_ONLY keeps the one from the table)
+0     [35:24]  ``FB_POS.POS`` (from the table for SB_ONLY)
 0     [39:36]  cell
 0     [43:40]  equalizer end state
 0     [55:44]  equalizer end metric
@@ -508,17 +532,19 @@ Beat  Bits     Content
 1     [63:40]  0
 ====  =======  ==========================================================
 
-The flags are bit 0 RESULT (a full result), bit 1 FN_OK (the frame number
-was returned in time and the timebase was loaded), bit 2 FN_TIMEOUT, bit 3
-FN_EARLY, bit 4 SB_ONLY, and bits 5 to 7 zero.
+The flags are bit 0 RESULT (a full result, set exactly when FN_OK is), bit 1
+FN_OK (the frame number was returned in time and the timebase was loaded), bit
+2 FN_TIMEOUT, bit 3 FN_EARLY, bit 4 SB_ONLY, and bits 5 to 7 zero.
 
 7 Soft-Bit Stream
 =================
 
 A soft burst is 78 soft decisions, the SB's 39 + 39 data bits in burst order,
-read from addresses 0 to 77 of the soft buffer. ``soft_last`` is high on the
-78th. ``soft_data`` and ``soft_valid`` hold until accepted, and the stream
-never drops a value under backpressure. The sign convention is the trellis
+read from one half of the soft buffer. ``soft_last`` is high on the 78th.
+``soft_data`` and ``soft_valid`` hold until accepted, and the stream never
+drops a value under backpressure. A burst held in the port is delivered with
+the values of its own SB, also when a later command equalizes another SB
+meanwhile, and the next burst follows it. The sign convention is the trellis
 section's.
 
 8 Frame-Number Return
@@ -529,15 +555,18 @@ T2[4:0], T3'[2:0]} (3GPP TS 45.002, section 3.3.2.2.1). ``fn_ready`` is high
 whenever the core domain is out of reset, so every frame number is accepted
 at once. The outcomes are given below.
 
-========================================  =========================================================
-Arrival                                   Outcome
-========================================  =========================================================
-in step FN, first                         used, step FN ends, ``FN_OK`` in the record
-during a command, before step FN          dropped, ``FN_EARLY``
-after step FN, while busy, or while idle  dropped, ``FN_EXTRA``
-none within ``FN_TIMEOUT`` frame ticks    step FN ends, ``FN_TIMEOUT``, no timebase load,
-                                          state record and table still written, ERROR
-========================================  =========================================================
+===========================================================  =========================================================
+Arrival                                                      Outcome
+===========================================================  =========================================================
+in step FN, first                                            used, step FN ends, ``FN_OK`` in the record
+in ACQUIRE or SB_ONLY, before step FN                        dropped, ``FN_EARLY``
+after step FN, during NB_ESTIMATE or HANDOFF, or while idle  dropped, ``FN_EXTRA``
+none within ``FN_TIMEOUT`` frame ticks                       step FN ends, ``FN_TIMEOUT``, no timebase load,
+                                                             state record and table still written, ERROR.
+                                                             ``FN_RESULT``, ``SB_QBIT`` and the record's frame
+                                                             number, quarter bit and frames fields are 0, as are
+                                                             the table words written
+===========================================================  =========================================================
 
 On the frame number, the timebase is corrected so that the SB's first symbol
 falls at quarter bit 0 of timeslot 0 of frame FN. In the cycle Z of the

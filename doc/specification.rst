@@ -74,8 +74,7 @@ Module              Function                                                    
 ==================  ============================================================  ==========
 
 The wrappers are ``sram_512x32``, ``sram_256x32``, ``sram_1024x8``,
-``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync`` and
-``reset_sync_async``.
+``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
 
 3.2 Read Path Timing
 --------------------
@@ -198,6 +197,15 @@ Sample address a (0 to 2,499) maps to macro a / 512 and row a mod 512. The
 neighbor table holds 16 words for each of 16 cells, laid out as the interface
 datasheet gives. The macros keep their contents through every reset.
 
+The soft buffer holds two bursts, one in each half, at addresses 0 to 77 and
+512 to 589 (address bit 9 selects the half). The soft-bit port streams the
+half that it took at its last start, the trellis writes the other half, and
+the port takes that half at its next start. A burst held in the port, for
+example after ABORT with ``soft_ready`` low, is therefore delivered as its own
+trellis wrote it, and the next command's burst follows it. The half select is
+cleared by ``rst_n``, so the first burst after a core reset is written to
+addresses 512 to 589.
+
 7 Clocks, Resets and Modes
 ==========================
 
@@ -237,17 +245,6 @@ given in the interface datasheet, section 2.2.
 7.3 Modes
 ---------
 
-Mode         ``test_mode``  ``scan_en``  Operation
-===========  =============  ===========  ===========================================================
-``func``     0              0            three functional clocks
-``shift``    1              1            all eight scan chains shift on ``scan_clk``
-``capture``  1              0            every flip-flop takes its functional data on ``scan_clk``
-===========  =============  ===========  ===========================================================
-
-In ``capture`` every domain runs on ``scan_clk``, so the paths between the
-functional domains are single-cycle paths of one clock, timed for setup and
-hold with none of the functional exceptions.
-=======
 The block has three timing modes, set by the two test ports as listed below.
 
 ===========  =============  ===========  ============================================
@@ -330,14 +327,28 @@ RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The outline stays as it is across
 such a change. The changes made after freeze are listed below.
 
-=========  ==============================================================  ================================================================
-Unit       Change                                                          Reason
-=========  ==============================================================  ================================================================
-derotator  the x rounding constant of cycle 7 holds only its 3-bit count,  the sign-off rtl check started the two constant register bits
-           and its bits 4:3 are wired as 10                                from 0, a value that they never hold once loaded, and found six
-                                                                           end_x_8 bits different. Synthesis had already replaced both
-                                                                           bits by constants, and the function is unchanged
-=========  ==============================================================  ================================================================
+==========  ==============================================================  ==================================================================
+Unit        Change                                                          Reason
+==========  ==============================================================  ==================================================================
+derotator   the x rounding constant of cycle 7 holds only its 3-bit count,  the sign-off rtl check started the two constant register bits
+            and its bits 4:3 are wired as 10                                from 0, a value that they never hold once loaded, and found six
+                                                                            end_x_8 bits different. Synthesis had already replaced both
+                                                                            bits by constants, and the function is unchanged
+sequencer   an ABORT seen while ``STATUS.BUSY`` is 1, also in the           an aborted command ends with ERROR and ``ABORTED`` (interface
+            command's last cycle (``FINISH``), ends the command with ERROR  datasheet, section 4.1), and ``RESULT`` marks success. An ABORT in
+            and leaves ``RESULT`` at 0                                      ``FINISH`` left ``RESULT`` set beside ``ABORTED``
+serang_acq  the soft buffer holds two bursts in its halves. The port        a soft burst already in its port is still delivered (interface
+            streams the half taken at its last start and the trellis        datasheet, section 4.1). The next command's trellis wrote
+            writes the other                                                addresses 0 to 77 while a held burst was being read
+sequencer   ``FN_TIMEOUT`` and ``FB_TRIES`` end their step when the count   the settings are read live (interface datasheet, section 3.2). A
+            is at or past the limit, not only when it is equal              limit lowered below the count was met only when the 8-bit count
+                                                                            wrapped
+sequencer   the ring base, target and goal and their difference from the    the ring freezes at sample A + 2,500F + 1,400 - 1 for every
+            ring count are 24 bits wide, like the count                     ``SB_FRAMES`` value (interface datasheet, section 5.1). At 16 bits
+                                                                            a goal more than 32,767 samples ahead read as passed, so
+                                                                            ``SB_FRAMES`` 14 and 15, and 13 for a late FB, froze the ring at
+                                                                            the FB decision
+==========  ==============================================================  ==================================================================
 
 10 Implementation
 =================

@@ -12,8 +12,13 @@ in the tone's sector and is large against the window's energy. The qualified
 window with the highest tone quality gives the FB position, and CORDIC
 vectoring of its sum gives the frequency.
 
-The sequencer streams the frame at zero NCO frequency, so the samples are the
-raw samples in read order with unwrapped index n = 0 upward.
+The sequencer streams the frame through the derotator at NCO frequency 0, in
+read order with unwrapped index n = 0 upward. The samples are the
+derotator's output at frequency 0, which the gain scaling and the
+micro-rotations round (sections 5.2.3 and 5.2.5), so they equal the raw
+samples only within the derotator's accuracy. For some samples a_n and b_n
+below therefore differ from those of the raw sample, and the frequency and
+metric differ accordingly.
 
 5.3.1 Ports
 ~~~~~~~~~~~

@@ -24,21 +24,21 @@ after beat 1 is accepted.
 5.8.2 Soft-Bit Port
 ~~~~~~~~~~~~~~~~~~~
 
-``soft_port`` streams ``count`` values from addresses 0 to ``count`` - 1 of the
-soft buffer after a one-cycle ``start``. ``done`` is a level, low from the
-cycle after ``start`` until the cycle after the last value is accepted, and
-high otherwise. A read is decided in cycle c, and presented to the soft
-buffer in cycle c + 1, when the output register (unless it is emptied in cycle c),
-a four-entry FIFO and the reads in flight together hold fewer than four
-values. The read data is captured at the end of cycle c + 2 and is loaded
-into the output register at the end of cycle c + 3 if that is empty or being emptied and the
-FIFO is empty, and into the FIFO otherwise. The output register refills
-from the FIFO at the edge at which a value is accepted. With ``soft_ready``
-high the stream runs at one value a cycle, and with ``start`` in cycle s the
-first value is on the port in cycle s + 5. ``soft_last`` marks the value
-from address ``count`` - 1.
-``start`` is ignored while ``done`` is low, and a ``count`` of 0 sends
-nothing.
+``soft_port`` streams ``count`` values after a one-cycle ``start``, from
+addresses 0 to ``count`` - 1 of the soft-buffer half that the top level
+selects (section 6). ``done`` is a level, low from the cycle after ``start``
+until the cycle after the last value is accepted, and high otherwise. A read
+is decided in cycle c, and presented to the soft buffer in cycle c + 1, when
+the output register (unless it is emptied in cycle c), a four-entry FIFO and
+the reads in flight together hold fewer than four values. The read data is
+captured at the end of cycle c + 2 and is loaded into the output register at
+the end of cycle c + 3 if that is empty or being emptied and the FIFO is
+empty, and into the FIFO otherwise. The output register refills from the FIFO
+at the edge at which a value is accepted. With ``soft_ready`` high the stream
+runs at one value a cycle, and with ``start`` in cycle s the first value is on
+the port in cycle s + 5. ``soft_last`` marks the value from address
+``count`` - 1. ``start`` is ignored while ``done`` is low, and a ``count`` of
+0 sends nothing.
 
 5.8.3 Frame-Number Port
 ~~~~~~~~~~~~~~~~~~~~~~~

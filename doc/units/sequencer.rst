@@ -61,15 +61,16 @@ State            Step  Action and exit
 ``RING_WAIT``    1     wait for the goal G = B + K; ACQUIRE starts the FB read,
                        SB_ONLY and NB_ESTIMATE freeze the ring (cycle Z)
 ``FB_READ``      2     2,500 reads at zero frequency, oldest first
-``FB_WAIT``      2     wait for ``fb_done``; on no FB, count the try and either fail
-                       or set B = B + 2,500 and return to ``RING_WAIT``
+``FB_WAIT``      2     wait for ``fb_done``; on no FB, count the try and fail once
+                       the count is at or past ``FB_TRIES`` (0 as 256), or else
+                       set B = B + 2,500 and return to ``RING_WAIT``
 ``FB_TARGET``    2     K = ``fb_pos`` + 1,400, then K = K + 2,500 once for each SB frame
 ``SB_WAIT``      3     wait for the goal G = B + K, which is cycle Z, and freeze
 ``SEARCH``       4     P passes from Z + 4, until the last tag has reached the units
 ``PEAK``         4     wait for ``peak_valid``
 ``EQ_LOAD``      6     ``eq_taps_load`` one cycle after the peak, range check, scheduler
                        start
-``EQ_READ``      6     152 reads from the fourth cycle after the peak, until the last
+``EQ_READ``      6     152 reads from the fifth cycle after the peak, until the last
                        tag has reached the trellis
 ``EQ_WAIT``      6     wait for ``eq_done``
 ``SOFT_START``   7     ``soft_start`` once ``soft_done`` is high
@@ -84,11 +85,13 @@ State            Step  Action and exit
 ``FINISH``       0     toggle the DONE or ERROR event, back to ``IDLE``
 ===============  ====  ==========================================================
 
-The goal G is summed in a register from B and K, so every change of B or K
-is followed by 4 cycles in which the count is not compared. The count is
-compared with G for equality in the cycle in which it changes. A registered
-comparison that finds the count past G acts one cycle later, so that a goal
-that was missed while another state ran does not stop the command.
+B, K and G are 24 bits wide, like the count, and the difference of the
+count from G is formed at the same width. The goal G is summed in a register
+from B and K, so every change of B or K is followed by 4 cycles in which the
+count is not compared. The count is compared with G for equality in the
+cycle in which it changes. A registered comparison that finds the count past
+G acts one cycle later, so that a goal that was missed while another state
+ran does not stop the command.
 
 An ABORT, a failure or an FN time-out leads to ``FINISH`` (the time-out by
 way of the state record and the table write). ``ring_broken`` in
@@ -186,9 +189,10 @@ In cycle Z the sequencer records ``tb_slot`` and ``tb_qbit`` and clears a
 frame-tick counter T (8 bits, saturating), which counts ``tb_frame_tick``
 from cycle Z + 1. A frame number is taken in ``FN_WAIT``, or in
 ``SOFT_WAIT`` in a cycle in which ``soft_done`` is high. Frame numbers in
-other states of a command set ``FN_EARLY`` (before ``SOFT_WAIT`` ends) or
-``FN_EXTRA``, and those while idle set ``FN_EXTRA``. ``FN_TIMEOUT`` acts
-when T counted from the start of ``FN_WAIT`` reaches ``FN_TIMEOUT`` (not 0).
+other states of ACQUIRE and SB_ONLY set ``FN_EARLY`` (before ``SOFT_WAIT``
+ends) or ``FN_EXTRA``, and those during NB_ESTIMATE or HANDOFF or while idle
+set ``FN_EXTRA``. ``FN_TIMEOUT`` acts when the frame ticks counted from the
+start of ``FN_WAIT`` reach or pass ``FN_TIMEOUT`` (not 0).
 
 A free-running register pipeline forms the values below from the registers
 of the freeze and the peak, so they are ready long before step FN. Here p0
