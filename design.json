@@ -96,6 +96,7 @@
       "+test=boundary",
       "+test=late_fb",
       "+test=timeout",
+      "+test=endings",
       "+test=streams",
       "+test=commands",
       "+test=table",

@@ -780,6 +780,8 @@ module serang_acq_tb;
   int          sample_stride;
   int          sample_phase;
   int          sample_skip;
+  int          sample_gap_at;
+  int          sample_gap;
   int          rx_index;
   longint      stream_e1_cycle [0:STREAM_DEPTH-1];
   bit          stream_e1_near [0:STREAM_DEPTH-1];
@@ -788,16 +790,22 @@ module serang_acq_tb;
   realtime     last_clk_rise;
 
   // One strobe every sample_stride cycles of sample_clk, line k of the file
-  // as stream sample k, and zero past the end of the file. The bench notes
-  // the edge that takes each sample (E0) and the next one, which writes it
-  // into the FIFO (E1), as the clk cycle in which E1 falls.
+  // as stream sample k, and zero past the end of the file. A gap of
+  // sample_gap zeros from stream sample sample_gap_at delays the rest of the
+  // file. The bench notes the edge that takes each sample (E0) and the next
+  // one, which writes it into the FIFO (E1), as the clk cycle in which E1
+  // falls.
   always @(sample_drive) begin
+    int line;
     if (sample_enable && sample_phase == 0) begin
       rx_valid = 1'b1;
       rx_index = sample_next;
-      if (sample_next + sample_skip >= 0 && sample_next + sample_skip < sample_loaded) begin
-        rx_i = sample_words[sample_next + sample_skip][11:0];
-        rx_q = sample_words[sample_next + sample_skip][23:12];
+      line = sample_next + sample_skip;
+      if (sample_gap > 0 && sample_next >= sample_gap_at)
+        line = (sample_next < sample_gap_at + sample_gap) ? -1 : line - sample_gap;
+      if (line >= 0 && line < sample_loaded) begin
+        rx_i = sample_words[line][11:0];
+        rx_q = sample_words[line][23:12];
       end
       else begin
         rx_i = 12'h000;
@@ -949,6 +957,8 @@ module serang_acq_tb;
     sample_stride = 1;
     sample_phase = 0;
     sample_skip = 0;
+    sample_gap_at = 0;
+    sample_gap = 0;
     rx_index = 0;
     e0_pending = 0;
     last_clk_rise = 0;
@@ -1278,6 +1288,7 @@ module serang_acq_tb;
   // Options of one case run, set before run_case
   int          run_stride;
   int          run_skip;
+  int          run_soft_ahead;
   int          run_x;
   logic [18:0] run_fn_value;
   int          run_fn_delay;
@@ -1323,6 +1334,7 @@ module serang_acq_tb;
     if (int'(expect_line[2]) != lags)
       fail($sformatf("case %s was generated for LAGS %0d, the design has %0d", name, expect_line[2], lags));
     run_skip = 0;
+    run_soft_ahead = 0;
     run_x = int'(expect_line[18]);
     run_fn_value = expect_line[7][18:0];
   endtask
@@ -1331,10 +1343,11 @@ module serang_acq_tb;
     return (case_code == CMD_NB_ESTIMATE) ? lags + 50 : lags + 126;
   endfunction
 
-  // Sends the case's frame number once the soft burst is out and
-  // run_fn_delay cycles have passed. A delay of -1 offers it in the cycle
-  // in which the last soft value is on the port, with soft_ready high, so
-  // that both transfers share one edge.
+  // Sends the case's frame number once the soft burst is out, after
+  // run_soft_ahead values of an earlier burst, and run_fn_delay cycles have
+  // passed. A delay of -1 offers it in the cycle in which the last soft value
+  // is on the port, with soft_ready high, so that both transfers share one
+  // edge.
   task automatic fn_responder();
     int  values;
     bit  complete;
@@ -1358,7 +1371,7 @@ module serang_acq_tb;
       while (run_active && !complete) begin
         @(core_drive);
         values = soft_lasts.size();
-        complete = values > 0 && soft_lasts[values - 1] === 1'b1;
+        complete = values > run_soft_ahead && soft_lasts[values - 1] === 1'b1;
       end
       if (!run_active || !run_fn_send)
         return;
@@ -1673,6 +1686,36 @@ module serang_acq_tb;
     check_case(1, "late_fb");
   endtask
 
+  // SB_FRAMES = 15: 14 frames of zeros follow FB try 1, so the frozen window
+  // holds the same samples as in case late_fb and only FREEZE moves, to about
+  // 38,000 samples after the end of the FB try.
+  task automatic test_far_sb();
+    localparam int GAP = 14 * 2500;
+    logic [31:0] status;
+    load_case("late_fb");
+    expect_line[4][19:16] = 4'd15;
+    expect_line[12] = expect_line[12] + 64'(GAP);
+    sample_gap_at = 2500;
+    sample_gap = GAP;
+    run_stride = 1;
+    run_fn_delay = 3;
+    run_fn_send = 1;
+    run_limit = 300000;
+    check_defaults();
+    run_active = 1;
+    fork
+      begin
+        wait_stream_index(20000);
+        reg_read(REG_STATUS, status);
+        if (!status[ST_BUSY] || status[4:1] != 4'd3)
+          fail($sformatf("SB_FRAMES 15: STATUS 0x%08x at sample 20,000, expected step 3", status));
+      end
+    join_none
+    run_case();
+    check_case(1, "late_fb with SB_FRAMES 15");
+    sample_gap = 0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Run streams: backpressure and frame numbers early, late and twice
   // --------------------------------------------------------------------------
@@ -1780,6 +1823,97 @@ module serang_acq_tb;
     if (!status[ST_FN_EXTRA] || status[ST_BUSY])
       fail($sformatf("frame number while idle: STATUS 0x%08x, expected FN_EXTRA", status));
     reg_expect(REG_FN_RESULT, 32'h0007_FFFF, expect_line[7][31:0], "FN_RESULT after an idle frame number");
+  endtask
+
+  // A soft burst held in the port over ABORT and the next SB_ONLY of the
+  // same cell. The burst of case boundary stops after HELD values, and
+  // soft_ready stays low until 700 cycles after the next command's timing
+  // record, when its trellis has finished. That command freezes the window of
+  // case workload, whose FB frequency and position are the cell's table
+  // words, so it gives that case's results. Both bursts must come out whole.
+  task automatic soft_burst_over_abort();
+    localparam int HELD = 20;
+    logic [7:0]  first_expected [78];
+    logic [7:0]  first_seen [$];
+    logic [31:0] status;
+    logic [31:0] int_status;
+    longint      first;
+
+    // SB_ONLY of case boundary, stopped by ABORT with its burst in the port
+    load_case("boundary");
+    for (int k = 0; k < 78; k++)
+      first_expected[k] = expect_line[32 + k][7:0];
+    reg_write(REG_CONTROL, expect_line[3][31:0]);
+    reg_write(REG_SETTINGS, expect_line[4][31:0]);
+    table_write(case_cell, 0, expect_line[5][31:0]);
+    table_write(case_cell, 1, expect_line[6][31:0]);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    stop_stream();
+    soft_ready_mode = 0;
+    command(CMD_SB_ONLY);
+    wait_core(24);
+    start_stream(1);
+    first = core_cycle;
+    while (soft_values.size() < HELD && core_cycle < first + 40000)
+      @(core_drive);
+    soft_ready_mode = 2;
+    soft_ready = 1'b0;
+    command(CMD_ABORT);
+    wait_end(2000, int_status);
+    stop_stream();
+    reg_read(REG_STATUS, status);
+    if (int_status[1:0] !== 2'b10 || status !== 32'h0002_00A0)
+      fail($sformatf("ABORT with the soft burst held: INT_STATUS 0x%08x STATUS 0x%08x, expected ERROR and 0x000200a0",
+                     int_status, status));
+    if (soft_valid !== 1'b1 || soft_values.size() != HELD)
+      fail($sformatf("ABORT with the soft burst held: soft_valid %b with %0d values taken, expected the burst held after %0d",
+                     soft_valid, soft_values.size(), HELD));
+    first_seen = soft_values;
+    reg_write(REG_INT_STATUS, 32'h7);
+
+    // SB_ONLY on the frozen window of case workload, burst held until its trellis is done
+    load_case("workload");
+    case_code = CMD_SB_ONLY;
+    expect_line[5] = {40'h0, expect_line[11][23:0]};
+    expect_line[6] = {34'h0, expect_line[10][11:0], 18'h0};
+    run_skip = int'(expect_line[12]) - 2500;
+    expect_line[12] = 2500;
+    run_soft_ahead = 78 - HELD;
+    run_stride = 1;
+    run_fn_delay = 3;
+    run_fn_send = 1;
+    run_limit = 60000;
+    check_defaults();
+    check_extra_flags = 8'h1 << FLAG_SB_ONLY;
+    clear_streams();
+    run_active = 1;
+    fork
+      begin
+        while (run_active && handoff_beats.size() < 2)
+          @(core_drive);
+        wait_core(700);
+        soft_ready_mode = 0;
+        soft_ready = 1'b1;
+      end
+    join_none
+    run_case();
+    soft_ready_mode = 0;
+
+    // rest of the first burst, then the command's own
+    for (int k = HELD; k < 78 && soft_values.size() > 0; k++) begin
+      first_seen.push_back(soft_values.pop_front());
+      if (soft_lasts.pop_front() !== (k == 77))
+        fail($sformatf("burst held over ABORT: soft_last wrong on value %0d", k));
+      void'(soft_cycles.pop_front());
+    end
+    if (first_seen.size() != 78)
+      fail($sformatf("burst held over ABORT: %0d values, expected 78", first_seen.size()));
+    for (int k = 0; k < 78 && k < first_seen.size(); k++)
+      if (first_seen[k] !== first_expected[k])
+        fail($sformatf("burst held over ABORT: soft value %0d is %0d, expected %0d", k, $signed(first_seen[k]),
+                       $signed(first_expected[k])));
+    check_case(1, "SB_ONLY after a soft burst held over ABORT");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1960,6 +2094,40 @@ module serang_acq_tb;
     reg_write(REG_CONTROL, 32'h0);
   endtask
 
+  // FB_TRIES lowered from 8 to 1 in FB try 3, with two tries made. Only
+  // zeros are sent, so no try finds an FB, and the step must end with FB_FAIL
+  // at the end of try 3, before the stream reaches sample 9,999 of try 4.
+  task automatic fb_tries_lowered();
+    logic [31:0] value;
+    logic [31:0] int_status;
+    reg_write(REG_SETTINGS, (SETTINGS_RESET & 32'hFFFF_00FF) | 32'h0000_0800);
+    reg_write(REG_INT_STATUS, 32'h7);
+    clear_streams();
+    command(CMD_ACQUIRE);
+    wait_core(24);
+    start_stream_at(1, -SAMPLE_DEPTH);
+    wait_stream_index(5600);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_BUSY] || value[4:1] != 4'd1 || value[27:20] !== 8'd2)
+      fail($sformatf("FB_TRIES lowered: STATUS 0x%08x at sample 5,600, expected step 1 with TRIES 2", value));
+    reg_write(REG_SETTINGS, (SETTINGS_RESET & 32'hFFFF_00FF) | 32'h0000_0100);
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, (SETTINGS_RESET & 32'hFFFF_00FF) | 32'h0000_0100,
+               "SETTINGS with FB_TRIES lowered to 1");
+    wait_end(20000, int_status);
+    note($sformatf("FB_TRIES lowered: command ended at stream sample %0d", sample_next));
+    stop_stream();
+    reg_read(REG_STATUS, value);
+    if (int_status[1:0] !== 2'b10 || value !== 32'h0031_0120)
+      fail($sformatf("FB_TRIES lowered to 1 after 2 tries: INT_STATUS 0x%08x STATUS 0x%08x, expected ERROR and 0x00310120",
+                     int_status, value));
+    if (sample_next >= 10000)
+      fail($sformatf("FB_TRIES lowered to 1 after 2 tries: ended at stream sample %0d, after try 3", sample_next));
+    if (handoff_beats.size() != 0)
+      fail("handoff beats after FB_FAIL with FB_TRIES lowered");
+    recover();
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+  endtask
+
   task automatic test_commands();
     logic [31:0] value;
     logic [31:0] words [10];
@@ -2074,6 +2242,7 @@ module serang_acq_tb;
       fail("the wake never came first in the sweep, so the same cycle was not crossed");
 
     failure_endings();
+    fb_tries_lowered();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3379,6 +3548,242 @@ module serang_acq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run endings: ABORT in the last cycle, FN_TIMEOUT lowered in step FN
+  // --------------------------------------------------------------------------
+
+  // Holds handoff_ready low once the given number of beats has been taken.
+  task automatic hold_after_beats(input int beats);
+    handoff_ready_mode = 0;
+    while (handoff_beats.size() < beats)
+      @(core_drive);
+    handoff_ready_mode = 2;
+    handoff_ready = 1'b0;
+  endtask
+
+  // ABORT written from the next axi_clk edge, with the held beat taken at the
+  // edge that ends the clk cycle distance cycles from now.
+  task automatic abort_across_release(input int distance);
+    @(axi_drive);
+    fork
+      command(CMD_ABORT);
+      begin
+        repeat (distance) @(core_drive);
+        handoff_ready_mode = 0;
+        handoff_ready = 1'b1;
+      end
+    join
+  endtask
+
+  // Beat 1 of the HANDOFF state record is held and then taken at each
+  // distance from an ABORT write. Taken early, the command ends before the
+  // ABORT, which finds it idle (DONE with RESULT). Taken later, the ABORT
+  // stops the command (ERROR with ABORTED, no RESULT). The first distance
+  // without DONE puts the ABORT in the command's last cycle and is returned.
+  task automatic abort_end_sweep(output int crossing);
+    logic [31:0]  words [10];
+    logic [31:0]  status;
+    logic [31:0]  int_status;
+    logic [127:0] record;
+    bit           ok;
+    crossing = -1;
+    table_fill(5);
+    cell_words(5, words);
+    reg_write(REG_CONTROL, 32'h0000_0050);
+    reg_write(REG_INT_STATUS, 32'h7);
+    for (int distance = 0; distance < 16; distance++) begin
+      clear_streams();
+      fork
+        hold_after_beats(3);
+      join_none
+      command(CMD_HANDOFF);
+      while (!(handoff_valid === 1'b1 && handoff_last === 1'b1 && handoff_beats.size() == 3))
+        @(core_drive);
+      wait_core(100);
+      abort_across_release(distance);
+      wait_idle(4000, "ABORT across the end of HANDOFF");
+      wait_axi(8);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_INT_STATUS, int_status);
+      reg_write(REG_INT_STATUS, 32'h7);
+      if (status === 32'h0004_8020 && int_status[1:0] === 2'b01) begin
+        if (crossing >= 0)
+          fail($sformatf("ABORT across the end of HANDOFF: DONE at distance %0d after ERROR at %0d", distance,
+                         crossing));
+      end
+      else begin
+        if (crossing < 0)
+          crossing = distance;
+        if (status !== 32'h0004_00A0 || int_status[1:0] !== 2'b10)
+          fail($sformatf("ABORT across the end of HANDOFF at distance %0d: STATUS 0x%08x INT_STATUS 0x%08x, expected 0x000400a0 with ERROR or 0x00048020 with DONE",
+                         distance, status, int_status));
+      end
+      take_record(10, "ABORT across the end of HANDOFF", record, ok);
+      if (ok)
+        expect_record(record, words_timing_record(words), $sformatf("distance %0d, timing record", distance));
+      take_record(10, "ABORT across the end of HANDOFF", record, ok);
+      if (ok)
+        expect_record(record, words_state_record(words, 5), $sformatf("distance %0d, state record", distance));
+    end
+    note($sformatf("ABORT across the end of HANDOFF: DONE up to distance %0d", crossing - 1));
+    if (crossing <= 0)
+      fail("ABORT across the end of HANDOFF: the sweep did not cross the last cycle");
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // SB_ONLY of case boundary with the SB 720 samples early and a frame number
+  // with T2 = 25, as in run timeout, which leaves the timebase late in its
+  // frame. Beat 1 of its state record is held until the table words are
+  // written and then taken at the HANDOFF sweep's crossing from an ABORT
+  // write. Either ending of that sweep is allowed.
+  task automatic abort_at_sb_only_end(input int crossing);
+    localparam int SHIFT = 720;
+    logic [31:0]  status;
+    logic [127:0] record;
+    bit           ok;
+    load_case("boundary");
+    run_skip = SHIFT;
+    run_x = int'(expect_line[18]) + 2 * SHIFT;
+    run_fn_value = {expect_line[7][18:8], 5'd25, expect_line[7][2:0]};
+    run_stride = 1;
+    run_fn_delay = 3;
+    run_fn_send = 1;
+    run_limit = 60000;
+    clear_streams();
+    run_active = 1;
+    fork
+      begin
+        hold_after_beats(3);
+        while (run_active && !(handoff_valid === 1'b1 && handoff_last === 1'b1))
+          @(core_drive);
+        wait_core(100);
+        if (run_active)
+          abort_across_release(crossing);
+      end
+    join_none
+    run_case();
+    handoff_ready_mode = 0;
+    reg_read(REG_STATUS, status);
+    if (status === 32'h0002_00A0 && (run_int_status & (INT_DONE | INT_ERROR)) === INT_ERROR)
+      note("ABORT at the end of SB_ONLY: ERROR with ABORTED");
+    else if (status === 32'h0002_8020 && (run_int_status & (INT_DONE | INT_ERROR)) === INT_DONE)
+      note("ABORT at the end of SB_ONLY: DONE");
+    else
+      fail($sformatf("ABORT at the end of SB_ONLY: STATUS 0x%08x INT_STATUS 0x%08x, expected 0x000200a0 with ERROR or 0x00028020 with DONE",
+                     status, run_int_status));
+    take_record(10, "ABORT at the end of SB_ONLY", record, ok);
+    if (ok && record[11:0] !== expect_line[13][11:0] - 12'(SHIFT))
+      fail($sformatf("ABORT at the end of SB_ONLY: p0 %0d, expected %0d", record[11:0],
+                     expect_line[13][11:0] - 12'(SHIFT)));
+    take_record(10, "ABORT at the end of SB_ONLY", record, ok);
+    if (ok && record[82:64] !== run_fn_value)
+      fail($sformatf("ABORT at the end of SB_ONLY: state record beat 1 %h", record[127:64]));
+    reg_expect(nbr_address(case_cell, 9), 32'h0007_FFFF, {13'h0, run_fn_value}, "ABORT at the end of SB_ONLY, table word 9");
+    if (soft_values.size() != 78)
+      fail($sformatf("ABORT at the end of SB_ONLY: %0d soft values", soft_values.size()));
+    note($sformatf("timebase at quarter bit %0d after the correction", tb_q));
+  endtask
+
+  longint lowered_cycle;
+
+  // In step FN with FN_TIMEOUT = 3 and two frame ticks counted, FN_TIMEOUT
+  // is lowered to 1, which must end the step at once.
+  task automatic lower_fn_timeout();
+    logic [31:0] status;
+    longint      soft_end;
+    int          ticks;
+    lowered_cycle = -1;
+    while (run_active && soft_values.size() < 78)
+      @(core_drive);
+    soft_end = core_cycle;
+    wait_core(20);
+    reg_read(REG_STATUS, status);
+    if (!status[ST_BUSY] || status[4:1] != 4'd8)
+      fail($sformatf("FN_TIMEOUT lowered: STATUS 0x%08x after the last soft value, expected step 8", status));
+    ticks = 0;
+    while (run_active && ticks < 2) begin
+      @(core_drive);
+      if (tb_frame_strobe === 1'b1) begin
+        ticks = ticks + 1;
+        if (ticks == 1 && core_cycle > soft_end + 2000)
+          fail($sformatf("FN_TIMEOUT lowered: first frame tick %0d cycles after the last soft value, expected within 2,000",
+                         core_cycle - soft_end));
+      end
+    end
+    wait_core(200);
+    reg_read(REG_STATUS, status);
+    if (!status[ST_BUSY] || status[4:1] != 4'd8)
+      fail($sformatf("FN_TIMEOUT = 3: STATUS 0x%08x after two frame ticks, expected step 8", status));
+    reg_write(REG_SETTINGS, 32'h0101_0C40);
+    lowered_cycle = axi_write_bvalid_cycle;
+    reg_expect(REG_SETTINGS, 32'hFFFF_FFFF, 32'h0101_0C40, "SETTINGS with FN_TIMEOUT lowered to 1");
+    while (run_active && handoff_presented.size() < 3 && core_cycle < lowered_cycle + 2000)
+      @(core_drive);
+    if (handoff_presented.size() < 3) begin
+      reg_read(REG_STATUS, status);
+      fail($sformatf("FN_TIMEOUT lowered to 1 at a count of 2: no state record within 2,000 cycles (STATUS 0x%08x)",
+                     status));
+      command(CMD_ABORT);
+    end
+  endtask
+
+  task automatic test_endings();
+    logic [31:0]  status;
+    logic [127:0] record;
+    logic [127:0] expected;
+    bit           ok;
+    int           crossing;
+    longint       state_cycle;
+
+    reset_all();
+    check_id();
+    reg_write(REG_INT_ENABLE, 32'h7);
+    abort_end_sweep(crossing);
+    abort_at_sb_only_end((crossing > 0) ? crossing : 0);
+
+    // SB_ONLY with no frame number and its last soft value held until
+    // quarter bit 4,990, so that step FN starts just before a frame tick
+    load_case("boundary");
+    expect_line[4][31:24] = 8'd3;
+    run_fn_send = 0;
+    run_limit = 450000;
+    soft_hold_from = 2500;
+    soft_hold_until = 4990;
+    soft_ready_mode = 3;
+    clear_streams();
+    run_active = 1;
+    fork
+      lower_fn_timeout();
+    join_none
+    run_case();
+    soft_ready_mode = 0;
+
+    if ((run_int_status & (INT_DONE | INT_ERROR)) !== INT_ERROR)
+      fail($sformatf("FN_TIMEOUT lowered: INT_STATUS 0x%08x, expected ERROR", run_int_status));
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0002_2020)
+      fail($sformatf("FN_TIMEOUT lowered: STATUS 0x%08x, expected 0x00022020 (FN_TIMEOUT alone)", status));
+    state_cycle = (handoff_presented.size() >= 3) ? handoff_presented[2] : -1;
+    note($sformatf("FN_TIMEOUT lowered in cycle %0d, state record in cycle %0d", lowered_cycle, state_cycle));
+    if (lowered_cycle < 0 || state_cycle < lowered_cycle || state_cycle > lowered_cycle + 20)
+      fail($sformatf("FN_TIMEOUT lowered: state record in cycle %0d, expected within 20 cycles of the write in %0d",
+                     state_cycle, lowered_cycle));
+    take_record(10, "FN_TIMEOUT lowered", record, ok);
+    if (ok)
+      expect_record(record, {expect_line[16], expect_line[15]}, "FN_TIMEOUT lowered, timing record");
+    expected = {expect_line[20], expect_line[19]};
+    expected[63:56] = (expected[63:56] & ~8'h0B) | (8'h1 << FLAG_FN_TIMEOUT);
+    take_record(10, "FN_TIMEOUT lowered", record, ok);
+    if (ok && (record[63:0] !== expected[63:0] || record[127:104] !== 24'h0))
+      fail($sformatf("FN_TIMEOUT lowered: state record %h %h, expected beat 0 %h", record[127:64], record[63:0],
+                     expected[63:0]));
+    for (int k = 0; k < 78 && k < soft_values.size(); k++)
+      if (soft_values[k] !== expect_line[32 + k][7:0])
+        fail($sformatf("FN_TIMEOUT lowered: soft value %0d is %0d, expected %0d", k, $signed(soft_values[k]),
+                       $signed(expect_line[32 + k][7:0])));
+    reg_write(REG_SETTINGS, SETTINGS_RESET);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
 
@@ -3404,7 +3809,7 @@ module serang_acq_tb;
         test_reset_sweep();
       end
       "commands": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 200000;
         test_commands();
       end
       "boundary": begin
@@ -3418,12 +3823,14 @@ module serang_acq_tb;
                          int'(expect_line[13][11:0]) % lags, lags));
       end
       "late_fb": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 400000;
         test_late_fb();
+        test_far_sb();
       end
       "streams": begin
-        watchdog_cycles = 160000;
+        watchdog_cycles = 220000;
         test_streams();
+        soft_burst_over_abort();
       end
       "workload": begin
         watchdog_cycles = 150000;
@@ -3440,6 +3847,10 @@ module serang_acq_tb;
       "timeout": begin
         watchdog_cycles = 150000;
         test_timeout();
+      end
+      "endings": begin
+        watchdog_cycles = 480000;
+        test_endings();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
