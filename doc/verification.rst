@@ -50,7 +50,9 @@ of ``sample_clk``.
 Line k of a case's ``samples.hex`` is sent as the k-th sample written after
 ``ring_start``. The bench therefore starts the stream 24 ``clk`` cycles after
 the response to the command write, when the ring has been restarted, and
-sends zeros past the end of the file.
+sends zeros past the end of the file. A run can also insert a number of zero
+samples at a given sample of the stream, which delays the rest of the file by
+that number.
 
 The transceiver strobes ``rx_valid`` once every 24 ``sample_clk`` cycles.
 Every run sends a sample at every ``sample_clk`` edge instead, one every 6
@@ -147,7 +149,11 @@ of the cell.
 The runs are listed below. Times are wall-clock seconds of the Verilator
 build on the project's build machine with clock-gate and multiplexer models
 derived from the kit's Liberty, as sign-off builds them, in the run of
-section 7, where the coverage and mutant checks ran beside them.
+section 7, where the coverage and mutant checks ran beside them. The
+late_fb, endings, streams and commands runs in their present form were timed
+instead by ``signoff run signoff/serang_acq.toml --only lock,design,bench
+-j 4`` at commit 453570b on the same machine. In that run all twelve runs
+pass and take 30.1 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +176,13 @@ section 7, where the coverage and mutant checks ran beside them.
        frame 2) with ``SB_FRAMES`` at 0, which must act as 1, and the frame
        number offered in the cycle in which the last soft value is taken,
        which must be used.
-     - 3.0
+       ACQUIRE of the same case then follows with ``SB_FRAMES`` at 15 and
+       35,000 zero samples inserted after line 2,499, so that the SB lies
+       15 frames after the FB and the frozen window holds the same samples.
+       ``STATUS`` must show step 3 at sample 20,000, ``FREEZE`` must read
+       41,076 (the case's count plus 35,000), and every other result must be
+       the case's. The check fails when the ring freezes at the FB decision.
+     - 6.2
    * - ``+test=timeout``
      - SB_ONLY of case boundary with the SB 720 samples early and a frame
        number with T2 = 25, whose correction leaves the timebase at quarter
@@ -187,14 +199,40 @@ section 7, where the coverage and mutant checks ran beside them.
        with ``FN_EXTRA``) and NB_ESTIMATE of case rounding on that cell
        follow, and the next slot strobe must show no timebase load.
      - 6.8
+   * - ``+test=endings``
+     - ABORT across the end of HANDOFF. Beat 1 of the state record is held
+       and then taken at 16 distances of one ``clk`` cycle from an ABORT
+       write. Each outcome must be DONE with ``RESULT``, or ERROR with
+       ``ABORTED`` and without ``RESULT``, and DONE must give way to ERROR
+       once, so one distance puts the ABORT in the command's last cycle. The
+       check fails when an ABORT in that cycle leaves ``RESULT`` set. The
+       ABORT is then placed at that distance at the end of SB_ONLY of case
+       boundary with the SB 720 samples early and T2 = 25, whose table words
+       are written while the record is held, under the same rule. That
+       correction leaves the timebase at quarter bit 4,436. SB_ONLY of case
+       boundary with ``FN_TIMEOUT`` = 3 and no frame number follows, its last
+       soft value held until quarter bit 4,990. After two frame ticks in step
+       8, ``FN_TIMEOUT`` is lowered to 1, and the state record must follow
+       within 20 cycles of that write, with ERROR, ``FN_TIMEOUT`` alone and the
+       case's records and soft values. The check fails when a count past the
+       lowered limit leaves the command in step 8.
+     - 8.6
    * - ``+test=streams``
      - ACQUIRE of case nofb (the first FB try fails) with the stream 800
        samples late, so that the FB lies at 1,728 in its frame, with
        ``handoff_ready`` low for 3,000 cycles from the first beat and random
        after, ``soft_ready`` random with 300-cycle stalls, a frame number
        early, the used one 3,000 cycles late, one more after it, and one
-       while idle.
-     - 4.0
+       while idle. SB_ONLY of case boundary is then stopped by ABORT with
+       ``soft_ready`` held low after 20 soft values, and SB_ONLY of the same
+       cell follows on the frozen window of case workload, with that case's
+       FB frequency and position as the cell's table words, so it gives that
+       case's results. ``soft_ready`` stays low until 700 cycles after its
+       timing record. The first burst's 78 values and then the second's must
+       come out as the two cases give them, and the second command is
+       compared in full. The check fails when the next command's trellis
+       overwrites the held burst.
+     - 2.6
    * - ``+test=commands``
      - Register rules (read-only, unlisted, strobes, unused bits), a write and
        a read of one address in the same cycle for three registers and two
@@ -202,8 +240,11 @@ section 7, where the coverage and mutant checks ran beside them.
        code and a wake while it runs, ABORT in the ring step, wake while idle,
        a COMMAND write and a wake swept across each other, FB_FAIL after one
        try, and EQ_RANGE with the SB 1,150 samples earlier and 1,150 samples
-       later.
-     - 5.4
+       later. Then ACQUIRE on zero samples with ``FB_TRIES`` = 8, lowered to 1
+       in try 3, must end at the end of that try, before sample 9,999, with
+       ERROR, ``FB_FAIL`` and ``TRIES`` = 3. The check fails when a count past
+       the lowered limit does not end the step.
+     - 3.1
    * - ``+test=table``
      - Every table word written and read back, byte strobes, an AXI write of
        each of words 0 to 9 swept across the HANDOFF reads of that cell (12
@@ -519,8 +560,9 @@ The items below are not covered by the testbench.
 
 * Samples at the field rate of one every 24 ``sample_clk`` cycles. An
   acquisition would take about 920,000 cycles.
-* ``SB_FRAMES`` above 1, ``FB_TRIES`` above 2, and the dedicated-mode case of
-  an SB 52 frames after the FB. ``SB_FRAMES`` of 0 is covered.
+* ``SB_FRAMES`` of 2 to 14, a command that makes more than three FB tries,
+  and the dedicated-mode case of an SB 52 frames after the FB. ``SB_FRAMES``
+  of 0 and 15 are covered.
 * The frame counters after a frame-number load, which no port shows beyond
   ``FN_RESULT``.
 * The order of a pending timing record and the soft burst. The interface
