@@ -151,13 +151,15 @@ modes = ["shift", "capture"]
 reason = "the reset synchronizers are bypassed by test_mode, and the tester drives the resets as data on scan_clk"
 
 # The VALID and READY flip-flops of the ports clear straight from their
-# reset port, so that no transfer is accepted while the logic behind is in reset.
+# reset port, so that no transfer is accepted while the logic behind is in
+# reset. The func constraints bound the reset nets from the ports and time no
+# recovery or removal of these flip-flops against their clocks.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 to = ["u_axi.s_axi_*ready_reg", "u_axi.s_axi_*valid_reg", "u_fn.fn_ready_reg", "u_handoff.handoff_valid_reg", "u_handoff.handoff_last_reg", "u_soft_port.soft_valid_reg"]
 modes = ["func"]
-reason = "asserted at any time, and released outside the block on an edge of the port's own clock, so the SDC times recovery and removal from the port"
+reason = "asserted at any time and released with no synchronizer at these flip-flops. Each of them loads its reset value until the synchronized reset of its domain releases two edges later, so a release inside their recovery or removal window cannot change the output, which the bench's resets and reset_sweep runs check at the ports."
 
 [[crossing]]
 scheme = "reset"

@@ -2151,6 +2151,149 @@ module serang_acq_tb;
     handoff_check(cell_index, {what, ", HANDOFF in the first cycle after the reset"});
   endtask
 
+  // The port VALID and READY flip-flops leave reset straight from their
+  // port, so a release next to a clock edge can fall in their recovery or
+  // removal window. They must load their reset value at the first two edges
+  // after the release, the second of which releases the internal reset, so
+  // that such a release cannot change them. The READY outputs rise at the
+  // third edge.
+  localparam int RELEASE_EDGES = 2;
+
+  task automatic core_flags_after_release(input string what);
+    for (int edge_index = 1; edge_index <= RELEASE_EDGES + 1; edge_index++) begin
+      @(posedge clk);
+      @(core_sample);
+      if (edge_index <= RELEASE_EDGES && {handoff_valid, handoff_last, soft_valid, fn_ready} !== 4'b0000)
+        fail($sformatf("%s: clk edge %0d after the release, handoff_valid %b handoff_last %b soft_valid %b fn_ready %b",
+                       what, edge_index, handoff_valid, handoff_last, soft_valid, fn_ready));
+      if (edge_index > RELEASE_EDGES && fn_ready !== 1'b1)
+        fail($sformatf("%s: fn_ready %b at clk edge %0d after the release, expected high", what, fn_ready,
+                       edge_index));
+      if (edge_index == RELEASE_EDGES) begin
+        fn_valid = 1'b0;
+        fn_data = 19'h0;
+      end
+    end
+  endtask
+
+  task automatic axi_flags_after_release(input string what);
+    for (int edge_index = 1; edge_index <= RELEASE_EDGES + 1; edge_index++) begin
+      @(posedge axi_clk);
+      @(axi_sample);
+      if (edge_index <= RELEASE_EDGES
+          && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000)
+        fail($sformatf("%s: axi_clk edge %0d after the release, awready %b wready %b arready %b bvalid %b rvalid %b",
+                       what, edge_index, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                       s_axi_rvalid));
+      if (edge_index > RELEASE_EDGES && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+        fail($sformatf("%s: awready %b wready %b arready %b at axi_clk edge %0d after the release, expected high",
+                       what, s_axi_awready, s_axi_wready, s_axi_arready, edge_index));
+      if (edge_index == RELEASE_EDGES) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+  endtask
+
+  // A reset of rst_n, axi_aresetn or both, released offset_ns from a rising
+  // edge of the port's clock (axi_clk for both). Every input that would set
+  // a flag is active through the release. No AXI master holds a VALID
+  // through its reset, but this shows a flag that leaves reset early.
+  task automatic release_near_edge(input bit core, input bit axi, input real offset_ns);
+    string what;
+    logic  bready_kept;
+    logic  rready_kept;
+    int    handoff_mode_kept;
+    int    soft_mode_kept;
+
+    if (core && axi)
+      what = "rst_n and axi_aresetn released";
+    else if (core)
+      what = "rst_n released";
+    else
+      what = "axi_aresetn released";
+    if (offset_ns < 0.0)
+      what = $sformatf("%s %.2f ns before", what, -offset_ns);
+    else
+      what = $sformatf("%s %.2f ns after", what, offset_ns);
+    if (axi)
+      what = {what, " an axi_clk edge"};
+    else
+      what = {what, " a clk edge"};
+
+    #(($urandom % 1000) * period_ns / 1000.0);
+    if (core)
+      rst_n = 1'b0;
+    if (axi)
+      axi_aresetn = 1'b0;
+    #((core ? core_reset_ns() : axi_reset_ns()) + 0.01);
+
+    // inputs active
+    handoff_mode_kept = handoff_ready_mode;
+    soft_mode_kept = soft_ready_mode;
+    bready_kept = s_axi_bready;
+    rready_kept = s_axi_rready;
+    if (core) begin
+      handoff_ready_mode = 0;
+      soft_ready_mode = 0;
+      fn_data = 19'h1_2345;
+      fn_valid = 1'b1;
+    end
+    if (axi) begin
+      s_axi_awaddr = REG_ID;
+      s_axi_wdata = 32'h0;
+      s_axi_wstrb = 4'h0;
+      s_axi_araddr = REG_ID;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_arvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+
+    // release next to the edge
+    if (axi)
+      @(axi_drive);
+    else
+      @(core_drive);
+    #(period_ns / 2.0 + offset_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (axi)
+      axi_aresetn = 1'b1;
+
+    fork
+      if (core)
+        core_flags_after_release(what);
+      if (axi)
+        axi_flags_after_release(what);
+    join
+
+    handoff_ready_mode = handoff_mode_kept;
+    soft_ready_mode = soft_mode_kept;
+    s_axi_bready = bready_kept;
+    s_axi_rready = rready_kept;
+    s_axi_awaddr = 12'h000;
+    s_axi_araddr = 12'h000;
+    if (core)
+      wait_core_ready(50);
+  endtask
+
+  // Each of rst_n, axi_aresetn and both, released near_ns before an edge,
+  // near_ns after it and at a random point at least 0.3 ns from it.
+  task automatic release_sweep(input real near_ns);
+    real offset;
+    for (int choice = 0; choice < 3; choice++) begin
+      offset = (($urandom % 900) + 50) * period_ns / 2000.0;
+      if ($urandom % 2)
+        offset = -offset;
+      release_near_edge(choice != 1, choice != 0, -near_ns);
+      release_near_edge(choice != 1, choice != 0, near_ns);
+      release_near_edge(choice != 1, choice != 0, offset);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] int_status;
@@ -2237,6 +2380,11 @@ module serang_acq_tb;
     expect_register_reset("all resets together at their minimum length");
     wait_core_ready(50);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after all resets together");
+
+    // port flags across releases next to a clock edge
+    release_sweep(0.3);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "STATUS after the releases next to an edge");
+    expect_register_reset("registers after the releases next to an edge");
     table_check_all("table after the resets");
   endtask
 
@@ -2528,6 +2676,7 @@ module serang_acq_tb;
     if (irq !== 1'b0 || handoff_valid !== 1'b0 || soft_valid !== 1'b0)
       fail("irq or a stream valid high after the first reset");
     check_id();
+    release_sweep(0.05);
 
     // AXI reset across the cycles of register writes and reads
     for (int offset = 0; offset < 12; offset++) begin
