@@ -120,9 +120,12 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each reset is released on an edge of its own clock, at the start of that
-# clock's period, and asserted at any time. It reaches its reset synchronizers
-# and the asynchronous clear of the port VALID and READY flip-flops.
+# Each reset is asserted at any time and released at the start of a period
+# of its own clock. It reaches its reset synchronizers and the asynchronous
+# clear of the port VALID and READY flip-flops. Recovery and removal of those
+# flip-flops are not timed here. They load their reset value until the
+# synchronized reset of their domain is released, so a release inside their
+# window leaves them unchanged.
 set_input_delay {*}$core_outside   0.0 [get_ports rst_n]
 set_input_delay {*}$axi_outside    0.0 [get_ports axi_aresetn]
 set_input_delay {*}$sample_outside 0.0 [get_ports sample_rst_n]
@@ -132,7 +135,9 @@ set_input_delay {*}$sample_outside 0.0 [get_ports sample_rst_n]
 # period from its port instead of timed against a capture edge.
 set_max_delay 12.820 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn sample_rst_n}]
 
-# No hold check on the asynchronous resets, as above.
+# No hold or removal check on the reset ports, which are asserted at any
+# time, and whose release the synchronizers and the flip-flops' reset loads
+# make safe, as above.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn sample_rst_n}]
 
 # ----------------------------------------------------------------------------

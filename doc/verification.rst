@@ -74,6 +74,23 @@ and ``sample_rst_n`` and the 16 ``axi_clk`` cycles of ``axi_aresetn``. The
 bench holds every reset for exactly that length plus 10 ps unless a run says
 otherwise, and releases each port at a random point of a ``clk`` cycle.
 
+The resets and reset_sweep runs also release ``rst_n``, ``axi_aresetn`` and
+both together 0.3 ns (resets) or 0.05 ns (reset_sweep) before and after a
+rising edge of the port's clock, and at a random point at least 0.3 ns from
+it. Every input that could set a port flag is held active through each
+release. At the first two edges of the port's clock after the release, the
+second of which releases the internal reset (interface, section 2.2), every
+VALID and READY output of that port must still be low, and ``fn_ready`` or
+the three AXI READY outputs must rise at the third. This holds the reason of
+the sign-off crossing entry for these flip-flops, whose recovery and removal
+the constraints do not time. A build with the ``rst_n`` term of
+``s_axi_awready`` removed, or with ``fn_ready`` loading 1, fails the resets
+run at every release of its port (``tests/cases/port_reset/``). The gating
+terms of ``handoff_valid``, ``handoff_last``, ``soft_valid``, ``s_axi_bvalid``
+and ``s_axi_rvalid``, removed together, leave the run passing, because the
+logic that would set those flags is itself in reset and keeps their inputs
+at the reset value.
+
 2 Start Event and Figures
 =========================
 
