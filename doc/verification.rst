@@ -493,9 +493,10 @@ value.
 -----------
 
 Both bars were passed, with 28 of 30 mutants caught in all modules and 19
-of 20 in control logic. Seventeen were set aside by rule (idle RAM pins,
-unused reads, order of words or scan mode) and redrawn, and five were proved
-equivalent. The survivors are listed below with the reason each is not
+of 20 in control logic, by sign-off's bench, coverage and mutants on the
+twelve runs of commit 84487ce. Seventeen were set aside by rule (idle RAM
+pins, unused reads, order of words or scan mode) and redrawn, and five were
+proved equivalent. The survivors are listed below with the reason each is not
 caught.
 
 =====  ========================================================  ====================================================
@@ -543,8 +544,11 @@ event toggles before the table run's AXI resets, catch the mutant that leaves
 7.3 Coverage
 ------------
 
-Over all eleven runs, 99.5% of the RTL's lines (1,628 of 1,636) and 98.3%
-of its branches (683 of 695) were reached, against 90% each. Before the timeout run and the
+Over all twelve runs of commit 84487ce, 99.6% of the RTL's lines (1,635 of
+1,642) and 98.6% of its branches (690 of 700) were reached, against 90%
+each. Over the eleven runs before the endings run and the port tests, with
+the RTL before the mends of specification section 9.2, they were 99.5%
+(1,628 of 1,636) and 98.3% (683 of 695). Before the timeout run and the
 additions to the late_fb, events and table runs, the ten runs reached 98.6%
 (1,560 of 1,582) and 96.5% (665 of 689) on the same check, with the RTL
 before commit 99c4912. The lines and branches that are
@@ -553,20 +557,16 @@ not reached are listed below with the reason.
 ==============================  ===============================  ====================================================
 Place                           Not reached                      Reason
 ==============================  ===============================  ====================================================
-``derotator.sv`` 642, 647       I and Q saturated high           no case sample rounds past that limit
+``derotator.sv`` 644, 649       I and Q saturated high           no case sample rounds past that limit
 ``read_scheduler.sv`` 174       else of the idle count           in a run, no read is issued only while the idle
                                                                  count runs, so the branch has no cycle
 ``reset_sync.sv`` 22            ``test_mode`` high               scan mode, covered by the shift simulation
-``sequencer.sv`` 420            frame count clamped at 0 and     a negative count cannot arise, and 255 needs 255
+``sequencer.sv`` 427            frame count clamped at 0 and     a negative count cannot arise, and 255 needs 255
                                 at 255                           frames (92 million cycles)
-``sequencer.sv`` 548 to 550,    OVERRUN                          the FB reader outruns the writer at the port's
-785                                                              fastest rate
-``sequencer.sv`` 626            SOFT_START with the soft port    needs a soft burst of an aborted command still in
-                                busy                             the port when the next command reaches step 7
-``sequencer.sv`` 661            FN_APPLY waiting for the guard   the frame number would have to arrive at quarter
+``sequencer.sv`` 555 to 557,    OVERRUN                          the FB reader outruns the writer at the port's
+792                                                              fastest rate
+``sequencer.sv`` 668            FN_APPLY waiting for the guard   the frame number would have to arrive at quarter
                                                                  bit 4,999, 0 or Qsb - 1
-``sequencer.sv`` 825            slot 3 at Z or at the            no run keeps the timebase in slot 3, 135,000
-                                correction                       cycles after reset
 ``timebase.sv`` 252             T1 step                          T1 steps once in 1,326 frames
 ==============================  ===============================  ====================================================
 

@@ -23,7 +23,7 @@ Its verdict is **SIGNOFF FAIL: the design is not signed off**, and the
 release bars fail with it. The release goes to integration from run 15's
 database with the misses below listed; the views are built from it.
 
-The RTL is frozen (commit 99c4912, with one later change listed in
+The RTL is frozen (commit 99c4912, with the later changes listed in
 specification section 9.2) and the outline is fixed. The flow takes it
 through scan stitching, a clock tree built by the flow's own clustering
 below a trunk from the `clk` pin at the notch's inner corner, a `shift`
@@ -62,6 +62,23 @@ pending rows are removed. It ended SIGNOFF FAIL on three open nets
 and the record (182 excepted endpoints against 136); these stand in
 `signoff/pending`. The release figures above remain run 15's.
 
+Commit 7b0b8e9 mends four faults at the ports (specification section 9.2):
+an ABORT in a command's last cycle left RESULT set beside ABORTED, a soft
+burst held in its port was overwritten by the next command's trellis, a
+lowered FN_TIMEOUT or FB_TRIES was met only when its count wrapped, and an
+SB window more than 32,767 samples ahead froze the ring at the FB decision.
+The bench has a test for each that fails on the RTL before the mend. The
+layout figures in the table below are of runs 15 and 16, on the RTL before
+these mends, and no layout of the mended RTL has been signed off yet. Run
+17 (`make signoff THREADS=12` on a clean checkout of 7b0b8e9, clock tree
+stage from e174e93; record in `runs/17_port_mends.rst`) passed the clock
+tree stage and the global route (setup -0.074 ns at ss, no overflow) and
+was in detailed routing when this status was written; it has no routed
+figures or verdict. The bench, coverage and mutant rows below come from
+`signoff run --only lock,design,bench,coverage,mutants` on commit 84487ce,
+the mended RTL with its tests; the other rows, gate-level bench,
+equivalence and every layout figure among them, are of the earlier RTL.
+
 The table below gives each target against its measured figure and the run
 that measured it.
 
@@ -71,12 +88,12 @@ that measured it.
 | Hold, func, every corner | >= 0 with 50 ps uncertainty | +0.013 ns (ff), +0.105 ns (tt), +0.287 ns (ss); the project's derated report +0.036 ns at ff | signoff slack and timing report, runs/15, ce76217 |
 | Setup, hold and removal, shift | >= 0 | setup +19.989 ns (ss); hold +0.012 ns (ff); removal +0.016 ns (ff) | signoff slack, runs/15, ce76217 |
 | Setup, hold and removal, capture | >= 0 | the figures of `shift`, group for group | signoff slack, runs/15, ce76217 |
-| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/15, ce76217 |
-| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/15, ce76217 |
-| Bench | every run passes, 40 s aim | 16 of 16 items | signoff bench, runs/15, ce76217 |
-| Gate-level bench | every run on both netlists | pass | signoff gatesim, runs/15, ce76217 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | signoff coverage, runs/15, ce76217 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/15, ce76217 |
+| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, 84487ce (also runs/15, ce76217) |
+| Handoff latency | 16 cycles | 16 cycles | signoff bench, 84487ce (also runs/15, ce76217) |
+| Bench | every run passes, 40 s aim | 17 of 17 items (12 runs), 35.5 s of simulation on a loaded machine | signoff bench, coverage and mutants, 84487ce |
+| Gate-level bench | every run on both netlists | pass with the bench and RTL of ce76217; not run on the mended RTL | signoff gatesim, runs/15, ce76217 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | signoff coverage, 84487ce |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, 84487ce |
 | Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/15, ce76217 |
 | Cells | 38,000 planned, 76,000 ceiling | 73,359, buffers and ties aside, at LAGS = 29 | signoff size, runs/15, ce76217 |
 | Start utilization of the L | 46% | 45.99% | floorplan, 9998748 |
