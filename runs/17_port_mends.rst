@@ -35,6 +35,7 @@ Stage                WNS ns     TNS ns    Hold ns    Overflow
 ===================  =========  ========  =========  ========
 clock tree           +0.091     0.000     +0.049     -
 global route         -0.074     -0.220    +0.101     0
+detailed route       +0.175     0.000     +0.042     -
 ===================  =========  ========  =========  ========
 
 Clock tree stage: latest register 3.178 ns on the stage's estimate; trunk
@@ -44,11 +45,24 @@ cells, shift hold +0.100 ns at ff. Global route: no overflow on either full
 route; the worst setup path is the recovery of
 ``u_trellis.surv_rd_addr[1]_reg`` from ``u_core_rst.sync_reg`` at ss.
 
+Detailed route (``reports/8_route_steps.txt``)::
+
+    detailed route                                     1705 s
+    antenna check after the detailed route: 102 nets      5 s
+    antenna repair: 215 diodes                           14 s
+    detailed route around the diodes: 2 antenna nets    653 s
+    detailed route: 0 violations                          0 s
+
+The repair stage's extraction of that route read func hold +0.042 ns and
+16 slew pins, and its round lifted 164 tree branches and changed 506 nets
+(212 new cells), which it was routing when this record was committed.
+
 Not judged
 ----------
 
-The run was still in detailed routing when the work of this record was
-committed, so it has no routed figures and no sign-off verdict. The
+The run was in its repair stage's route when the work of this record was
+committed, and it ends with that work, so it has no database after the
+repair stage and no sign-off verdict. The
 layout figures of the README remain those of runs 15 and 16, on the RTL
 before the mends. The next run is ``make signoff`` on a clean checkout of
 this record's commit, whose later changes are documents, the testbench, the

@@ -62,6 +62,7 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 15   global route (4)     0bccf95     -0.012   -0.021    +0.100     0         -     -            ``15_release_1_0.rst``
 17   clock tree           e174e93     +0.091   0.000     +0.049     -         -     -            ``17_port_mends.rst``
 17   global route         e174e93     -0.074   -0.220    +0.101     0         -     -            ``17_port_mends.rst``
+17   detailed route       e174e93     +0.175   0.000     +0.042     -         0     -            ``17_port_mends.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -118,9 +119,10 @@ antenna passing. Its record is ``16_eco_stage.rst``; it has no row in the
 table above, since its project reports did not run.
 
 Run 17 is ``make signoff`` on a clean checkout of 7b0b8e9, the RTL after
-its mends at the ports, which took e174e93 for its clock tree stage. It had
-reached detailed routing when its record was committed; its record is
-``17_port_mends.rst``.
+its mends at the ports, which took e174e93 for its clock tree stage. Its
+detailed route row is the stage's own report; the run was in its repair
+stage when its record was committed, and it has no sign-off row. Its
+record is ``17_port_mends.rst``.
 
 (4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
 floorplan inputs, from the floorplan to the global route with 3 threads,

@@ -72,9 +72,10 @@ layout figures in the table below are of runs 15 and 16, on the RTL before
 these mends, and no layout of the mended RTL has been signed off yet. Run
 17 (`make signoff THREADS=12` on a clean checkout of 7b0b8e9, clock tree
 stage from e174e93; record in `runs/17_port_mends.rst`) passed the clock
-tree stage and the global route (setup -0.074 ns at ss, no overflow) and
-was in detailed routing when this status was written; it has no routed
-figures or verdict. The bench, coverage and mutant rows below come from
+tree stage, the global route (setup -0.074 ns at ss, no overflow) and the
+detailed route (0 violations, setup +0.175 ns, hold +0.042 ns on the
+stage's report) and was in its repair stage when this status was written;
+it has no final database or verdict. The bench, coverage and mutant rows below come from
 `signoff run --only lock,design,bench,coverage,mutants` on commit 84487ce,
 the mended RTL with its tests; the other rows, gate-level bench,
 equivalence and every layout figure among them, are of the earlier RTL.
@@ -162,7 +163,9 @@ ends with a line `N passed, N failed`. On a clean clone at 8 threads it took
 3-thread repair trial and a sign-off run), against the 20-minute aim; the
 bench, coverage and mutants, at six jobs beside the flow, are the longest
 part (811 s). At commit 40d3ae5, on the machine of the runs before run 15,
-it took 24.7 minutes.
+it took 24.7 minutes. At commit 0de03e4, with the twelve bench runs, it took about 16
+minutes on a clean clone with an empty HOME, beside run 17's detailed
+route at 12 threads.
 
 `make place image` builds the placed database and its picture under
 `build/serang_acq/`, and `make global_route`, `detail_route`, `final`, `gds`
