@@ -164,12 +164,11 @@ proc eco_met5_boxes {guide_file} {
 # beyond it takes the pin without an access point and the route stops with
 # DRT-1231 (run 11: u_seq.g_tap[0]...bits[18]_reg/RESET_B of net16810 at
 # x = 1,545.6 um, gcell line 224, an edge of the default first iteration).
-# Such ends are counted here by gcell line, and each step takes a worker
-# grid whose edges miss all of them.
-proc split_pin_lines {} {
+# Such ends are listed here with their gcell line and net.
+proc split_pin_ends {} {
   global block
   set step [lindex [[$block getGCellGrid] getGridX] 1]
-  set lines [dict create]
+  set found {}
   set path_iterator [odb::new_dbWirePathItr]
   set path          [odb::new_dbWirePath]
   set path_shape    [odb::new_dbWirePathShape]
@@ -212,7 +211,7 @@ proc split_pin_lines {} {
           set below [llength [lmap point $points {expr {$point <= $coordinate ? 1 : [continue]}}]]
           set above [llength [lmap point $points {expr {$point >= $coordinate ? 1 : [continue]}}]]
           if {!$below || !$above} {
-            dict incr lines [expr {$coordinate / $step}]
+            lappend found [list [expr {$coordinate / $step}] $net]
           }
         }
       }
@@ -221,49 +220,85 @@ proc split_pin_lines {} {
   odb::delete_dbWirePathShape $path_shape
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $path_iterator
-  return $lines
+  return $found
 }
 
-proc lines_hit {split_lines size residue} {
-  set hits 0
-  dict for {line count} $split_lines {
-    if {$line % $size == $residue} {
-      incr hits $count
+# Nets of the split ends on the edges of a grid, size and residue of its
+# offset
+proc ends_hit {ends size residue} {
+  set nets {}
+  foreach end $ends {
+    lassign $end line net
+    if {$line % $size == $residue && $net ni $nets} {
+      lappend nets $net
     }
   }
-  return $hits
+  return $nets
 }
 
-# The first step starts its workers at gcell 0. A backward offset there
+proc trunk_net {net} {
+  return [expr {[$net getNonDefaultRule] ne "NULL"
+                || ([info exists ::trunk_rules] && [dict exists $::trunk_rules [$net getName]])}]
+}
+
+# Every step runs on a worker grid of 7 gcells, the router's default, and
+# the nets whose split ends lie on the edges of the grids taken lose their
+# wires, so that the first step routes them again with the changed nets.
+# The first step starts its workers at gcell 0: a backward offset there
 # stopped the router on an assertion in initDR_mergeBoundaryPin, and a
 # forward one left the changed nets at the die's south edge unrouted, with
-# DRT-0206 (trials on run 11's routed database). It takes the smallest
-# worker size from 7 up whose edges miss every split end. Later steps keep
-# the default size of 7 and the backward offsets that miss them. Returns
-# the first grid and the list of later grids.
+# DRT-0206 (trials on run 11's routed database). Later steps alternate the
+# two backward offsets whose edges hold the fewest such nets. A trunk net
+# keeps its wires, so a grid with a trunk's split end on its edges is not
+# taken, and where every first grid of 7 gcells has one, the first step
+# takes the smallest larger size that has none.
+#
+# A grid chosen to miss every split end is large, since a routed database
+# holds such ends on 29 to 45 gcell lines: on its 26 gcells, run 18's
+# repair round of 506 nets took 34 minutes for its first step and about as
+# long for its second, with about two of its 12 threads busy.
+# Returns the first grid and the list of later grids.
 proc eco_worker_grids {} {
-  set split_lines [split_pin_lines]
-  note "split pin ends: [tcl::mathop::+ 0 {*}[dict values $split_lines]] on [dict size $split_lines] gcell lines"
+  global block
+  set ends [split_pin_ends]
+  set lines [lsort -unique -integer [lmap end $ends {lindex $end 0}]]
+  set protected [lmap end $ends {expr {[trunk_net [lindex $end 1]] ? $end : [continue]}}]
+  note "split pin ends: [llength $ends] on [llength $lines] gcell lines, [llength $protected] of them on trunk nets"
+
   set first_grid {}
   for {set size 7} {$size <= 40} {incr size} {
-    if {[lines_hit $split_lines $size 0] == 0} {
+    if {![llength [ends_hit $protected $size 0]]} {
       set first_grid [list $size 0]
       break
     }
   }
   if {![llength $first_grid]} {
-    error "no worker size up to 40 gcells has its edges clear of split pin ends"
+    error "no worker size up to 40 gcells has its edges clear of trunk nets' split pin ends"
   }
-  set later_grids {}
+  set offsets {}
   for {set residue 1} {$residue < 7} {incr residue} {
-    if {[lines_hit $split_lines 7 $residue] == 0} {
-      lappend later_grids [list 7 [expr {$residue - 7}]]
-    }
+    if {[llength [ends_hit $protected 7 $residue]]} continue
+    lappend offsets [list [llength [ends_hit $ends 7 $residue]] $residue]
   }
+  set later_grids [lmap entry [lrange [lsort -integer -index 0 [lsort -integer -index 1 $offsets]] 0 1] {
+    list 7 [expr {[lindex $entry 1] - 7}]
+  }]
   if {![llength $later_grids]} {
     set later_grids [list $first_grid]
   }
-  note "worker grids clear of split pins: first $first_grid, then $later_grids"
+
+  set cleared {}
+  foreach grid [list $first_grid {*}$later_grids] {
+    lassign $grid size offset
+    foreach net [ends_hit $ends $size [expr {$offset % $size}]] {
+      if {[trunk_net $net] || $net in $cleared} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared $net
+    }
+  }
+  note "worker grids: first $first_grid, then $later_grids; nets of split pin ends on their edges routed again: [llength $cleared] ([join [lmap net $cleared {$net getName}] {, }])"
   return [list $first_grid $later_grids]
 }
 
