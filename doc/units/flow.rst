@@ -279,7 +279,7 @@ scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` the
 global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
 detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written, a stop on a met5 guide off the trunks, detailed routing (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.*.spef``    OpenRCX extraction of the route at ss and ff with the kit's rules of each corner, a session each
-route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to three antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids clear of split pin ends, the last database whose route added no violation kept
+route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to three antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids of 7 gcells, with the nets of split pin ends on the grids' edges routed again, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
 ECO            ``flow/eco.tcl``            ``8_eco.odb``           on the route hold stage's extraction (kit rule sets, ss and ff): drivers over 0.81 ns of slew or their capacitance limit resized in place, nets still over a limit buffered at their driver, the changed nets routed step by step, up to three antenna rounds; the input passed on where nothing changes, the route does not end clean or timing gets worse below zero
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction at ss and ff with the kit's rules of each corner
@@ -374,9 +374,14 @@ split on a worker's edge over a pin whose access points lie beyond that
 edge (run 11: 71 such ends); a worker whose edge falls on the same gcell
 line in a later session takes the pin without an access point. The
 stage's rounds therefore route their nets step by step in the same
-session (``flow/eco_route.tcl``), on worker grids whose edges miss every
-such end: incremental steps first, which move only the nets without
-wires, then search and repair steps where violations remain. A step that
+session (``flow/eco_route.tcl``), on worker grids of 7 gcells, the
+router's default. The nets whose split ends lie on the edges of the grids
+taken lose their wires and are routed with the round's nets; a trunk net
+keeps its wires, and a grid with a trunk's split end on its edges is not
+taken. Incremental steps come first, which move only the nets without
+wires, then search and repair steps where violations remain. Grids
+chosen to miss every split end were of 13 to 34 gcells, on which few
+workers ran at once (run 18's first step of 506 nets took 34 minutes). A step that
 stops the router counts as a route that did not end clean. On run 11's
 routed database this took 29 nets to 0 violations in 14 steps (run
 12's ECO trial record).
