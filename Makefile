@@ -264,8 +264,8 @@ $(BUILD_DIR)/8_detail_route.odb: $(STAMPS)/route_repair.sum
 detail_route: $(BUILD_DIR)/8_detail_route.odb
 
 $(STAMPS)/route_hold.sum: $(BUILD_DIR)/8_detail_route.odb FORCE
-	@$(STAMP) $@ flow/route_hold.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl flow/extract.tcl \
-	  $(FLOW_COMMON) $(CONSTRAINTS) $(CAPTURE_SDC) $< $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/8_detail_route.$(corner).spef) $(BUILD_DIR)/8_detail_route.guide
+	@$(STAMP) $@ flow/route_hold.tcl flow/guides.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl flow/extract.tcl \
+	  $(FLOW_COMMON) $(CONSTRAINTS) $(CAPTURE_SDC) $< $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/8_detail_route.$(corner).spef)
 
 $(BUILD_DIR)/8_hold.odb: $(STAMPS)/route_hold.sum
 	$(RUN) $(OPENROAD) flow/route_hold.tcl
@@ -276,7 +276,7 @@ route_hold: $(BUILD_DIR)/8_hold.odb
 # extraction of the route hold stage's database and routes their nets
 # again (flow/eco.tcl); it writes its input unchanged when there is none.
 $(STAMPS)/eco.sum: $(BUILD_DIR)/8_hold.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
+	@$(STAMP) $@ flow/eco.tcl flow/guides.tcl flow/eco_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl \
 	  $(EXTRACT_SCRIPTS) $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_hold_capture.guide
 
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco.sum

@@ -34,6 +34,7 @@ set block [ord::get_db_block]
 source flow/met5_keepout.tcl
 source flow/eco_route.tcl
 source flow/trunk_rules.tcl
+source flow/guides.tcl
 set guide_file [file join $build_dir 8_hold_capture.guide]
 eco_read_guides $guide_file [file join $build_dir 8_eco_input.guide]
 set met5_boxes [eco_met5_boxes $guide_file]
@@ -511,6 +512,9 @@ note "nets to route again: [dict size $eco_nets] with $eco_pins pins"
 # database to the next stage.
 proc eco_route_clean {file label} {
   global met5_boxes trunk_layers
+  if {[catch {require_guides $label} message]} {
+    keep_input $message
+  }
   if {[catch {eco_route $file $met5_boxes $trunk_layers $label} count]} {
     keep_input "$label stopped: $count"
   }

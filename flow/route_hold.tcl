@@ -30,16 +30,19 @@ proc worst_hold {} {
 
 if {$step in {shift capture}} {
   set input [dict get {shift 8_detail_route capture 8_hold_shift} $step]
-  set guides [dict get {shift 8_detail_route.guide capture 8_hold_shift.guide} $step]
   read_stage_db $input
   set_dont_use $dont_use_cells
   set block [ord::get_db_block]
 
+  # The shift step keeps the repair stage's guides as its database holds
+  # them. The detailed route's guide file has no entry for a net that the
+  # repair stage made: read over them in run 18, it left the repair's wire
+  # buffer nets without a guide, and the ECO stage's route of the three of
+  # them whose drivers it resized then routed nothing there, with no router
+  # violation (open nets net21343 to net21345 at sign-off).
   source flow/eco_route.tcl
-  if {$step eq "shift"} {
-    eco_read_guides [file join $build_dir $guides] [file join $build_dir 8_hold_input.guide]
-  } else {
-    read_guides [file join $build_dir $guides]
+  if {$step eq "capture"} {
+    read_guides [file join $build_dir 8_hold_shift.guide]
   }
 
   set ::clock_tree_built 1
@@ -111,6 +114,8 @@ if {$step eq "route"} {
     }
     source flow/met5_keepout.tcl
     source flow/eco_route.tcl
+    source flow/guides.tcl
+    require_guides "hold route"
     set met5_boxes [eco_met5_boxes [file join $build_dir 8_hold_capture.guide]]
     set count [eco_route [file join $report_dir 8_hold_drc.rpt] $met5_boxes $trunk_layers "hold route"]
     if {$count != 0} {
