@@ -468,10 +468,10 @@ TRUNK_STAGE   ?= 7_global_route
 SIGNOFF_VARS  := CTS_INPUT=5_1_scan CLOCK_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE)
 SIGNOFF_STEPS := signoff-build test-views signoff-run timing-report crossing-report clock-report trunk-report check-floorplan-scan check-derates \
                  check-scan xcheck test-timing test-crossing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-scan \
-                 test-shift-hold
+                 test-shift-hold test-guides
 
 .PHONY: signoff signoff-build signoff-run timing-report crossing-report test-crossing clock-report trunk-report check-floorplan-scan xcheck \
-        test-timing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan
+        test-timing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-guides
 
 signoff:
 	@failed=""; \
@@ -569,6 +569,11 @@ test-trunk-spef: $(BUILD_DIR)/$(TRUNK_STAGE).odb
 	  flow/run.sh $(LOGS)/$@-case.log $(OPENROAD) tests/cases/trunk/renamed_trunk.tcl
 	BUILD_DIR=$(CASES_DIR)/renamed_trunk CHECK_STAGE=$(TRUNK_STAGE) PARASITICS=spef SPEF_DIR=$(abspath $(SPEF_DIR)) \
 	  flow/expect_fail.sh "has no parasitics in the SPEF" $(LOGS)/$@.log $(OPENROAD) scripts/trunk_report.tcl
+
+# The guide check of the route hold and ECO stages (flow/guides.tcl) must
+# stop on a net that lost its wires and guides
+test-guides: $(BUILD_DIR)/8_detail_route.odb
+	CASE_SOURCE=$< flow/expect_fail.sh "nets to route have no guide" $(LOGS)/$@.log $(OPENROAD) tests/cases/guides/unguided_net.tcl
 
 # The scan check must fail on a chain that ends on a synchronizer first stage
 test-floorplan-scan: $(BUILD_DIR)/5_1_scan.odb

@@ -319,6 +319,11 @@ multiplexer is hold delay on every path from the core registers into its
 domain. A check fails the stage where hold at ff is no longer met, and logs
 setup at ss, which global route repairs again. Every later stage times
 ``func`` alone, and ``shift`` and ``capture`` are judged at sign-off.
+The stage starts from the guides that the repair stage's database holds,
+which cover the nets that the repair stage made. The route hold and ECO
+stages stop a route where a net to route has neither wires nor a guide
+(``flow/guides.tcl``), since the router leaves such a net open and counts
+no violation for it.
 
 The ECO stage (``flow/eco.tcl``) ends the flow's repairs on the route hold
 stage's database. In run 15 the repair round's route had lengthened three
@@ -533,6 +538,7 @@ Target               Action
 ``global_route``     every stage through global route
 ``detail_route``     detailed routing, the repair round where needed and the antenna rounds
 ``route_hold``       ``shift`` and ``capture`` hold and removal repair on the routed wires and the route of its cells
+``test-guides``      the guide check of the route hold and ECO stages on a copy with one net's wires and guides taken off must fail
 ``final``            fill, netlists and extraction
 ``gds``, ``views``   the GDS, and every view of section 3.3, each read back
 ``test-views``       each view's read-back on a view cut short, and the abstract's on one that blocks the notch
