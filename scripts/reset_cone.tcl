@@ -40,7 +40,7 @@ foreach port {rst_n axi_aresetn sample_rst_n} {
       set master [$inst getMaster]
       if {[$master getType] eq "CORE_ANTENNACELL"} {
         incr diodes
-      } elseif {[$master isBlock] || [regexp {__(s?e?df|s?dl)} [$master getName]]} {
+      } elseif {[$master isBlock] || [regexp {__(s?e?df|s?dl[^y])} [$master getName]]} {
         incr registers
       } else {
         foreach output [$inst getITerms] {
