@@ -60,3 +60,19 @@ foreach port {rst_n axi_aresetn sample_rst_n} {
   }
   puts [format "%-14s %8d %10d %7d %6d" $port [expr {$registers + $diodes + $held}] $registers $diodes $held]
 }
+
+# The timer's view of the same bound: the pins at which the paths from each
+# port end in func. The walk above goes on through a gate whose input the
+# case analysis disables without holding its output (on run 18's final
+# database _061919_, beyond which axi_aresetn has 199 leaves against 7
+# ends), so the record's count of excepted endpoints follows these ends:
+# 2 x (53 + 42) = 190 on run 18's, with 42 diode inputs among them.
+puts ""
+puts [format "%-14s %8s %7s  %s" port ends diodes "other ends"]
+foreach port {rst_n axi_aresetn sample_rst_n} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set names [lsort -unique [lmap path $paths {get_full_name [$path pin]}]]
+  set diode_ends [llength [lsearch -all $names ANTENNA*]]
+  puts [format "%-14s %8d %7d  %s" $port [llength $names] $diode_ends [join [lsearch -all -inline -not $names ANTENNA*] " "]]
+}
