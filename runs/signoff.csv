@@ -4,7 +4,7 @@ serang_acq,bench_search_cycles,13845
 serang_acq,cell_area_um2,647356
 serang_acq,core_area_um2,7.3534e+06
 serang_acq,die_area_um2,7.47093e+06
-serang_acq,excepted_endpoints,136
+serang_acq,excepted_endpoints,190
 serang_acq,exceptions,13
 serang_acq,hold_slack_ns,-0.050186
 serang_acq,max_delays_ns,12.82
