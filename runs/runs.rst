@@ -63,6 +63,8 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 17   clock tree           e174e93     +0.091   0.000     +0.049     -         -     -            ``17_port_mends.rst``
 17   global route         e174e93     -0.074   -0.220    +0.101     0         -     -            ``17_port_mends.rst``
 17   detailed route       e174e93     +0.175   0.000     +0.042     -         0     -            ``17_port_mends.rst``
+18   repair stage         1820466     +0.064   0.000     +0.042     -         0     -            ``18_mended_rtl_signoff.rst``
+18   sign-off             fc55da3     +0.089   0.000     +0.045     -         0     647,601      ``18_mended_rtl_signoff.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -123,6 +125,11 @@ its mends at the ports, which took e174e93 for its clock tree stage. Its
 detailed route row is the stage's own report; the run was in its repair
 stage when its record was committed, and it has no sign-off row. Its
 record is ``17_port_mends.rst``.
+
+Run 18 is ``make signoff`` on a clean checkout of 7cab751, whose stages up
+to the detailed route equal run 17's; the repair stage ran from 1820466
+and the stages after it from fc55da3, which the checkout took as they
+landed. Its record is ``18_mended_rtl_signoff.rst``.
 
 (4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
 floorplan inputs, from the floorplan to the global route with 3 threads,
