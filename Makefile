@@ -230,7 +230,7 @@ reset-cone: $(BUILD_DIR)/9_final.odb
 .PHONY: detail_route route_hold eco final gds views netlist spef sdc lef lib test-views
 
 $(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $@ flow/detail_route.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
+	@$(STAMP) $@ flow/detail_route.tcl flow/trunk_guides.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
 
 $(BUILD_DIR)/8_0_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl
