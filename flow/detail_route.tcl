@@ -1,24 +1,18 @@
 # ============================================================================
-# detail_route.tcl : detailed routing from the global routes
+# detail_route.tcl : detailed routing from the global routes and the trunks
 # ============================================================================
 
 source flow/common.tcl
 
-read_stage_db 7_global_route
+read_stage_db 7_1_trunk
 
-# met5 carries the power straps and the trunks alone. The trunks' met5
-# guides are kept, moved where the trunk rule cannot fit between the
-# straps (flow/trunk_guides.tcl), so that met5 is obstructed everywhere
-# else.
+# met5 carries the power straps and the trunks alone. The trunks, routed
+# by the trunk route stage (flow/trunk_route.tcl) on the guides that it
+# fitted and wrote, keep their wires; met5 is obstructed everywhere else.
 source flow/trunk_guides.tcl
-set trunk_names {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_names [$net getName]
-  }
-}
-set trunk_boxes [trunk_guides_copy [file join $build_dir 7_global_route.guide] \
-  [file join $build_dir 8_detail_route.guide] $trunk_names]
+set trunk_names [trunk_net_names]
+set trunk_boxes [trunk_guide_boxes [file join $build_dir 8_detail_route.guide] $trunk_names]
+read_guides [file join $build_dir 8_detail_route.guide]
 set_dont_use $dont_use_cells
 
 set trunk_layers met4-met5
@@ -52,32 +46,6 @@ set route_args [list \
 
 source flow/met5_keepout.tcl
 
-# The trunks are routed first and alone, every other net special for the
-# route, so that no signal net takes the room between the straps that the
-# trunk rule needs (run 18: clk_root_hub and clk_root_nw_arm, whose routes
-# alone lay on met4 and met5, ran 31.6 and 63.8 um of met3 in the full
-# route). The full route then keeps their wires and routes the rest.
-set block [ord::get_db_block]
-set trunk_others {}
-foreach net [$block getNets] {
-  if {[lsearch -exact $trunk_names [$net getName]] < 0 && ![$net isSpecial]} {
-    $net setSpecial
-    lappend trunk_others $net
-  }
-}
-# Guides are read with the other nets special, since the detailed router
-# stops with DRT-0218 on a special net that has guides.
-read_guides [file join $build_dir 8_detail_route.guide]
-set keepout [met5_keepout_create $trunk_boxes]
-detailed_route -output_drc [file join $report_dir 8_route_trunk_drc.rpt] {*}$route_args
-met5_keepout_remove $keepout
-foreach net $trunk_others {
-  $net clearSpecial
-}
-note "detailed route of the [llength $trunk_names] trunk nets alone"
-report_trunk_layers $trunk_names
-
-read_guides [file join $build_dir 8_detail_route.guide]
 set keepout [met5_keepout_create $trunk_boxes]
 detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] {*}$route_args
 met5_keepout_remove $keepout

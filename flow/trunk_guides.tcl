@@ -16,6 +16,38 @@
 # holds one, and a met4 box over both rows joins the run's pins and
 # vertical runs to it.
 
+# Nets with the trunk rule
+proc trunk_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# met5 guide boxes of the trunks in a guide file, each widened by half the
+# trunk wire's width, since the wire may stand that far past its row; the
+# met5 keep-out leaves corridors beside them
+proc trunk_guide_boxes {guide_file trunk_names} {
+  set half  [[[ord::get_db_tech] findLayer met5] getWidth]
+  set input [open $guide_file]
+  set boxes {}
+  set is_trunk 0
+  while {[gets $input line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[llength $fields] == 1 && $line ni {( )}} {
+      set is_trunk [expr {[lsearch -exact $trunk_names [lindex $fields 0]] >= 0}]
+    } elseif {$is_trunk && [llength $fields] == 5 && [lindex $fields 4] eq "met5"} {
+      lassign $fields x0 y0 x1 y1
+      lappend boxes [list $x0 [expr {$y0 - $half}] $x1 [expr {$y1 + $half}]]
+    }
+  }
+  close $input
+  return $boxes
+}
+
 # met5 strap intervals {y0 y1 x0 x1} of the supply nets, in database units
 proc trunk_strap_rows {} {
   set block [ord::get_db_block]
@@ -99,19 +131,15 @@ proc trunk_guides_fit {boxes straps width spacing} {
   return [list $result $moved]
 }
 
-# Copies a guide file, fitting the guides of the named trunk nets. Returns
-# the trunks' met5 boxes, each widened to hold its trunk wire, for the met5
-# keep-out.
+# Copies a guide file, fitting the guides of the named trunk nets
 proc trunk_guides_copy {input_file output_file trunk_names} {
   set tech    [ord::get_db_tech]
   set met5    [$tech findLayer met5]
   set width   [expr {2 * [$met5 getWidth]}]
   set spacing [expr {2 * [$met5 getSpacing]}]
-  set half    [expr {$width / 2}]
   set straps  [trunk_strap_rows]
   set input  [open $input_file]
   set output [open $output_file w]
-  set trunk_boxes {}
   set net_name ""
   set is_trunk 0
   set boxes {}
@@ -136,11 +164,6 @@ proc trunk_guides_copy {input_file output_file trunk_names} {
       lassign [trunk_guides_fit $boxes $straps $width $spacing] fitted moved
       foreach box $fitted {
         puts $output [join $box " "]
-        if {[lindex $box 4] eq "met5"} {
-          lassign $box x0 y0 x1 y1
-          # The wire may stand half its width past the row
-          lappend trunk_boxes [list $x0 [expr {$y0 - $half}] $x1 [expr {$y1 + $half}]]
-        }
       }
       foreach move $moved {
         lassign $move x0 y0 x1 y1 row_y0 row_y1 track
@@ -157,7 +180,6 @@ proc trunk_guides_copy {input_file output_file trunk_names} {
   close $input
   close $output
   puts "trunk guides: $moves met5 boxes moved to rows with a usable track"
-  return $trunk_boxes
 }
 
 # Wire segments of the trunk nets off met4 and met5 that are longer than
