@@ -477,10 +477,10 @@ TRUNK_STAGE   ?= 7_global_route
 SIGNOFF_VARS  := CTS_INPUT=5_1_scan CLOCK_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE)
 SIGNOFF_STEPS := signoff-build test-views signoff-run timing-report crossing-report clock-report trunk-report check-floorplan-scan check-derates \
                  check-scan xcheck test-timing test-crossing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-scan \
-                 test-shift-hold test-guides
+                 test-shift-hold test-guides test-trunk-fit
 
 .PHONY: signoff signoff-build signoff-run timing-report crossing-report test-crossing clock-report trunk-report check-floorplan-scan xcheck \
-        test-timing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-guides
+        test-timing test-clocks test-clocks-capture test-trunk test-trunk-spef test-floorplan-scan test-guides test-trunk-fit
 
 signoff:
 	@failed=""; \
@@ -583,6 +583,11 @@ test-trunk-spef: $(BUILD_DIR)/$(TRUNK_STAGE).odb
 # stop on a net that lost its wires and guides
 test-guides: $(BUILD_DIR)/8_detail_route.odb
 	CASE_SOURCE=$< flow/expect_fail.sh "nets to route have no guide" $(LOGS)/$@.log $(OPENROAD) tests/cases/guides/unguided_net.tcl
+
+# The trunk guide fit must move a met5 box off a strap row and stop where
+# no usable track is left
+test-trunk-fit: $(BUILD_DIR)/7_global_route.odb
+	CASE_SOURCE=$< flow/expect_fail.sh "has no usable track" $(LOGS)/$@.log $(OPENROAD) tests/cases/trunk/no_track.tcl
 
 # The scan check must fail on a chain that ends on a synchronizer first stage
 test-floorplan-scan: $(BUILD_DIR)/5_1_scan.odb

@@ -555,6 +555,7 @@ Target               Action
 ``detail_route``     detailed routing, the repair round where needed and the antenna rounds
 ``route_hold``       ``shift`` and ``capture`` hold and removal repair on the routed wires and the route of its cells
 ``test-guides``      the guide check of the route hold and ECO stages on a copy with one net's wires and guides taken off must fail
+``test-trunk-fit``   the trunk guide fit must move a met5 box off a row with no usable track and stop with every row covered by a strap
 ``final``            fill, netlists and extraction
 ``gds``, ``views``   the GDS, and every view of section 3.3, each read back
 ``test-views``       each view's read-back on a view cut short, and the abstract's on one that blocks the notch
