@@ -229,17 +229,8 @@ reset-cone: $(BUILD_DIR)/9_final.odb
 
 .PHONY: detail_route route_hold eco final gds views netlist spef sdc lef lib test-views
 
-# The trunks are routed alone on guides fitted between the met5 straps
-# (flow/trunk_route.tcl), which also writes the guide file of the detailed
-# route.
-$(STAMPS)/trunk_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
-	@$(STAMP) $@ flow/trunk_route.tcl flow/trunk_guides.tcl flow/met5_keepout.tcl flow/step_notes.tcl $(FLOW_COMMON) $< $(BUILD_DIR)/7_global_route.guide
-
-$(BUILD_DIR)/7_1_trunk.odb: $(STAMPS)/trunk_route.sum
-	$(RUN) $(OPENROAD) flow/trunk_route.tcl
-
-$(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_1_trunk.odb FORCE
-	@$(STAMP) $@ flow/detail_route.tcl flow/trunk_guides.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/8_detail_route.guide
+$(STAMPS)/detail_route.sum: $(BUILD_DIR)/7_global_route.odb FORCE
+	@$(STAMP) $@ flow/detail_route.tcl flow/trunk_guides.tcl flow/met5_keepout.tcl flow/step_notes.tcl flow/trunk_rules.tcl $(FLOW_COMMON) $(CONSTRAINTS) $< $(BUILD_DIR)/7_global_route.guide
 
 $(BUILD_DIR)/8_0_route.odb: $(STAMPS)/detail_route.sum
 	$(RUN) $(OPENROAD) flow/detail_route.tcl

@@ -1,16 +1,20 @@
 # ============================================================================
-# detail_route.tcl : detailed routing from the global routes and the trunks
+# detail_route.tcl : detailed routing from the global routes
 # ============================================================================
 
 source flow/common.tcl
 
-read_stage_db 7_1_trunk
+read_stage_db 7_global_route
 
-# met5 carries the power straps and the trunks alone. The trunks, routed
-# by the trunk route stage (flow/trunk_route.tcl) on the guides that it
-# fitted and wrote, keep their wires; met5 is obstructed everywhere else.
+# met5 carries the power straps and the trunks alone. The trunks' met5
+# guides are kept, moved off gcell rows where the trunk rule cannot fit
+# between the met5 straps (flow/trunk_guides.tcl), and met5 is obstructed
+# everywhere else. The copy stops on a met5 guide of a net other than a
+# trunk.
 source flow/trunk_guides.tcl
 set trunk_names [trunk_net_names]
+trunk_guides_copy [file join $build_dir 7_global_route.guide] \
+  [file join $build_dir 8_detail_route.guide] $trunk_names
 set trunk_boxes [trunk_guide_boxes [file join $build_dir 8_detail_route.guide] $trunk_names]
 read_guides [file join $build_dir 8_detail_route.guide]
 set_dont_use $dont_use_cells
@@ -82,6 +86,7 @@ if {$antenna_nets > 0} {
   detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] {*}$route_args
   met5_keepout_remove $keepout
   note "detailed route around the diodes: [check_antennas -report_file [file join $report_dir 8_antennas_routed.txt]] antenna nets"
+  report_trunk_layers $trunk_names
 }
 
 write_stage_db 8_0_route
