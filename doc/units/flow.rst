@@ -277,8 +277,7 @@ scan           ``flow/scan.tcl``           ``5_1_scan.odb``        eight chains 
 clock tree     ``flow/cts.tcl``            ``6_cts.odb``           trunk from the notch pin to the fixed root, clustered tree (clock tree document), region, ``axi_clk`` and group balance, trunk diodes, setup and hold repair
 scan hold      ``flow/shift_hold.tcl``     ``6_1_shift.odb``       ``shift`` then ``capture`` constraints, each in a session of its own, hold and removal repair with a 0.10 ns margin, then ``func`` and ``shift`` hold checked
 global route   ``flow/global_route.tcl``   ``7_global_route.odb``  trunks routed first and alone on met4 and met5 and set aside, then the tree below them alone on met3 and met4 and set aside with its wire loads, every other net on met1 to met4, repair on routed parasitics (slew and capacitance margin 20%, hold margin 0.10 ns), the design routed again, one incremental repair round, diodes on the routes with a 30% margin, a repair round after the diodes, one more diode pass, the tree routed again alone with a diode pass of its own, a stop on overflow of a full route or on a met5 guide off the trunks
-trunk route    ``flow/trunk_route.tcl``    ``7_1_trunk.odb``       guides read as written except the trunks' met5 guides on rows where the trunk rule cannot fit between the met5 straps, which move to the nearest row with a usable track, a stop on a met5 guide off the trunks, the guide file of the detailed route written, the trunks routed alone (24 iterations) with every other net special
-detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       the trunks' wires kept, every other net routed on the trunk route stage's guide file (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
+detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read as written except the trunks' met5 guides on rows where the trunk rule cannot fit between the met5 straps, which move to the nearest row with a usable track, a stop on a met5 guide off the trunks, detailed routing (24 iterations) with met5 obstructed except beside the trunks, one antenna repair (10% margin, trunks aside) and a route around the diodes in the same session
 route extract  ``flow/route_extract.tcl``  ``8_0_route.*.spef``    OpenRCX extraction of the route at ss and ff with the kit's rules of each corner, a session each
 route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to three antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids of 7 gcells, with the nets of split pin ends on the grids' edges routed again, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
@@ -508,7 +507,10 @@ first routed run still put 24 other nets there despite their guides. Each
 detailed route therefore runs with met5 obstructions everywhere except in
 corridors 4 um either side of the trunks' met5 guides, over the SRAMs too,
 and the obstructions are removed before the database is written. The route
-repair stage obstructs met5 in the same way.
+repair stage obstructs met5 in the same way. The global router's
+incremental maze stage stops with GRT-0183 on the trunk rule, so the trunks
+lose the rule while the global router works after detailed routing and get
+it back before each detailed route.
 
 The met5 supply straps are 1.6 um wide every 13.6 um, and the met5 tracks
 lie every 3.4 um. A trunk wire on met5 is 3.2 um wide and keeps 3.2 um
@@ -516,17 +518,12 @@ from a strap, so one track in each 12 um gap between straps can carry it.
 The global router counts met5 capacity by gcell row (6.9 um) and may put a
 trunk's met5 run on a row with no such track, such as a row that a strap
 crosses; the detailed router then runs the trunk on met3 in that row. The
-trunk route stage (``trunk_guides_copy`` in ``flow/trunk_guides.tcl``)
+detailed route stage (``trunk_guides_copy`` in ``flow/trunk_guides.tcl``)
 therefore moves each trunk met5 guide box whose rows hold no usable track
 to the nearest row that holds one, adds a met4 guide over both rows, and
-stops if no usable track lies within two rows. It then routes the trunks
-alone, every other net special for that route, and the detailed route
-stage keeps their wires, so that no signal net takes the gap that a trunk needs. The
-log lists each moved box and every trunk wire off met4 and met5 longer
-than 15 um after each route; the trunk report stays the check. The global router's incremental maze stage
-stops with GRT-0183 on the trunk rule, so the trunks lose the rule while the
-global router works after detailed routing and get it back before each
-detailed route.
+stops if no usable track lies within two rows. The log lists each moved
+box and every trunk wire off met4 and met5 longer than 15 um after each
+route; the trunk report stays the check.
 
 3.2 Make Targets
 ~~~~~~~~~~~~~~~~
