@@ -37,7 +37,15 @@ source flow/trunk_rules.tcl
 source flow/guides.tcl
 set guide_file [file join $build_dir 8_hold_capture.guide]
 eco_read_guides $guide_file [file join $build_dir 8_eco_input.guide]
-set met5_boxes [eco_met5_boxes $guide_file]
+# A signal net with a met5 wire is routed again below met5: its wire is
+# left out of the corridors, and the net joins the nets to route.
+set met5_strays [met5_stray_nets]
+set stray_boxes [concat {*}[lmap net $met5_strays {met5_wire_boxes $net}]]
+set met5_boxes [lmap box [eco_met5_boxes $guide_file] {
+  if {$box in $stray_boxes} continue
+  set box
+}]
+note "signal nets on met5: [llength $met5_strays] ([join [lmap net $met5_strays {$net getName}] {, }])"
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance on the extracted wires
@@ -484,6 +492,9 @@ dict for {name entry} $resized {
 }
 foreach name $buffer_changed {
   dict set eco_nets $name [$block findNet $name]
+}
+foreach net $met5_strays {
+  dict set eco_nets [$net getName] $net
 }
 dict for {name entry} $eco_cells {
   set inst [$block findInst $name]

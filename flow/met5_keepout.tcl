@@ -4,28 +4,41 @@
 
 # The detailed router needs met5 in its signal range for the trunks, and
 # then takes met5 for a few signal and tree nets despite their guides. While
-# it works, met5 is obstructed everywhere except in corridors along the
-# trunks, each box widened by keepout_margin.
+# it works, met5 is obstructed everywhere except beside the trunks: each
+# box, widened by keepout_margin, stays open. The obstructions follow the
+# boxes' own edges. Up to run 19 they were cut in bands of 20 um, which
+# left met5 open across the whole band beside a trunk, and run 19's
+# detailed route put a signal net, net17660, 105 um on met5 there, 8 um
+# from the sample-clock multiplexer's trunk.
 set keepout_margin 4.0
-set keepout_band   20.0
 
 # Boxes are {x0 y0 x1 y1} in database units.
 proc met5_keepout_create {trunk_boxes} {
-  global keepout_margin keepout_band
+  global keepout_margin
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer met5]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set margin [expr {round($keepout_margin * $units)}]
-  set band   [expr {round($keepout_band * $units)}]
   set core   [$block getCoreArea]
+  set widened {}
+  set edges [list [$core yMin] [$core yMax]]
+  foreach box $trunk_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set y0 [expr {max([$core yMin], $by0 - $margin)}]
+    set y1 [expr {min([$core yMax], $by1 + $margin)}]
+    if {$y1 <= $y0} continue
+    lappend widened [list [expr {$bx0 - $margin}] $y0 [expr {$bx1 + $margin}] $y1]
+    lappend edges $y0 $y1
+  }
+  set edges [lsort -integer -unique $edges]
   set obstructions {}
-  for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $band} {
-    set y1 [expr {min($y0 + $band, [$core yMax])}]
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
     set cuts {}
-    foreach box $trunk_boxes {
+    foreach box $widened {
       lassign $box bx0 by0 bx1 by1
-      if {$by1 + $margin <= $y0 || $by0 - $margin >= $y1} continue
-      lappend cuts [list [expr {$bx0 - $margin}] [expr {$bx1 + $margin}]]
+      if {$by0 <= $y0 && $by1 >= $y1} {
+        lappend cuts [list $bx0 $bx1]
+      }
     }
     set x [$core xMin]
     foreach cut [lsort -integer -index 0 $cuts] {
