@@ -281,7 +281,7 @@ detail route   ``flow/detail_route.tcl``   ``8_0_route.odb``       guides read a
 route extract  ``flow/route_extract.tcl``  ``8_0_route.*.spef``    OpenRCX extraction of the route at ss and ff with the kit's rules of each corner, a session each
 route repair   ``flow/route_repair.tcl``   ``8_detail_route.odb``  a ``func`` repair round on the extracted wires where needed (hold under 20 ps, a pin within 12% of its slew or capacitance limit, or an early tree branch), with the early branches of the tree lifted, the changed nets (tree and signal) kept on the global route stage's guides, repair to a 12% electrical margin and macro outputs over their capacitance limit routed again, up to three antenna rounds (10% margin), each round's nets routed step by step in the same session on worker grids of 7 gcells, with the nets of split pin ends on the grids' edges routed again, the last database whose route added no violation kept
 route hold     ``flow/route_hold.tcl``     ``8_hold.odb``          ``shift`` then ``capture`` hold and removal repair on the repair stage's extraction (0.03 ns margin), each in a session of its own with an incremental global route of the changed nets, then those nets routed step by step in a third session; a stop on any violation left
-ECO            ``flow/eco.tcl``            ``8_eco.odb``           on the route hold stage's extraction (kit rule sets, ss and ff): drivers over 0.81 ns of slew or their capacitance limit resized in place, nets still over a limit buffered at their driver, the changed nets routed step by step, up to three antenna rounds; the input passed on where nothing changes, the route does not end clean or timing gets worse below zero
+ECO            ``flow/eco.tcl``            ``8_eco.odb``           on the route hold stage's extraction (kit rule sets, ss and ff): drivers over 0.81 ns of slew or their capacitance limit resized in place, nets still over a limit buffered at their driver, signal nets with a met5 wire added to the changed nets, the changed nets routed step by step, up to three antenna rounds; the input passed on where nothing changes, the route does not end clean or timing gets worse below zero
 final          ``flow/final.tcl``          ``9_final.odb``         fill, netlists, OpenRCX extraction at ss and ff with the kit's rules of each corner
 GDS            ``flow/gds.py``             ``9_final.gds``         KLayout merge of the DEF with the kit's cell and SRAM layouts
 =============  ==========================  ======================  ============================================================================================================================================================================================================================================================================================================================================================================================================
@@ -506,8 +506,12 @@ The detailed router needs met5 in its signal range for the trunks, and the
 first routed run still put 24 other nets there despite their guides. Each
 detailed route therefore runs with met5 obstructions everywhere except in
 corridors 4 um either side of the trunks' met5 guides, over the SRAMs too,
-and the obstructions are removed before the database is written. The route
-repair stage obstructs met5 in the same way. The global router's
+and the obstructions are removed before the database is written. The
+obstructions follow the corridors' own edges; up to commit f0665bb they
+were cut in 20 um bands, which left a band open beside each trunk, and run
+19's detailed route put a signal net 105 um on met5 in such a band. The
+route repair, route hold and ECO stages obstruct met5 in the same way, and
+the ECO stage routes every signal net with a met5 wire again below met5. The global router's
 incremental maze stage stops with GRT-0183 on the trunk rule, so the trunks
 lose the rule while the global router works after detailed routing and get
 it back before each detailed route.
