@@ -11,8 +11,8 @@ integrating level needs to place, connect, time and test the block as the
 design now stands, with ``clk`` on the notch's south edge, the clock trees
 rebuilt for that pin, and three timing modes. The pin positions are those of
 run 12's floorplan. The clock, timing, alignment and status figures of
-sections 3 and 9 are from run 15, release 1.0 (final database of commit
-ce76217); the other figures are from run 11 (final database of commit
+sections 3 and 9 are from run 19 (final database of commit f0665bb, the
+RTL after the mends of specification section 9.2); the other figures are from run 11 (final database of commit
 a70a8d5), which had ``clk`` on the south edge, unless another run is named.
 The views are rebuilt from each later run by ``make views``.
 
@@ -203,7 +203,7 @@ of its multiplexer where its registers would otherwise be earlier than the
 ``capture`` both multiplexers select ``clk``, so ``scan_clk`` reaches every
 flip-flop and the ``axi_clk`` and ``sample_clk`` ports are unused.
 
-The insertion delays of run 15's trees from each port, the latest
+The insertion delays of run 19's trees from each port, the latest
 register clock pin on sign-off's extraction, are listed below. They are
 also in each Liberty model as its clock tree path. The trunk starts from
 ``clk`` at the notch's inner corner.
@@ -211,14 +211,14 @@ also in each Liberty model as its clock tree path. The trunk starts from
 ==============  ========  ========  ========
 Clock           ss        tt        ff
 ==============  ========  ========  ========
-``core_clk``    3.411 ns  1.882 ns  1.265 ns
-``axi_clk``     3.118 ns  1.716 ns  1.131 ns
-``sample_clk``  1.730 ns  0.933 ns  0.615 ns
+``core_clk``    3.350 ns  1.837 ns  1.227 ns
+``axi_clk``     3.220 ns  1.767 ns  1.167 ns
+``sample_clk``  1.696 ns  0.918 ns  0.609 ns
 ==============  ========  ========  ========
 
 The port budgets of section 2.2 count from the mean clock arrival at the
-block's port registers, which in run 15 at ss is 3.252 ns for ``core_clk``,
-2.935 ns for ``axi_clk`` and 1.661 ns for ``sample_clk`` from their ports.
+block's port registers, which in run 19 at ss is 3.109 ns for ``core_clk``,
+3.075 ns for ``axi_clk`` and 1.643 ns for ``sample_clk`` from their ports.
 The chip's registers that face
 the block are clocked with about the same insertion delay, or the budgets
 shift by the difference.
@@ -233,23 +233,23 @@ add between the two ports comes out of the slack of the paths between the
 domains. If ``axi_clk`` arrives d later than ``clk``, the ``core_clk`` to
 ``axi_clk`` paths gain d of setup slack and lose d of hold slack, and the
 ``axi_clk`` to ``core_clk`` paths the reverse. The worst slack of these
-paths in run 15, on sign-off's extraction with every derate and the clock
+paths in run 19, on sign-off's extraction with every derate and the clock
 uncertainty, is given below (``make crossing-report``).
 
 ===========================  =====  ========  ========  ========
 Paths                        Check  ss        tt        ff
 ===========================  =====  ========  ========  ========
-``core_clk`` to ``axi_clk``  setup  1.637 ns  5.997 ns  6.453 ns
-``core_clk`` to ``axi_clk``  hold   0.614 ns  0.272 ns  0.146 ns
-``axi_clk`` to ``core_clk``  setup  1.052 ns  6.735 ns  8.921 ns
-``axi_clk`` to ``core_clk``  hold   0.871 ns  0.349 ns  0.136 ns
+``core_clk`` to ``axi_clk``  setup  0.466 ns  6.120 ns  6.561 ns
+``core_clk`` to ``axi_clk``  hold   0.543 ns  0.236 ns  0.119 ns
+``axi_clk`` to ``core_clk``  setup  0.564 ns  6.509 ns  8.805 ns
+``axi_clk`` to ``core_clk``  hold   0.857 ns  0.352 ns  0.169 ns
 ===========================  =====  ========  ========  ========
 
-The chip must therefore deliver ``axi_clk`` at its port no more than 0.146
-ns after ``clk`` and no more than 0.136 ns before it, at every corner, with
+The chip must therefore deliver ``axi_clk`` at its port no more than 0.119
+ns after ``clk`` and no more than 0.169 ns before it, at every corner, with
 its own skew and jitter between the two included. Both limits come from hold
 at ff. The budget applies in ``func`` alone, since ``axi_clk`` is unused in
-the scan modes. It was measured on run 15's final database, and a later
+the scan modes. It was measured on run 19's final database, and a later
 run that rebuilds the trees measures it again.
 
 4 Resets
@@ -402,32 +402,20 @@ the address, data and control pins, is therefore an estimate at ss and ff.
 9 Status
 ========
 
-Release 1.0 is commit ce76217, built by ``make signoff`` on a clean
-checkout (run 15). The block is not signed off: sign-off's verdict on that
-release is SIGNOFF FAIL, and its release bars fail with it. Run 15's
-sign-off passes timing in ``func``, ``shift`` and ``capture`` at every
-corner, the clock check, routing, DRC, LVS, IR drop and the function
-checks, and the project's clock report passes on sign-off's extraction
-(``core_clk`` insertion 3.411 ns, skew with ``axi_clk`` 0.560 ns at ss).
-The items below are open. The trunk figures are the project's report on
-sign-off's extraction.
+The block as laid out in run 19 (final database of commit f0665bb, the
+RTL after the mends of specification section 9.2) is signed off:
+sign-off's verdict on that database is SIGNOFF PASS, with 30 checks
+passed and none open. The project's clock report passes on sign-off's
+extraction (``core_clk`` insertion 3.350 ns, skew with ``axi_clk`` 0.410 ns
+at ss), and its trunk report finds every trunk segment on met4 or met5 at
+twice the default width, with each trunk driver within 0.2 pF (at most
+0.1950 pF). Release 1.0 (commit ce76217, run 15) is the RTL before the
+mends and was not signed off.
 
-=================================  ===========================================================================
-Item                               Run 15
-=================================  ===========================================================================
-electrical                         14 pins over the 0.9 ns slew limit at ss (worst 2.599 ns) and one output
-                                   at 157.9 fF against 86.99 fF, on three nets lengthened by the repair
-                                   stage's route in the hub
-antenna                            1 net over the ratio, on met3 at the SRAM pin ``u_seq.u_nbr.u_macro/csb1``
-trunk                              single-width runs on two trunk nets (35.3 um of met3 on ``clk_root_hub``,
-                                   22.6 um of met3 on ``clk_branch_u_smp_clk_mux_1``); two drivers at
-                                   0.209 and 0.213 pF (limit 0.2 pF); no other net on met5
-record                             sign-off's record of excepted endpoints (136 against 166), which follows
-                                   the antenna diodes on the ``rst_n`` nets; traced and renewed after the run
-``scan_en``                        change between ``shift`` and ``capture`` not timed in any mode
-=================================  ===========================================================================
+One item stays outside every check: the change of ``scan_en`` between
+``shift`` and ``capture`` is not timed in any mode.
 
-Timing closes at every corner in run 15 with +0.119 ns of ``func`` setup at
-ss and +0.013 ns of ``func`` hold at ff on sign-off's timing (the
-``soft_ready`` input path); the project's derated report reads ``func``
-hold at ff at +0.036 ns. Those slacks rest on the typical-only SRAM views (section 8).
+Timing closes at every corner in run 19 with +0.098 ns of ``func`` setup
+at ss and +0.046 ns of ``func`` hold at ff on sign-off's timing; the
+project's derated report reads ``func`` hold at ff at +0.046 ns. Those
+slacks rest on the typical-only SRAM views (section 8).

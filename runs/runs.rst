@@ -65,6 +65,9 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 17   detailed route       e174e93     +0.175   0.000     +0.042     -         0     -            ``17_port_mends.rst``
 18   repair stage         1820466     +0.064   0.000     +0.042     -         0     -            ``18_mended_rtl_signoff.rst``
 18   sign-off             fc55da3     +0.089   0.000     +0.045     -         0     647,601      ``18_mended_rtl_signoff.rst``
+19   detailed route       d465ae9     +0.151   0.000     +0.038     -         0     -            ``19_trunk_layers.rst``
+19   repair stage         d465ae9     +0.075   0.000     +0.050     -         0     -            ``19_trunk_layers.rst``
+19   sign-off             f0665bb     +0.098   0.000     +0.046     -         0     647,375      ``19_trunk_layers.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -130,6 +133,13 @@ Run 18 is ``make signoff`` on a clean checkout of 7cab751, whose stages up
 to the detailed route equal run 17's; the repair stage ran from 1820466
 and the stages after it from fc55da3, which the checkout took as they
 landed. Its record is ``18_mended_rtl_signoff.rst``.
+
+Run 19 is ``make signoff`` in a checkout of d465ae9 on a copy of run 18's
+build: the stages up to the global route are run 18's, kept by their
+content stamps, the detailed route moves the trunks' met5 guides off rows
+where the trunk rule cannot fit between the straps, and the ECO stage and
+later stages ran from f0665bb. Its sign-off verdict is SIGNOFF PASS. Its
+record is ``19_trunk_layers.rst``.
 
 (4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
 floorplan inputs, from the floorplan to the global route with 3 threads,

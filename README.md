@@ -12,35 +12,40 @@ equalizer. It is one flat block, `serang_acq`, in sky130hd at 78 MHz with
 eight kit SRAMs, on an L-shaped outline whose northeast quarter is left to the
 channel decoder.
 
-![Routed design, run 18](runs/9_final.png)
+![Routed design, run 19](runs/9_final.png)
 
 ## Status
 
-The current layout is run 18 (`make signoff THREADS=12` on a clean
-checkout of commit 7cab751, whose repair stage ran from commit 1820466 and
-whose later stages ran from fc55da3; record in
-`runs/18_mended_rtl_signoff.rst`). It lays out the RTL after four mends at
-the ports (commit 7b0b8e9, specification section 9.2): an ABORT in a
-command's last cycle no longer leaves RESULT set beside ABORTED, a soft
-burst held in its port is no longer overwritten by the next command's
-trellis, a lowered FN_TIMEOUT or FB_TRIES ends its step once the count is
-at or past it, and an SB window more than 32,767 samples ahead no longer
-freezes the ring at the FB decision. The bench has a test for each that
-fails on the RTL before the mend.
+The current layout is run 19 (`make signoff THREADS=12` in a checkout of
+commit d465ae9 on a copy of run 18's build, whose stages up to the global
+route make kept by their content stamps; the ECO stage and later stages
+ran from commit f0665bb; record in `runs/19_trunk_layers.rst`). It lays out
+the RTL after four mends at the ports (commit 7b0b8e9, specification
+section 9.2): an ABORT in a command's last cycle no longer leaves RESULT
+set beside ABORTED, a soft burst held in its port is no longer overwritten
+by the next command's trellis, a lowered FN_TIMEOUT or FB_TRIES ends its
+step once the count is at or past it, and an SB window more than 32,767
+samples ahead no longer freezes the ring at the FB decision. The bench has
+a test for each that fails on the RTL before the mend. In run 19 every
+clock trunk segment lies on met4 or met5 at twice the default width: the
+detailed route stage moves the trunks' met5 guides off gcell rows where
+the trunk rule cannot fit between the met5 supply straps.
 
-Run 18 is not signed off. Its verdict run (`signoff run
-signoff/serang_acq.toml -j 10` on the final database, with
-`signoff/pending` and `runs/signoff.csv` of commit ba93744) reads
-SIGNOFF OPEN: 29 passed, open: record, on power (87.71 mW against the
-recorded 85.91 mW, not traced). The project's trunk report fails on
-single-width met3 runs on four trunk nets (table below), about eight
-times the length listed for run 15; both stand as pending rows.
+Run 19 is signed off: `signoff run signoff/serang_acq.toml -j 10` on its
+final database, with commit 7cdf9dc's `signoff/pending` (empty) and
+`runs/signoff.csv`, reads SIGNOFF PASS, 30 passed (not applicable: frozen,
+rebuilt, levels, faults). The sign-off step of `make signoff` on the same
+database had failed only on the pending row of power, under which nothing
+failed any more (87.62 mW against the recorded 85.91 mW, within its bar);
+the row was removed. Every other step of `make signoff` passed; the guide
+check's bad input (`make test-guides`) was run by hand on the repair
+stage's database, since make would have routed again after commit f0665bb
+changed the keep-out script (record, section "Sign-off").
 
 Release 1.0 is commit ce76217, judged by run 15 (record in
-`runs/15_release_1_0.rst`) with the verdict SIGNOFF FAIL and its misses
-listed there; it is the RTL before the mends. No ECO script or metal patch
-of an earlier layout is kept: the flow's own ECO stage (`flow/eco.tcl`)
-is part of `make` and ran in run 18.
+`runs/15_release_1_0.rst`); it is the RTL before the mends. No ECO script
+or metal patch of an earlier layout is kept: the flow's own ECO stage
+(`flow/eco.tcl`) is part of `make` and ran in run 19.
 
 The RTL is frozen (commit 99c4912, with the later changes listed in
 specification section 9.2) and the outline is fixed. The flow takes it
@@ -57,38 +62,38 @@ stage that resizes drivers over the slew or capacitance limit, fill,
 extraction, the GDS and the hand-off views.
 
 The table below gives each target against its measured figure and the run
-that measured it. "signoff" is the sign-off run of run 18 on the final
-database of commit fc55da3.
+that measured it. "signoff" is the sign-off run of `make signoff` in run 19
+on its final database (commits d465ae9 and f0665bb).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.089 ns (ss), +3.499 ns (tt), +4.240 ns (ff) | signoff slack, runs/18 |
-| Hold, func, every corner | >= 0 with 50 ps uncertainty | +0.045 ns (ff), +0.116 ns (tt), +0.357 ns (ss); the project's derated report +0.045 ns at ff | signoff slack and timing report, runs/18 |
-| Recovery and removal, func | >= 0 | recovery +5.071 ns (ss), removal +0.111 ns (ff) | signoff slack, runs/18 |
-| Setup, hold and removal, shift | >= 0 | setup +17.786 ns (ss); hold +0.045 ns (ff); removal +0.228 ns (ff) | signoff slack, runs/18 |
-| Setup, hold and removal, capture | >= 0 | the figures of `shift`, group for group | signoff slack, runs/18 |
-| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/18 |
-| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/18 |
-| Bench | every run passes, 40 s aim | 17 of 17 items (12 runs), 31.3 s of simulation | signoff bench, runs/18 |
-| Gate-level bench | every run on both netlists | pass (24 items) | signoff gatesim, runs/18 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | signoff coverage, runs/18 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/18 |
-| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/18 |
-| Cells | 38,000 planned, 76,000 ceiling | 73,733 after synthesis (73,608 logic cells) at LAGS = 29 | signoff size, runs/18 |
-| Start utilization of the L | 46% | 46.02% | floorplan stage, runs/18 |
-| Scan | 8 chains within one flip-flop | 8 chains of 918 to 919, 2 lockups, shift passes | scan stage and scan checks, runs/18 |
-| Clock insertion | 3.5 ns | core_clk 3.373 ns, axi_clk 3.223 ns, scan_clk 3.373 ns at ss on sign-off's extraction | clock report, runs/18 |
-| Clock skew | 0.6 ns | core_clk with axi_clk 0.406 ns at ss; scan_clk 0.406 ns in shift and capture | clock report, runs/18 |
-| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | 0.405 ns at ss on the worst tree pin; register clock pins at most 0.116 ns at tt | clock report and signoff clocks, runs/18 |
-| Trunk on met4 and met5 at double width | every segment, driver load 0.2 pF | single-width met3 runs on four trunk nets (191.7 um on clk_root_u_smp_clk_mux_clk, 164.5 um on clk_root_axi_clk, 63.8 um on clk_root_nw_arm_clk, 31.6 um on clk_root_hub_clk); every driver within 0.2 pF (at most 0.1988 pF) on sign-off's extraction | trunk report, runs/18 |
-| Detailed route | no violation | 0 violations; every route of the repair and ECO stages ended at 0 | signoff routing and flow stages, runs/18 |
-| Routing and layers | clean, signals on met1 to met4 | no open, no short, 0 router violations; no net other than a trunk on met5 | signoff routing and trunk report, runs/18 |
-| Antennas | clean | pass | signoff antenna, runs/18 |
-| Electrical | Liberty and SDC limits | pass; worst slew 0.791 ns at u_capture.u_cap4.u_macro/addr1[6] (0.9 ns, ss) | signoff electrical, runs/18 |
-| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/18 |
-| Power | - | 87.71 mW on the workload run | signoff power, runs/18 |
-| LVS | clean | pass | signoff lvs, runs/18 |
-| DRC | clean | pass | signoff drc, runs/18 |
+| Setup, func, every corner | >= 0 at 12.820 ns with OCV and aging | +0.098 ns (ss), +3.497 ns (tt), +4.240 ns (ff) | signoff slack, runs/19 |
+| Hold, func, every corner | >= 0 with 50 ps uncertainty | +0.046 ns (ff), +0.126 ns (tt), +0.344 ns (ss); the project's derated report +0.046 ns at ff | signoff slack and timing report, runs/19 |
+| Recovery and removal, func | >= 0 | recovery +5.056 ns (ss), removal +0.107 ns (ff) | signoff slack, runs/19 |
+| Setup, hold and removal, shift | >= 0 | setup +19.297 ns and recovery +17.815 ns (ss); hold +0.046 ns (ff); removal +0.217 ns (ff) | signoff slack, runs/19 |
+| Setup, hold and removal, capture | >= 0 | the figures of `shift`, group for group | signoff slack, runs/19 |
+| Full-frame search | 14,000 cycles | 13,845 cycles | signoff bench, runs/19 |
+| Handoff latency | 16 cycles | 16 cycles | signoff bench, runs/19 |
+| Bench | every run passes, 40 s aim | 17 of 17 items (12 runs); 41.4 s of simulation with sign-off's other checks side by side, over the aim (run 18: 31.3 s) | signoff bench, runs/19 |
+| Gate-level bench | every run on both netlists | pass (24 items) | signoff gatesim, runs/19 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | signoff coverage, runs/19 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/19 |
+| Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/19 |
+| Cells | 38,000 planned, 76,000 ceiling | 73,733 after synthesis (73,608 logic cells) at LAGS = 29 | signoff size, runs/18 and 19 |
+| Start utilization of the L | 46% | 46.02% | floorplan stage, runs/18 (kept in run 19) |
+| Scan | 8 chains within one flip-flop | 8 chains of 918 to 919, 2 lockups, shift passes | scan stage and scan checks, runs/18 and 19 |
+| Clock insertion | 3.5 ns | core_clk 3.350 ns, axi_clk 3.220 ns, scan_clk 3.350 ns at ss on sign-off's extraction | clock report, runs/19 |
+| Clock skew | 0.6 ns | core_clk with axi_clk 0.410 ns at ss; scan_clk 0.410 ns in shift and capture | clock report, runs/19 |
+| Clock slew | 0.45 ns tree, 150 ps at registers (tt) | 0.405 ns at ss on the worst tree pin; register clock pins at most 0.115 ns at tt | clock report and signoff clocks, runs/19 |
+| Trunk on met4 and met5 at double width | every segment, driver load 0.2 pF | every segment on met4 or met5 at twice the default width; every driver within 0.2 pF (at most 0.1950 pF) on sign-off's extraction | trunk report, runs/19 |
+| Detailed route | no violation | 0 violations; every route of the repair and ECO stages ended at 0 | signoff routing and flow stages, runs/19 |
+| Routing and layers | clean, signals on met1 to met4 | no open, no short, 0 router violations; no net other than a trunk on met5 | signoff routing and trunk report, runs/19 |
+| Antennas | clean | pass | signoff antenna, runs/19 |
+| Electrical | Liberty and SDC limits | pass; worst slew 0.791 ns at u_capture.u_cap4.u_macro/addr1[6] (0.9 ns, ss) | signoff electrical, runs/19 |
+| Static IR drop | 2% per rail | 0.72 mV, 0.04% | signoff ir, runs/19 |
+| Power | - | 87.62 mW on the workload run | signoff power, runs/19 |
+| LVS | clean | pass | signoff lvs, runs/19 |
+| DRC | clean | pass | signoff drc, runs/19 |
 
 The cell count is far above the planned 38,000 even at the bottom of the
 `LAGS` range, because the trellis, FB detector and derotator came out at two
@@ -144,7 +149,9 @@ part (811 s). At commit 40d3ae5, on the machine of the runs before run 15,
 it took 24.7 minutes. At commit 43feb77, with the twelve bench runs, it
 took about 15 minutes (18 passed, 0 failed) on a clean clone with an empty
 HOME, at scheduling priority 10 beside run 18's sign-off run at 12
-threads.
+threads. At commit 7cdf9dc it took 19 minutes (18 passed, 0 failed) on a
+clean clone with an empty HOME, at scheduling priority 10 beside run 19's
+verdict run at 10 jobs.
 
 `make place image` builds the placed database and its picture under
 `build/serang_acq/`, and `make global_route`, `detail_route`, `final`, `gds`
