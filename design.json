@@ -79,12 +79,16 @@
     "data": [
       "tests/cases/boundary/expect.hex",
       "tests/cases/boundary/samples.hex",
+      "tests/cases/early_fb/expect.hex",
+      "tests/cases/early_fb/samples.hex",
       "tests/cases/late_fb/expect.hex",
       "tests/cases/late_fb/samples.hex",
       "tests/cases/nofb/expect.hex",
       "tests/cases/nofb/samples.hex",
       "tests/cases/rounding/expect.hex",
       "tests/cases/rounding/samples.hex",
+      "tests/cases/tail_fb/expect.hex",
+      "tests/cases/tail_fb/samples.hex",
       "tests/cases/tsc/expect.hex",
       "tests/cases/tsc/samples.hex",
       "tests/cases/workload/expect.hex",

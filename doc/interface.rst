@@ -313,7 +313,10 @@ Register        Bits     Field            Meaning
 ==============  =======  ===============  ==========================================================
 ``FB_FREQ``     [31:0]   ``FREQ``         signed 24-bit NCO word (turns per sample x 2^24),
                                           sign-extended to 32 bits
-``FB_POS``      [11:0]   ``POS``          FB position within the frame read (detector output)
+``FB_POS``      [11:0]   ``POS``          first index of the FB window in the frame of the try in
+                                          which the window begins: try ``TRIES``, or try
+                                          ``TRIES`` - 1 for a window that began in the frame
+                                          before (section 5.1)
 ``FB_POS``      [31:16]  ``METRIC``       FB detector metric
 ``FREEZE``      [23:0]   ``COUNT``        samples written since ``ring_start`` when the ring froze
 ``SB_POS``      [11:0]   ``POS``          peak position p0, unwrapped index from the oldest sample
@@ -441,9 +444,21 @@ a new sample for it. The sequencer checks this in every cycle of the read and
 ends the command with ERROR and ``OVERRUN`` if the writer ever reaches an
 address that the reader has not read.
 
-With the FB at absolute sample A (the read's first sample count plus the
-detector's position) and ``SB_FRAMES`` = F, the ring freezes when sample
-A + 2,500F + 1,400 - 1 has been written, so it holds samples A + 2,500F -
+The FB detector's windows run on from one try's frame into the next, so an
+FB that begins near the end of try t's frame is taken from a window that
+ends in try t + 1. Such an FB is reported by try t + 1, and ``FB_POS.POS``
+gives the window's first index in try t's frame. The FB's absolute sample A
+is the first sample count of the try in which the window begins plus
+``FB_POS.POS``: 2,500(``TRIES`` - 1) + ``POS``, or 2,500(``TRIES`` - 2) +
+``POS`` for a window that began in the frame before. The registers do not
+say which, but A equals ``FREEZE`` - 2,500F - 1,400 in both cases, with F
+as below. An FB whose best window is the first window of try 1 (samples 0
+to 255) may have begun before sample 0 and gives no result. A later FB, ten
+frames on for the BCCH, is then found instead, or the step ends with
+``FB_FAIL``.
+
+With the FB at absolute sample A and ``SB_FRAMES`` = F, the ring freezes
+when sample A + 2,500F + 1,400 - 1 has been written, so it holds samples A + 2,500F -
 1,100 to A + 2,500F + 1,399 and the SB, expected near A + 2,500F, sits near
 index 1,100. SB_ONLY and NB_ESTIMATE freeze the ring at sample 2,499. The
 ``FREEZE`` register gives the count at the freeze (A + 2,500F + 1,400, or

@@ -327,28 +327,36 @@ RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. The outline stays as it is across
 such a change. The changes made after freeze are listed below.
 
-==========  ==============================================================  ==================================================================
-Unit        Change                                                          Reason
-==========  ==============================================================  ==================================================================
-derotator   the x rounding constant of cycle 7 holds only its 3-bit count,  the sign-off rtl check started the two constant register bits
-            and its bits 4:3 are wired as 10                                from 0, a value that they never hold once loaded, and found six
-                                                                            end_x_8 bits different. Synthesis had already replaced both
-                                                                            bits by constants, and the function is unchanged
-sequencer   an ABORT seen while ``STATUS.BUSY`` is 1, also in the           an aborted command ends with ERROR and ``ABORTED`` (interface
-            command's last cycle (``FINISH``), ends the command with ERROR  datasheet, section 4.1), and ``RESULT`` marks success. An ABORT in
-            and leaves ``RESULT`` at 0                                      ``FINISH`` left ``RESULT`` set beside ``ABORTED``
-serang_acq  the soft buffer holds two bursts in its halves. The port        a soft burst already in its port is still delivered (interface
-            streams the half taken at its last start and the trellis        datasheet, section 4.1). The next command's trellis wrote
-            writes the other                                                addresses 0 to 77 while a held burst was being read
-sequencer   ``FN_TIMEOUT`` and ``FB_TRIES`` end their step when the count   the settings are read live (interface datasheet, section 3.2). A
-            is at or past the limit, not only when it is equal              limit lowered below the count was met only when the 8-bit count
-                                                                            wrapped
-sequencer   the ring base, target and goal and their difference from the    the ring freezes at sample A + 2,500F + 1,400 - 1 for every
-            ring count are 24 bits wide, like the count                     ``SB_FRAMES`` value (interface datasheet, section 5.1). At 16 bits
-                                                                            a goal more than 32,767 samples ahead read as passed, so
-                                                                            ``SB_FRAMES`` 14 and 15, and 13 for a late FB, froze the ring at
-                                                                            the FB decision
-==========  ==============================================================  ==================================================================
+===========  ==============================================================  ==================================================================
+Unit         Change                                                          Reason
+===========  ==============================================================  ==================================================================
+derotator    the x rounding constant of cycle 7 holds only its 3-bit count,  the sign-off rtl check started the two constant register bits
+             and its bits 4:3 are wired as 10                                from 0, a value that they never hold once loaded, and found six
+                                                                             end_x_8 bits different. Synthesis had already replaced both
+                                                                             bits by constants, and the function is unchanged
+sequencer    an ABORT seen while ``STATUS.BUSY`` is 1, also in the           an aborted command ends with ERROR and ``ABORTED`` (interface
+             command's last cycle (``FINISH``), ends the command with ERROR  datasheet, section 4.1), and ``RESULT`` marks success. An ABORT in
+             and leaves ``RESULT`` at 0                                      ``FINISH`` left ``RESULT`` set beside ``ABORTED``
+serang_acq   the soft buffer holds two bursts in its halves. The port        a soft burst already in its port is still delivered (interface
+             streams the half taken at its last start and the trellis        datasheet, section 4.1). The next command's trellis wrote
+             writes the other                                                addresses 0 to 77 while a held burst was being read
+sequencer    ``FN_TIMEOUT`` and ``FB_TRIES`` end their step when the count   the settings are read live (interface datasheet, section 3.2). A
+             is at or past the limit, not only when it is equal              limit lowered below the count was met only when the 8-bit count
+                                                                             wrapped
+sequencer    the ring base, target and goal and their difference from the    the ring freezes at sample A + 2,500F + 1,400 - 1 for every
+             ring count are 24 bits wide, like the count                     ``SB_FRAMES`` value (interface datasheet, section 5.1). At 16 bits
+                                                                             a goal more than 32,767 samples ahead read as passed, so
+                                                                             ``SB_FRAMES`` 14 and 15, and 13 for a late FB, froze the ring at
+                                                                             the FB decision
+fb_detector  the blocks and windows run on across the FB tries of one        the FB's first sample lies 0 to 44 samples before the position
+             command, a window is reported once the 7 windows after it       without noise (section 5.3.6). Windows ended at each try's frame,
+             have been seen without a larger quality, the command's first    so an FB beginning after index 2,240 of a frame was taken from a
+             window is never reported, and ``prior`` marks a window that     window that held part of it, and an FB that began before the ring's
+             began in the frame before                                       first sample from the window at index 0. Either gave a frequency
+                                                                             kilohertz off and wrong SB bits with DONE
+sequencer    ``fb_in_next`` marks every FB try after the first, and the SB   the FB's absolute sample A counts from the try in which its window
+             target is 2,500 less for an FB window with ``prior``            begins (interface datasheet, section 5.1)
+===========  ==============================================================  ==================================================================
 
 10 Implementation
 =================

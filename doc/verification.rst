@@ -170,7 +170,10 @@ section 7, where the coverage and mutant checks ran beside them. The
 late_fb, endings, streams and commands runs in their present form were timed
 instead by ``signoff run signoff/serang_acq.toml --only lock,design,bench
 -j 4`` at commit 453570b on the same machine. In that run all twelve runs
-pass and take 30.1 s of simulation together.
+pass and take 30.1 s of simulation together. Cases tail_fb and early_fb
+were added to the late_fb run after that timing. They lengthen it by about
+100,000 ``clk`` cycles to 412,332, and run alone they took at least 1.5 s
+and 1.3 s of simulation in five runs each.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +192,8 @@ pass and take 30.1 s of simulation together.
        window starting at lag 25 of a 29-lag pass.
      - 1.7
    * - ``+test=late_fb``
-     - ACQUIRE of case late_fb (FB near the end of frame 0, ring frozen in
-       frame 2) with ``SB_FRAMES`` at 0, which must act as 1, and the frame
+     - ACQUIRE of case late_fb (FB near the end of frame 0, found by try 2,
+       ring frozen in frame 2) with ``SB_FRAMES`` at 0, which must act as 1, and the frame
        number offered in the cycle in which the last soft value is taken,
        which must be used.
        ACQUIRE of the same case then follows with ``SB_FRAMES`` at 15 and
@@ -199,6 +202,18 @@ pass and take 30.1 s of simulation together.
        ``STATUS`` must show step 3 at sample 20,000, ``FREEZE`` must read
        41,076 (the case's count plus 35,000), and every other result must be
        the case's. The check fails when the ring freezes at the FB decision.
+       ACQUIRE of case tail_fb follows, whose FB begins at sample 2,330 of
+       frame 0, so that no window of FB try 1 holds it whole. It is compared
+       in full like late_fb, so the window at 2,368 of frame 0 must be
+       reported in try 2 (``TRIES`` = 2) and ``FREEZE`` must count from frame
+       0. Last comes ACQUIRE of case early_fb with ``FB_TRIES`` = 3, whose FB
+       began 120 samples before the first sample written and lies only in
+       the command's first window. It must end with ERROR alone, ``STATUS``
+       0x00310120 (``FB_FAIL``, ``TRIES`` = 3), ``FB_POS``, ``FB_FREQ`` and
+       ``FREEZE`` still 0 as the reset left them, no handoff beat or soft
+       value, and the end after sample 7,499 and before a further try's
+       frame. The two cases also run alone as ``+test=tail_fb`` and
+       ``+test=early_fb``.
      - 6.2
    * - ``+test=timeout``
      - SB_ONLY of case boundary with the SB 720 samples early and a frame
@@ -314,6 +329,8 @@ The runs read the files below.
 * ``tests/cases/nofb/samples.hex`` and ``expect.hex``
 * ``tests/cases/rounding/samples.hex`` and ``expect.hex``
 * ``tests/cases/tsc/samples.hex`` and ``expect.hex``
+* ``tests/cases/tail_fb/samples.hex`` and ``expect.hex``
+* ``tests/cases/early_fb/samples.hex`` and ``expect.hex``
 
 5 Review Findings
 =================
@@ -376,7 +393,9 @@ below with the runs and checks that cover them.
      - SB_ONLY with the frequency stored in the table.
    * - S2
      - late_fb
-     - FB near the end of a frame.
+     - FB near the end of a frame, an FB that begins in the last 256 samples
+       of the frame read and is found in the next try, and an FB that began
+       before the first sample written, which must not be reported.
    * - S3
      - workload, late_fb
      - Frequency offsets of +320 Hz and -250 Hz with the ring's oldest sample

@@ -6,10 +6,7 @@
 # then takes met5 for a few signal and tree nets despite their guides. While
 # it works, met5 is obstructed everywhere except beside the trunks: each
 # box, widened by keepout_margin, stays open. The obstructions follow the
-# boxes' own edges. Up to run 19 they were cut in bands of 20 um, which
-# left met5 open across the whole band beside a trunk, and run 19's
-# detailed route put a signal net, net17660, 105 um on met5 there, 8 um
-# from the sample-clock multiplexer's trunk.
+# boxes' own edges, so no met5 is open beside a trunk beyond that margin.
 set keepout_margin 4.0
 
 # Boxes are {x0 y0 x1 y1} in database units.

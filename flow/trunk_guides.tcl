@@ -6,15 +6,12 @@
 # and met5 tracks every 3.4 um. A trunk wire on met5 is 3.2 um wide and
 # keeps 3.2 um from the straps, so only one track in each gap between two
 # straps can carry it. The global router counts met5 capacity by gcell row
-# (6.9 um) and puts a trunk's met5 run on a row with no such track, often a
-# row that a strap crosses. The detailed router then cannot lay the trunk
-# rule in its guide and runs the trunk off its layers on met3 in the same
-# row (run 18: 191.7 um on clk_root_u_smp_clk_mux and 164.5 um on
-# clk_root_axi, each in a row crossed by a strap; the trunks routed alone
-# on run 18's global route gave the same runs). Each met5 guide box of a
-# trunk whose rows hold no usable track moves to the nearest row that
-# holds one, and a met4 box over both rows joins the run's pins and
-# vertical runs to it.
+# (6.9 um) and can put a trunk's met5 run on a row with no such track,
+# often a row that a strap crosses. The detailed router cannot lay the
+# trunk rule in such a guide and runs the trunk off its layers on met3 in
+# the same row. Each met5 guide box of a trunk whose rows hold no usable
+# track moves to the nearest row that holds one, and a met4 box over both
+# rows joins the run's pins and vertical runs to it.
 
 # Nets with the trunk rule
 proc trunk_net_names {} {

@@ -75,6 +75,7 @@ def fb_step(samples, threshold, tries):
     """Frames read at zero frequency, oldest first, until the FB is found."""
     fb_detector = unit("fb_detector")
     sequencer = unit("sequencer")
+    detector = fb_detector.Detector(threshold)
     made = 0
     for t in range(1, tries + 1):
         base = sequencer.fb_window(t)
@@ -83,9 +84,10 @@ def fb_step(samples, threshold, tries):
         made = t
         ring = FrozenRing(samples, base + FRAME_SAMPLES)
         frame = read_path(ring, range(FRAME_SAMPLES), 0)
-        result = fb_detector.detect(frame, threshold)
+        result = detector.frame(frame, follows=t > 1)
         if result["found"]:
-            return dict(result, tries=t, base=base)
+            # a window that began in the frame before counts from that frame's first sample
+            return dict(result, tries=t, base=base - FRAME_SAMPLES * result["before"])
     return dict(found=False, tries=made)
 
 

@@ -9,15 +9,21 @@ module fb_detector (
   input  logic [7:0]  threshold,
   input  logic        in_valid,
   input  logic        in_first,
+  input  logic        in_next,
   input  logic        in_last,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
   output logic        done,
   output logic        found,
   output logic [11:0] pos,
+  output logic        prior,
   output logic [23:0] freq,
   output logic [15:0] metric
 );
+
+  // Frame length and window span less one
+  localparam logic [11:0] FRAME = 12'd2500;
+  localparam logic [11:0] SPAN  = 12'd255;
 
   // round(atan(2^-k) * 2^24 / (2 pi)), k = 0 in the low word
   localparam logic [351:0] ANGLE = {
@@ -45,29 +51,42 @@ module fb_detector (
   logic        window_valid_4;
   logic        last_4;
   logic        last_5;
+  logic        follows_r;
   logic        frame_start;
+  logic        stream_start;
   logic        block_end_valid_2;
-  logic [6:0]  block_2;
+  logic [3:0]  blocks;
+  logic        window_first;
+  logic        window_prior;
   logic        qualified;
   logic        candidate;
   logic        dividing;
   logic [3:0]  divide_step;
   logic        divided;
-  logic        update;
-  logic        best_found;
+  logic        take;
+  logic        settle;
+  logic        keep;
+  logic        pending;
+  logic [2:0]  pending_age;
+  logic        pending_first;
+  logic        pending_prior;
+  logic        settled;
+  logic        report;
   logic        running;
   logic [4:0]  step;
   logic        finish;
 
   // Samples before the first in_first and after in_last are ignored.
-  assign accept      = in_valid & (in_first | active);
-  assign frame_start = valid_r & first_r;
+  assign accept       = in_valid & (in_first | active);
+  assign frame_start  = valid_r & first_r;
+  assign stream_start = frame_start & ~follows_r;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active         <= 1'b0;
       valid_r        <= 1'b0;
       first_r        <= 1'b0;
+      follows_r      <= 1'b0;
       last_r         <= 1'b0;
       valid_1        <= 1'b0;
       last_1         <= 1'b0;
@@ -82,7 +101,12 @@ module fb_detector (
       dividing       <= 1'b0;
       divide_step    <= 4'd0;
       divided        <= 1'b0;
-      best_found     <= 1'b0;
+      blocks         <= 4'd0;
+      pending        <= 1'b0;
+      pending_age    <= 3'd0;
+      pending_first  <= 1'b0;
+      pending_prior  <= 1'b0;
+      settled        <= 1'b0;
       running        <= 1'b0;
       step           <= 5'd0;
       done           <= 1'b0;
@@ -94,11 +118,19 @@ module fb_detector (
       valid_r        <= accept;
       first_r        <= accept & in_first;
       last_r         <= accept & in_last;
+      if (accept & in_first) begin
+        follows_r <= in_next;
+      end
       valid_1        <= valid_r;
       last_1         <= last_r;
       valid_2        <= valid_1;
       last_2         <= last_1;
-      window_valid_3 <= block_end_valid_2 & (block_2 >= 7'd7);
+      window_valid_3 <= block_end_valid_2 & (blocks >= 4'd7);
+      if (stream_start) begin
+        blocks <= 4'd0;
+      end else if (block_end_valid_2 && blocks != 4'd8) begin
+        blocks <= blocks + 4'd1;
+      end
       last_3         <= last_2;
       window_valid_4 <= window_valid_3;
       last_4         <= last_3;
@@ -114,10 +146,25 @@ module fb_detector (
         divide_step <= divide_step + 4'd1;
       end
       divided        <= dividing & (divide_step == 4'd15);
+
+      // A window waits for the 7 windows after it and is dropped if one is larger.
+      if (stream_start) begin
+        pending <= 1'b0;
+      end else if (take) begin
+        pending        <= 1'b1;
+        pending_age    <= 3'd0;
+        pending_first  <= window_first;
+        pending_prior  <= window_prior;
+      end else if (divided && pending) begin
+        pending     <= pending_age != 3'd6;
+        pending_age <= pending_age + 3'd1;
+      end else if (frame_start) begin
+        pending_prior <= 1'b1;
+      end
       if (frame_start) begin
-        best_found <= 1'b0;
-      end else if (update) begin
-        best_found <= 1'b1;
+        settled <= 1'b0;
+      end else if (keep) begin
+        settled <= 1'b1;
       end
       if (last_5) begin
         running <= 1'b1;
@@ -133,7 +180,7 @@ module fb_detector (
       if (frame_start) begin
         found <= 1'b0;
       end else if (finish) begin
-        found <= best_found;
+        found <= report;
       end
     end
   end
@@ -142,19 +189,21 @@ module fb_detector (
   // Input register and sample history
   // --------------------------------------------------------------------------
 
-  logic [27:0] input_d;
-  logic [27:0] input_q;
+  logic [32:0] input_d;
+  logic [32:0] input_q;
   logic [11:0] index_r;
+  logic [4:0]  phase_r;
   logic [7:0]  a_r;
   logic [7:0]  b_r;
   logic [31:0] history_q;
   logic [7:0]  a_hist;
   logic [7:0]  b_hist;
 
-  // 8 most significant bits of each component and the unwrapped index
-  assign input_d = {in_first ? 12'd0 : index_r + 12'd1, in_q[11:4], in_i[11:4]};
+  // Blocks run on across frames that follow one another.
+  assign input_d = {(in_first && !in_next) ? 5'd0 : phase_r + 5'd1,
+                    in_first ? 12'd0 : index_r + 12'd1, in_q[11:4], in_i[11:4]};
 
-  fb_bank #(.WIDTH(28)) u_input (
+  fb_bank #(.WIDTH(33)) u_input (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (accept),
@@ -165,6 +214,7 @@ module fb_detector (
   assign a_r     = input_q[7:0];
   assign b_r     = input_q[15:8];
   assign index_r = input_q[27:16];
+  assign phase_r = input_q[32:28];
 
   // Samples n - 1 and n - 2
   fb_bank #(.WIDTH(32)) u_history (
@@ -188,7 +238,7 @@ module fb_detector (
   logic signed [15:0] prod_ri;
   logic signed [15:0] prod_aa;
   logic signed [15:0] prod_bb;
-  logic [105:0]       stage1_q;
+  logic [110:0]       stage1_q;
   logic signed [15:0] reg_rr;
   logic signed [15:0] reg_ii;
   logic signed [15:0] reg_ir;
@@ -198,7 +248,7 @@ module fb_detector (
   logic               include_1;
   logic               block_start_1;
   logic               block_end_1;
-  logic [6:0]         block_1;
+  logic [11:0]        index_1;
 
   assign prod_rr = signed'(a_r) * signed'(a_hist);
   assign prod_ii = signed'(b_r) * signed'(b_hist);
@@ -207,11 +257,11 @@ module fb_detector (
   assign prod_aa = signed'(a_r) * signed'(a_r);
   assign prod_bb = signed'(b_r) * signed'(b_r);
 
-  fb_bank #(.WIDTH(106)) u_stage1 (
+  fb_bank #(.WIDTH(111)) u_stage1 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (valid_r),
-    .d       ({index_r >= 12'd2, index_r[4:0] == 5'd0, index_r[4:0] == 5'd31, index_r[11:5],
+    .d       ({follows_r || index_r >= 12'd2, phase_r == 5'd0, phase_r == 5'd31, index_r,
                prod_bb, prod_aa, prod_ri, prod_ir, prod_ii, prod_rr}),
     .q       (stage1_q)
   );
@@ -222,10 +272,10 @@ module fb_detector (
   assign reg_ri        = stage1_q[63:48];
   assign reg_aa        = stage1_q[79:64];
   assign reg_bb        = stage1_q[95:80];
-  assign block_1       = stage1_q[102:96];
-  assign block_end_1   = stage1_q[103];
-  assign block_start_1 = stage1_q[104];
-  assign include_1     = stage1_q[105];
+  assign index_1       = stage1_q[107:96];
+  assign block_end_1   = stage1_q[108];
+  assign block_start_1 = stage1_q[109];
+  assign include_1     = stage1_q[110];
 
   // --------------------------------------------------------------------------
   // Stage 2: block sums
@@ -240,7 +290,8 @@ module fb_detector (
   logic signed [21:0] sum_r;
   logic signed [21:0] sum_i;
   logic        [20:0] sum_e;
-  logic [72:0]        stage2_q;
+  logic [77:0]        stage2_q;
+  logic [11:0]        index_2;
   logic               block_end_2;
 
   always_comb begin
@@ -259,19 +310,19 @@ module fb_detector (
   assign sum_i = block_start_1 ? term_i : acc_i + term_i;
   assign sum_e = block_start_1 ? term_e : acc_e + term_e;
 
-  fb_bank #(.WIDTH(73)) u_stage2 (
+  fb_bank #(.WIDTH(78)) u_stage2 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (valid_1),
-    .d       ({block_end_1, block_1, sum_e, sum_i, sum_r}),
+    .d       ({block_end_1, index_1, sum_e, sum_i, sum_r}),
     .q       (stage2_q)
   );
 
   assign acc_r       = stage2_q[21:0];
   assign acc_i       = stage2_q[43:22];
   assign acc_e       = stage2_q[64:44];
-  assign block_2     = stage2_q[71:65];
-  assign block_end_2 = stage2_q[72];
+  assign index_2     = stage2_q[76:65];
+  assign block_end_2 = stage2_q[77];
 
   assign block_end_valid_2 = valid_2 & block_end_2;
 
@@ -295,8 +346,10 @@ module fb_detector (
   logic signed [20:0] next_r;
   logic signed [20:0] next_i;
   logic        [19:0] next_e;
-  logic [68:0]        window_q;
-  logic [6:0]         window_block;
+  logic [11:0]        start;
+  logic               start_prior;
+  logic [75:0]        window_q;
+  logic [11:0]        window_pos;
 
   assign block_r = acc_r[21:4];
   assign block_i = acc_i[21:4];
@@ -323,9 +376,9 @@ module fb_detector (
     end
   end
 
-  // The history holds the previous frame until eight blocks have passed.
+  // The history holds an earlier stream's blocks until eight blocks have passed.
   always_comb begin
-    if (block_2 >= 7'd8) begin
+    if (blocks == 4'd8) begin
       oldest_r = blocks_q[7][17:0];
       oldest_i = blocks_q[7][35:18];
       oldest_e = blocks_q[7][52:36];
@@ -334,7 +387,7 @@ module fb_detector (
       oldest_i = 18'sd0;
       oldest_e = 17'd0;
     end
-    if (block_2 == 7'd0) begin
+    if (blocks == 4'd0) begin
       base_r = 21'sd0;
       base_i = 21'sd0;
       base_e = 20'd0;
@@ -349,18 +402,24 @@ module fb_detector (
   assign next_i = base_i + 21'(block_i) - 21'(oldest_i);
   assign next_e = base_e + 20'(block_e) - 20'(oldest_e);
 
-  fb_bank #(.WIDTH(69)) u_window (
+  // A window that began in the frame before is placed in that frame.
+  assign start_prior = index_2 < SPAN;
+  assign start       = start_prior ? index_2 + FRAME - SPAN : index_2 - SPAN;
+
+  fb_bank #(.WIDTH(76)) u_window (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (block_end_valid_2),
-    .d       ({block_2, next_e, next_i, next_r}),
+    .d       ({blocks == 4'd7, start_prior, start, next_e, next_i, next_r}),
     .q       (window_q)
   );
 
   assign window_r     = window_q[20:0];
   assign window_i     = window_q[41:21];
   assign window_e     = window_q[61:42];
-  assign window_block = window_q[68:62];
+  assign window_pos   = window_q[73:62];
+  assign window_prior = window_q[74];
+  assign window_first = window_q[75];
 
   // --------------------------------------------------------------------------
   // Stage 4: sector test and threshold product
@@ -442,33 +501,51 @@ module fb_detector (
   );
 
   // --------------------------------------------------------------------------
-  // Best window: largest metric, the earlier one on a tie
+  // Pending and settled windows
   // --------------------------------------------------------------------------
 
   logic [15:0] window_metric;
-  logic        better;
-  logic [63:0] best_q;
-  logic [20:0] best_r;
-  logic [19:0] best_i;
-  logic [15:0] best_metric;
-  logic [6:0]  best_block;
+  logic [68:0] pending_q;
+  logic [15:0] pending_metric;
+  logic [69:0] settled_q;
+  logic [20:0] settled_r;
+  logic [19:0] settled_i;
+  logic [15:0] settled_metric;
+  logic [11:0] settled_pos;
+  logic        settled_prior;
 
+  // A larger window replaces the pending one, the earlier one on a tie.
   assign window_metric = overflow ? 16'hFFFF : quotient;
-  assign better        = !best_found || (window_metric > best_metric);
-  assign update        = divided & candidate & better;
+  assign take          = divided & candidate & (!pending || (window_metric > pending_metric));
+  assign settle        = divided & !take & pending & (pending_age == 3'd6);
+  assign keep          = settle & !pending_first & (!settled || (pending_metric > settled_metric));
 
-  fb_bank #(.WIDTH(64)) u_best (
+  fb_bank #(.WIDTH(69)) u_pending (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (update),
-    .d       ({window_block - 7'd7, window_metric, window_i[19:0], window_r}),
-    .q       (best_q)
+    .enable  (take),
+    .d       ({window_pos, window_metric, window_i[19:0], window_r}),
+    .q       (pending_q)
   );
 
-  assign best_r      = best_q[20:0];
-  assign best_i      = best_q[40:21];
-  assign best_metric = best_q[56:41];
-  assign best_block  = best_q[63:57];
+  assign pending_metric = pending_q[56:41];
+
+  fb_bank #(.WIDTH(70)) u_settled (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (keep),
+    .d       ({pending_prior, pending_q}),
+    .q       (settled_q)
+  );
+
+  assign settled_r      = settled_q[20:0];
+  assign settled_i      = settled_q[40:21];
+  assign settled_metric = settled_q[56:41];
+  assign settled_pos    = settled_q[68:57];
+  assign settled_prior  = settled_q[69];
+
+  // A pending window larger than the settled one leaves the frame without a result.
+  assign report = settled && !(pending && (pending_metric > settled_metric));
 
   // --------------------------------------------------------------------------
   // Frequency: CORDIC vectoring, one step a cycle
@@ -507,9 +584,9 @@ module fb_detector (
     end
   end
 
-  // Start 16 cycles after last_5, when the last window's division has updated the best window.
+  // Start 16 cycles after last_5, after the last window's pending and settled updates.
   assign vector_load = running & (step == 5'd15);
-  assign vector_d    = vector_load ? {24'sd0, -25'(signed'(best_r)) <<< 2, 25'({1'b0, best_i}) <<< 2}
+  assign vector_d    = vector_load ? {24'sd0, -25'(signed'(settled_r)) <<< 2, 25'({1'b0, settled_i}) <<< 2}
                                    : {step_z, step_y, step_x};
 
   fb_bank #(.WIDTH(74)) u_vector (
@@ -524,22 +601,22 @@ module fb_detector (
   // Results
   // --------------------------------------------------------------------------
 
-  logic [46:0] result_d;
-  logic [46:0] result_q;
+  logic [52:0] result_d;
+  logic [52:0] result_q;
   logic [23:0] freq_result;
 
   assign finish      = running & (step == 5'd31);
   assign freq_result = 24'(step_z >>> 1);
 
   always_comb begin
-    if (finish && best_found) begin
-      result_d = {best_block, freq_result, best_metric};
+    if (finish && report) begin
+      result_d = {settled_prior, settled_pos, freq_result, settled_metric};
     end else begin
-      result_d = 47'd0;
+      result_d = 53'd0;
     end
   end
 
-  fb_bank #(.WIDTH(47)) u_result (
+  fb_bank #(.WIDTH(53)) u_result (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (finish | frame_start),
@@ -547,9 +624,9 @@ module fb_detector (
     .q       (result_q)
   );
 
-  // Windows start on block boundaries.
   assign metric = result_q[15:0];
   assign freq   = result_q[39:16];
-  assign pos    = {result_q[46:40], 5'd0};
+  assign pos    = result_q[51:40];
+  assign prior  = result_q[52];
 
 endmodule

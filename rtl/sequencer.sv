@@ -42,11 +42,13 @@ module sequencer
   // FB detector
   output logic                 fb_in_valid,
   output logic                 fb_in_first,
+  output logic                 fb_in_next,
   output logic                 fb_in_last,
   output logic [7:0]           fb_threshold,
   input  logic                 fb_done,
   input  logic                 fb_found,
   input  logic [11:0]          fb_pos,
+  input  logic                 fb_prior,
   input  logic [23:0]          fb_freq,
   input  logic [15:0]          fb_metric,
 
@@ -180,6 +182,7 @@ module sequencer
   logic        ring_run_q;
   logic        ring_start_q;
   logic [23:0] base_q;
+  logic        fb_next_q;
   logic [23:0] target_q;
   logic [3:0]  frames_left_q;
   logic [23:0] goal_q;
@@ -317,6 +320,7 @@ module sequencer
   assign fn_timeout = cfg[CFG_FN_TIMEOUT +: 8];
 
   assign fb_threshold = cfg[CFG_FB_THRESH +: 8];
+  assign fb_in_next   = fb_next_q;
 
   assign busy         = (state_q != S_IDLE);
   assign acquire_like = (mode_q == CMD_ACQUIRE) || (mode_q == CMD_SB_ONLY);
@@ -444,6 +448,7 @@ module sequencer
       ring_run_q    <= 1'b0;
       ring_start_q  <= 1'b0;
       base_q        <= '0;
+      fb_next_q     <= 1'b0;
       target_q      <= '0;
       frames_left_q <= '0;
       sched_start_q <= 1'b0;
@@ -544,6 +549,7 @@ module sequencer
 
           S_RING_WAIT: begin
             if (fb_start) begin
+              fb_next_q     <= base_q != '0;
               sched_start_q <= 1'b1;
               sched_mode_q  <= MODE_FB;
               sched_first_q <= '0;
@@ -562,7 +568,7 @@ module sequencer
 
           S_FB_WAIT: begin
             if (fb_hit) begin
-              target_q      <= {12'd0, fb_pos} + WINDOW_OFS;
+              target_q      <= {12'd0, fb_pos} + (fb_prior ? WINDOW_OFS - FRAME : WINDOW_OFS);
               frames_left_q <= (sb_frames == 4'd0) ? 4'd1 : sb_frames;
               state_q       <= S_FB_TARGET;
             end else if (fb_result) begin

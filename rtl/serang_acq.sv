@@ -210,11 +210,13 @@ module serang_acq
 
   logic        fb_in_valid;
   logic        fb_in_first;
+  logic        fb_in_next;
   logic        fb_in_last;
   logic [7:0]  fb_threshold;
   logic        fb_done;
   logic        fb_found;
   logic [11:0] fb_pos;
+  logic        fb_prior;
   logic [23:0] fb_freq;
   logic [15:0] fb_metric;
 
@@ -225,12 +227,14 @@ module serang_acq
     .threshold (fb_threshold),
     .in_valid  (fb_in_valid),
     .in_first  (fb_in_first),
+    .in_next   (fb_in_next),
     .in_last   (fb_in_last),
     .in_i      (rot_i),
     .in_q      (rot_q),
     .done      (fb_done),
     .found     (fb_found),
     .pos       (fb_pos),
+    .prior     (fb_prior),
     .freq      (fb_freq),
     .metric    (fb_metric)
   );
@@ -517,11 +521,13 @@ module serang_acq
     .rot_valid         (rot_valid),
     .fb_in_valid       (fb_in_valid),
     .fb_in_first       (fb_in_first),
+    .fb_in_next        (fb_in_next),
     .fb_in_last        (fb_in_last),
     .fb_threshold      (fb_threshold),
     .fb_done           (fb_done),
     .fb_found          (fb_found),
     .fb_pos            (fb_pos),
+    .fb_prior          (fb_prior),
     .fb_freq           (fb_freq),
     .fb_metric         (fb_metric),
     .corr_tsc_mode     (corr_tsc_mode),

@@ -1654,7 +1654,7 @@ module serang_acq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Runs boundary and late_fb: SB window across a pass, FB at a frame end
+  // Runs boundary, late_fb and tail_fb: SB window across a pass, FB at a frame end
   // --------------------------------------------------------------------------
 
   task automatic test_case_run(input string name, input int stride);
@@ -1716,6 +1716,47 @@ module serang_acq_tb;
     sample_gap = 0;
   endtask
 
+  // Case early_fb: the FB began 120 samples before ring sample 0, so only the
+  // command's first window holds most of it. That window is never reported,
+  // and the command must end with FB_FAIL once the last try's frame is read.
+  // The reader starts a frame when its last sample is written, so the end
+  // comes about 430 samples after it at this rate.
+  task automatic test_early_fb();
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          last_sample;
+    reset_all();
+    check_id();
+    load_case("early_fb");
+    run_stride = 1;
+    run_fn_delay = 0;
+    run_fn_send = 0;
+    run_limit = 60000;
+    check_defaults();
+    run_case();
+
+    last_sample = 2500 * int'(expect_line[9]) - 1;
+    note($sformatf("early_fb: command ended at stream sample %0d", sample_next));
+    if ((run_int_status & (INT_DONE | INT_ERROR | INT_TIMING)) !== INT_ERROR)
+      fail($sformatf("early_fb: ended with INT_STATUS 0x%08x, expected ERROR alone", run_int_status));
+    reg_read(REG_STATUS, status);
+    expected = (32'(expect_line[9][7:0]) << 20) | (32'(case_code) << 16) | (32'h1 << ST_FB_FAIL)
+               | (32'h1 << ST_CORE_READY);
+    if (status !== expected)
+      fail($sformatf("early_fb: STATUS 0x%08x, expected 0x%08x (FB_FAIL, TRIES %0d)", status, expected,
+                     expect_line[9]));
+    reg_expect(REG_FB_POS, 32'hFFFF_FFFF, expect_line[10][31:0], "early_fb, FB_POS");
+    reg_expect(REG_FB_FREQ, 32'hFFFF_FFFF, expect_line[11][31:0], "early_fb, FB_FREQ");
+    reg_expect(REG_FREEZE, 32'hFFFF_FFFF, expect_line[12][31:0], "early_fb, FREEZE");
+    if (sample_next <= last_sample || sample_next > last_sample + 2500)
+      fail($sformatf("early_fb: ended at stream sample %0d, expected after %0d and before another try's frame",
+                     sample_next, last_sample));
+    if (handoff_beats.size() != 0 || soft_values.size() != 0)
+      fail($sformatf("early_fb: %0d handoff beats and %0d soft values after FB_FAIL", handoff_beats.size(),
+                     soft_values.size()));
+    recover();
+  endtask
+
   // --------------------------------------------------------------------------
   // Run streams: backpressure and frame numbers early, late and twice
   // --------------------------------------------------------------------------
@@ -1767,7 +1808,7 @@ module serang_acq_tb;
   endtask
 
   // The stream starts 800 samples late, a whole number of 32-sample blocks,
-  // so that the FB lies at 1,728 in its frame with the case's other results.
+  // so that the FB lies at 1,724 in its frame with the case's other results.
   task automatic test_streams();
     localparam int DELAY = 800;
     bit taken;
@@ -3972,9 +4013,19 @@ module serang_acq_tb;
                          int'(expect_line[13][11:0]) % lags, lags));
       end
       "late_fb": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 520000;
         test_late_fb();
         test_far_sb();
+        test_case_run("tail_fb", 1);
+        test_early_fb();
+      end
+      "tail_fb": begin
+        watchdog_cycles = 80000;
+        test_case_run("tail_fb", 1);
+      end
+      "early_fb": begin
+        watchdog_cycles = 80000;
+        test_early_fb();
       end
       "streams": begin
         watchdog_cycles = 220000;

@@ -467,15 +467,13 @@ not over an SRAM.
 The routes are written as guides (``7_global_route.guide``) and the
 congestion report as ``reports/7_congestion.rpt``. The detailed route
 stage reads the guides as they are written, stops on a met5 guide of a net
-other than a trunk (up to run 11 it moved such guides to met3, design
-review S5), and moves each trunk met5 guide off a gcell row where the trunk
-rule cannot fit between the met5 straps. The straps are 1.6 um wide every
-13.6 um and the met5 tracks lie every 3.4 um, so a 3.2 um trunk wire that
-keeps 3.2 um from the straps has one usable track in each gap; the global
-router, which counts capacity by 6.9 um row, may place a trunk on a row
-without one, and the detailed router then ran that trunk on met3 (run 18:
-191.7 um on the sample-clock multiplexer's root net, 164.5 um on
-``clk_root_axi``).
+other than a trunk (design review S5), and moves each trunk met5 guide off
+a gcell row where the trunk rule cannot fit between the met5 straps. The
+straps are 1.6 um wide every 13.6 um and the met5 tracks lie every 3.4 um,
+so a 3.2 um trunk wire that keeps 3.2 um from the straps has one usable
+track in each gap. The global router counts capacity by 6.9 um row and may
+place a trunk on a row without one, where the detailed router would run
+that trunk on met3.
 
 4 Checks
 --------

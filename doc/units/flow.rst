@@ -498,21 +498,17 @@ at the end of the stage. A probe on run 12's scan hold database left no
 tree guide on met1 or met2 longer than a gcell, and the signal route after
 it had no overflow. The detailed
 route stage reads the guides as they are written and stops on such a guide
-too. Up to run 11 the second full route left met5 guides on a few hundred
-signal nets, and the detailed route stage moved them to met3, except over
-the SRAMs. That move ended with commit 7d668a2.
+too.
 
 The detailed router needs met5 in its signal range for the trunks, and the
 first routed run still put 24 other nets there despite their guides. Each
 detailed route therefore runs with met5 obstructions everywhere except in
 corridors 4 um either side of the trunks' met5 guides, over the SRAMs too,
 and the obstructions are removed before the database is written. The
-obstructions follow the corridors' own edges; up to commit f0665bb they
-were cut in 20 um bands, which left a band open beside each trunk, and run
-19's detailed route put a signal net 105 um on met5 in such a band. The
-route repair, route hold and ECO stages obstruct met5 in the same way, and
-the ECO stage routes every signal net with a met5 wire again below met5. The global router's
-incremental maze stage stops with GRT-0183 on the trunk rule, so the trunks
+obstructions follow the corridors' own edges, so met5 is open only within
+4 um of a trunk. The route repair, route hold and ECO stages obstruct met5
+in the same way, and the ECO stage routes every signal net with a met5
+wire again below met5. The global router's incremental maze stage stops with GRT-0183 on the trunk rule, so the trunks
 lose the rule while the global router works after detailed routing and get
 it back before each detailed route.
 

@@ -64,7 +64,8 @@ State            Step  Action and exit
 ``FB_WAIT``      2     wait for ``fb_done``; on no FB, count the try and fail once
                        the count is at or past ``FB_TRIES`` (0 as 256), or else
                        set B = B + 2,500 and return to ``RING_WAIT``
-``FB_TARGET``    2     K = ``fb_pos`` + 1,400, then K = K + 2,500 once for each SB frame
+``FB_TARGET``    2     K = ``fb_pos`` + 1,400, less 2,500 with ``fb_prior``, then
+                       K = K + 2,500 once for each SB frame
 ``SB_WAIT``      3     wait for the goal G = B + K, which is cycle Z, and freeze
 ``SEARCH``       4     P passes from Z + 4, until the last tag has reached the units
 ``PEAK``         4     wait for ``peak_valid``
@@ -155,6 +156,10 @@ Output                   High in cycle 8 of a read of
 ``eq_in_first``          k = 0
 ``eq_in_last``           k = 151
 =======================  ===================================================
+
+``fb_in_next`` is a register written when an FB read starts and held until
+the next one starts. It is high for every FB try after the first since
+``RING_START``, whose samples follow those of the try before (B > 0).
 
 ``corr_tsc_mode`` is high during an NB_ESTIMATE search, and ``corr_tsc`` holds
 the latched TSC.

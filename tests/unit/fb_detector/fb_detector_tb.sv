@@ -6,7 +6,7 @@
 
 module fb_detector_tb;
 
-  localparam int MAX_WORDS    = 80000;
+  localparam int MAX_WORDS    = 120000;
   localparam int DONE_LATENCY = 39;
 
   logic        clk = 1'b0;
@@ -14,12 +14,14 @@ module fb_detector_tb;
   logic [7:0]  threshold;
   logic        in_valid;
   logic        in_first;
+  logic        in_next;
   logic        in_last;
   logic [11:0] in_i;
   logic [11:0] in_q;
   logic        done;
   logic        found;
   logic [11:0] pos;
+  logic        prior;
   logic [23:0] freq;
   logic [15:0] metric;
 
@@ -34,12 +36,14 @@ module fb_detector_tb;
     .threshold (threshold),
     .in_valid  (in_valid),
     .in_first  (in_first),
+    .in_next   (in_next),
     .in_last   (in_last),
     .in_i      (in_i),
     .in_q      (in_q),
     .done      (done),
     .found     (found),
     .pos       (pos),
+    .prior     (prior),
     .freq      (freq),
     .metric    (metric)
   );
@@ -98,9 +102,11 @@ module fb_detector_tb;
   endtask
 
   task automatic check(input int frame, input int word);
-    if (found !== words[word][0] || pos !== words[word + 1][11:0] || freq !== words[word + 2][23:0] || metric !== words[word + 3][15:0]) begin
-      $display("frame %0d: got found %0d pos %0d freq %h metric %0d, expected found %0d pos %0d freq %h metric %0d",
-               frame, found, pos, freq, metric, words[word][0], words[word + 1][11:0], words[word + 2][23:0], words[word + 3][15:0]);
+    if (found !== words[word][0] || pos !== words[word + 1][11:0] || freq !== words[word + 2][23:0] ||
+        metric !== words[word + 3][15:0] || prior !== words[word + 4][0]) begin
+      $display("frame %0d: got found %0d pos %0d prior %0d freq %h metric %0d, expected found %0d pos %0d prior %0d freq %h metric %0d",
+               frame, found, pos, prior, freq, metric, words[word][0], words[word + 1][11:0], words[word + 4][0],
+               words[word + 2][23:0], words[word + 3][15:0]);
       errors = errors + 1;
     end
   endtask
@@ -117,6 +123,7 @@ module fb_detector_tb;
     rst_n     = 1'b0;
     in_valid  = 1'b0;
     in_first  = 1'b0;
+    in_next   = 1'b0;
     in_last   = 1'b0;
     in_i      = 12'h000;
     in_q      = 12'h000;
@@ -142,14 +149,15 @@ module fb_detector_tb;
     for (int f = 0; f < frames; f++) begin
       threshold    <= words[word][7:0];
       count        = words[word + 1];
-      word         = word + 2;
+      in_next      <= words[word + 2][0];
+      word         = word + 3;
       dones_before = done_count;
       for (int n = 0; n < count; n++) begin
         gap = words[word];
         idle(gap);
         send(words[word + 1][11:0], words[word + 2][11:0], n == 0, n == count - 1);
         word = word + 3;
-        if (n == 3 && (found !== 1'b0 || pos !== 12'd0 || freq !== 24'd0 || metric !== 16'd0)) begin
+        if (n == 3 && (found !== 1'b0 || pos !== 12'd0 || prior !== 1'b0 || freq !== 24'd0 || metric !== 16'd0)) begin
           $display("frame %0d: results not cleared by in_first", f);
           errors = errors + 1;
         end
@@ -164,7 +172,7 @@ module fb_detector_tb;
       // results hold until the next in_first
       idle(30);
       check(f, word);
-      word = word + 4;
+      word = word + 5;
     end
 
     $display("fb_detector: %0d frames, %0d errors", frames, errors);

@@ -57,7 +57,7 @@ module sequencer_tb;
   logic [23:0] nco_freq;
   logic        rot_valid;
 
-  logic        fb_in_valid, fb_in_first, fb_in_last;
+  logic        fb_in_valid, fb_in_first, fb_in_next, fb_in_last;
   logic [7:0]  fb_threshold;
   logic        fb_done = 1'b0;
   logic        fb_found = 1'b0;
@@ -123,9 +123,9 @@ module sequencer_tb;
     .ring_count (wr_count), .ring_broken (broken),
     .rd_en (rd_en), .rd_addr (rd_addr), .rd_index (rd_index),
     .nco_freq (nco_freq), .rot_valid (rot_valid),
-    .fb_in_valid (fb_in_valid), .fb_in_first (fb_in_first), .fb_in_last (fb_in_last),
+    .fb_in_valid (fb_in_valid), .fb_in_first (fb_in_first), .fb_in_next (fb_in_next), .fb_in_last (fb_in_last),
     .fb_threshold (fb_threshold), .fb_done (fb_done), .fb_found (fb_found),
-    .fb_pos (FB_POS), .fb_freq (FB_FREQ), .fb_metric (16'h7777),
+    .fb_pos (FB_POS), .fb_prior (1'b0), .fb_freq (FB_FREQ), .fb_metric (16'h7777),
     .corr_tsc_mode (corr_tsc_mode), .corr_tsc (corr_tsc), .corr_in_valid (corr_in_valid),
     .corr_search_first (corr_search_first), .corr_search_last (corr_search_last),
     .corr_pass_first (corr_pass_first), .corr_pass_last (corr_pass_last),
@@ -283,6 +283,7 @@ module sequencer_tb;
         if (pidx[7] != fb_i) fail($sformatf("FB index %0d, expected %0d", pidx[7], fb_i));
         if (pval[7] != fb_base + fb_i) fail($sformatf("FB sample %0d, expected %0d", pval[7], fb_base + fb_i));
         if (fb_in_first != (fb_i == 0)) fail("fb_in_first");
+        if (fb_in_first && (fb_in_next != (fb_base != 0))) fail("fb_in_next");
         if (fb_in_last != (fb_i == 2499)) fail("fb_in_last");
         if (fb_in_last && (fb_base % 2500 != 0)) fail("FB window not on a frame boundary");
         fb_i++;

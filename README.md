@@ -16,36 +16,37 @@ channel decoder.
 
 ## Status
 
-The current layout is run 19 (`make signoff THREADS=12` in a checkout of
-commit d465ae9 on a copy of run 18's build, whose stages up to the global
-route make kept by their content stamps; the ECO stage and later stages
-ran from commit f0665bb; record in `runs/19_trunk_layers.rst`). It lays out
-the RTL after four mends at the ports (commit 7b0b8e9, specification
-section 9.2): an ABORT in a command's last cycle no longer leaves RESULT
-set beside ABORTED, a soft burst held in its port is no longer overwritten
-by the next command's trellis, a lowered FN_TIMEOUT or FB_TRIES ends its
-step once the count is at or past it, and an SB window more than 32,767
-samples ahead no longer freezes the ring at the FB decision. The bench has
-a test for each that fails on the RTL before the mend. In run 19 every
-clock trunk segment lies on met4 or met5 at twice the default width: the
-detailed route stage moves the trunks' met5 guides off gcell rows where
-the trunk rule cannot fit between the met5 supply straps.
+The block is not signed off. The RTL of this commit has not been laid out
+yet: its layout comes from one `make signoff` run from a clean checkout,
+whose record goes into `runs/`. The latest layout, run 19
+(`runs/19_trunk_layers.rst`), is of the RTL before the FB detector's mend
+below, and the figures in the table are of that layout.
 
-Run 19 is signed off: `signoff run signoff/serang_acq.toml -j 10` on its
-final database, with commit 7cdf9dc's `signoff/pending` (empty) and
-`runs/signoff.csv`, reads SIGNOFF PASS, 30 passed (not applicable: frozen,
-rebuilt, levels, faults). The sign-off step of `make signoff` on the same
-database had failed only on the pending row of power, under which nothing
-failed any more (87.62 mW against the recorded 85.91 mW, within its bar);
-the row was removed. Every other step of `make signoff` passed; the guide
-check's bad input (`make test-guides`) was run by hand on the repair
-stage's database, since make would have routed again after commit f0665bb
-changed the keep-out script (record, section "Sign-off").
+The FB detector's blocks and windows run on from one FB try's frame into
+the next, since the tries read consecutive samples (specification section
+5.3, interface datasheet section 5.1). A window is reported only once the
+seven windows after it have been seen without a larger tone quality, so an
+FB that begins near the end of a try's frame is taken from a window that
+holds it whole, by the next try. The first window of a command's first try
+is never reported, so an FB that began before the ring's first sample
+gives no result, and the command goes on to a later FB or ends with
+`FB_FAIL`. The bench has a test of each case that fails on the RTL before
+the mend.
+
+The RTL also holds four mends at the ports (commit 7b0b8e9, specification
+section 9.2): an ABORT in a command's last cycle ends the command with
+ABORTED and RESULT clear, a soft burst held in its port is kept until it is
+taken, a lowered FN_TIMEOUT or FB_TRIES ends its step once the count is at
+or past it, and an SB window more than 32,767 samples ahead leaves the ring
+running at the FB decision. Every clock trunk segment is routed on met4 or
+met5 at twice the default width: the detailed route stage moves the
+trunks' met5 guides off gcell rows where the trunk rule cannot fit between
+the met5 supply straps.
 
 Release 1.0 is commit ce76217, judged by run 15 (record in
-`runs/15_release_1_0.rst`); it is the RTL before the mends. No ECO script
-or metal patch of an earlier layout is kept: the flow's own ECO stage
-(`flow/eco.tcl`) is part of `make` and ran in run 19.
+`runs/15_release_1_0.rst`); it is the RTL before the mends. The repository
+holds no ECO script or metal patch of an earlier layout: the flow's own ECO
+stage (`flow/eco.tcl`) is part of `make`.
 
 The RTL is frozen (commit 99c4912, with the later changes listed in
 specification section 9.2) and the outline is fixed. The flow takes it
@@ -111,7 +112,7 @@ the findings of the design review, the later ones among them, in
 | `tb/` | top-level self-checking testbench, SRAM models, four-state check bench |
 | `model/` | bit-accurate Python reference model, signal generator, test-frame generator |
 | `tests/cases/` | generated test frames and the checks' bad inputs |
-| `tests/unit/` | unit tests of each RTL unit against its model |
+| `tests/unit/` | unit tests of each RTL unit against its model, and the FB detector model's start-phase sweep |
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the CI script |
