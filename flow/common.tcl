@@ -80,3 +80,30 @@ proc report_stage {stage} {
   tee -file $file -append -quiet {report_checks -path_delay max -corner ss_100C_1v60 -format full_clock_expanded -fields {slew cap fanout}}
   tee -file $file -append -quiet {report_checks -path_delay min -corner ff_n40C_1v95 -format full_clock_expanded}
 }
+
+# Cells placed before an antenna repair
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# repair_antennas places its diodes without the tie cells' padding, and a
+# diode beside a conb_1 stops the placement check (DPL-0033). The diodes are
+# legalized again with every earlier cell locked, so that no routed cell
+# moves. The caller wraps this in an incremental global route, which routes
+# the nets of the diodes that move.
+proc legalize_diodes {earlier} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  foreach inst $earlier {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $earlier {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -549,8 +549,10 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antenna_repaired 1
   trunk_rules_off
   note "trunk nets kept out of the antenna repair: [trunks_aside]"
+  set earlier [placed_cells]
   repair_antennas $diode_cell -ratio_margin 10
   global_route -start_incremental
+  legalize_diodes $earlier
   global_route -end_incremental -allow_congestion
   trunks_back
   trunk_rules_on

@@ -623,6 +623,7 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   set_routing_layers -signal $signal_layers -clock $tree_layers
   trunk_rules_off
   note "trunk nets kept out of the antenna repair: [trunks_aside]"
+  set earlier [placed_cells]
   repair_antennas $diode_cell -ratio_margin $ratio_margin
 
   # The repair routes the diodes' nets again without allowing congestion,
@@ -631,6 +632,7 @@ for {set round 1} {$round <= $antenna_rounds && $route_clean} {incr round} {
   # run 14's first antenna round after 224 nets of its repair round). An
   # empty incremental route that allows congestion writes the guides again.
   global_route -start_incremental
+  legalize_diodes $earlier
   global_route -end_incremental -allow_congestion
   trunks_back
   trunk_rules_on
