@@ -95,8 +95,10 @@ proc placed_cells {} {
 # repair_antennas places its diodes without the tie cells' padding, and a
 # diode beside a conb_1 stops the placement check (DPL-0033). The diodes are
 # legalized again with every earlier cell locked, so that no routed cell
-# moves. The caller wraps this in an incremental global route, which routes
-# the nets of the diodes that move.
+# moves. In the repair and ECO stages an incremental global route follows,
+# which routes the nets of the diodes that moved. The detailed route stage
+# has none: the route that followed one there stopped with DRT-0218 on the
+# trunk nets' met5 guides. A moved diode's net keeps its repair guide there.
 proc legalize_diodes {earlier} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   foreach inst $earlier {

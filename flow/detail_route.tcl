@@ -78,9 +78,7 @@ if {$antenna_nets > 0} {
   set_routing_layers -signal $signal_layers -clock $tree_layers
   set earlier [placed_cells]
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-  global_route -start_incremental
   legalize_diodes $earlier
-  global_route -end_incremental -allow_congestion
   set_routing_layers -signal met1-met5 -clock $trunk_layers
   trunks_back
   check_placement -verbose
