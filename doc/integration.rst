@@ -11,8 +11,9 @@ integrating level needs to place, connect, time and test the block as the
 design now stands, with ``clk`` on the notch's south edge, the clock trees
 rebuilt for that pin, and three timing modes. The pin positions are those of
 run 12's floorplan. The clock, timing, alignment and status figures of
-sections 3 and 9 are from run 19 (final database of commit f0665bb, the
-RTL after the mends of specification section 9.2); the other figures are from run 11 (final database of commit
+sections 3 and 9 are from run 19 (its final database, of the RTL before
+the FB detector's change in specification section 9.2, whose layout has
+not been built yet); the other figures are from run 11 (final database of commit
 a70a8d5), which had ``clk`` on the south edge, unless another run is named.
 The views are rebuilt from each later run by ``make views``.
 
@@ -402,15 +403,15 @@ the address, data and control pins, is therefore an estimate at ss and ff.
 9 Status
 ========
 
-The block as laid out in run 19 (final database of commit f0665bb, the
-RTL after the mends of specification section 9.2) is signed off:
-sign-off's verdict on that database is SIGNOFF PASS, with 30 checks
-passed and none open. The project's clock report passes on sign-off's
-extraction (``core_clk`` insertion 3.350 ns, skew with ``axi_clk`` 0.410 ns
-at ss), and its trunk report finds every trunk segment on met4 or met5 at
-twice the default width, with each trunk driver within 0.2 pF (at most
-0.1950 pF). Release 1.0 (commit ce76217, run 15) is the RTL before the
-mends and was not signed off.
+The block is not signed off. The layout of the current RTL, with the FB
+detector's change of specification section 9.2, has not been built: its
+clean ``make signoff`` (run 20) stopped in the detailed route stage, and
+every layout check stands open in ``signoff/pending``. The figures of this
+datasheet are of run 19, whose layout of the RTL before that change read
+SIGNOFF PASS (30 checks) on its own final database, in a run built on an
+earlier run's stages. The block's ports, pins, clocks and modes are the
+same in both RTL versions. Release 1.0 (commit ce76217, run 15) is the RTL
+before the mends and was not signed off.
 
 One item stays outside every check: the change of ``scan_en`` between
 ``shift`` and ``capture`` is not timed in any mode.

@@ -68,6 +68,9 @@ Run  Stage reached        Commit      WNS ns   TNS ns    Hold ns    Overflow  DR
 19   detailed route       d465ae9     +0.151   0.000     +0.038     -         0     -            ``19_trunk_layers.rst``
 19   repair stage         d465ae9     +0.075   0.000     +0.050     -         0     -            ``19_trunk_layers.rst``
 19   sign-off             f0665bb     +0.098   0.000     +0.046     -         0     647,375      ``19_trunk_layers.rst``
+20   clock tree           8481d77     +0.047   0.000     +0.037     -         -     -            ``20_clean_make_signoff.rst``
+20   global route         8481d77     -0.129   -0.328    +0.100     -         -     -            ``20_clean_make_signoff.rst``
+20   detailed route (5)   4a95522     -        -         -          -         -     -            ``20_clean_make_signoff.rst``
 ===  ===================  ==========  =======  ========  =========  ========  ====  ===========  ====================================
 
 (1) Cell area after the scan swap, before placement repair.
@@ -144,3 +147,9 @@ record is ``19_trunk_layers.rst``.
 (4) Trial of the trunk plan and clock root of commit 0bccf95 on run 15's
 floorplan inputs, from the floorplan to the global route with 3 threads,
 not routed in detail (run 15 record, section 9.2).
+
+(5) Clean ``make signoff`` of the FB detector's mend from an empty build, at
+commit 8481d77 and again at 4a95522 (the same up to the global route). The
+detailed route stage stopped both times, first with DPL-0033 after the
+antenna repair and then with DRT-0218 on four trunk nets, so no final
+database exists. Its record is ``20_clean_make_signoff.rst``.

@@ -16,11 +16,16 @@ channel decoder.
 
 ## Status
 
-The block is not signed off. The RTL of this commit has not been laid out
-yet: its layout comes from one `make signoff` run from a clean checkout,
-whose record goes into `runs/`. The latest layout, run 19
-(`runs/19_trunk_layers.rst`), is of the RTL before the FB detector's mend
-below, and the figures in the table are of that layout.
+The block is not signed off. The layout of the current RTL has not been
+built: run 20, a clean `make signoff` from an empty build, stopped in the
+detailed route stage at commit 8481d77 (DPL-0033 after the antenna repair)
+and again at commit 4a95522 (DRT-0218 on four trunk nets' guides), and the
+mend of commit 3ed3cd3 has not been run (record in
+`runs/20_clean_make_signoff.rst`). Every layout check and every project
+script that reads the final database stands in `signoff/pending`. The
+latest layout, run 19 (`runs/19_trunk_layers.rst`), is of the RTL before
+the FB detector's mend below, and the layout figures in the table are of
+that layout.
 
 The FB detector's blocks and windows run on from one FB try's frame into
 the next, since the tries read consecutive samples (specification section
@@ -64,7 +69,10 @@ extraction, the GDS and the hand-off views.
 
 The table below gives each target against its measured figure and the run
 that measured it. "signoff" is the sign-off run of `make signoff` in run 19
-on its final database (commits d465ae9 and f0665bb).
+on its final database (commits d465ae9 and f0665bb), which lays out the RTL
+before the FB detector's mend; none of its layout figures is of the
+current RTL. The bench, coverage and mutant rows are of run 19 as well;
+the current RTL's bench passes 17 of 17 (CI at commit 4a95522).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -80,7 +88,7 @@ on its final database (commits d465ae9 and f0665bb).
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | signoff coverage, runs/19 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the survivors are not observable at the ports (verification plan, 7.2) | signoff mutants, runs/19 |
 | Equivalence, RTL, structure, crossings | pass | pass | signoff, runs/19 |
-| Cells | 38,000 planned, 76,000 ceiling | 73,733 after synthesis (73,608 logic cells) at LAGS = 29 | signoff size, runs/18 and 19 |
+| Cells | 38,000 planned, 76,000 ceiling | 73,733 after synthesis (73,608 logic cells) at LAGS = 29; the current RTL 74,018 (synthesis report) | signoff size, runs/18 and 19; synthesis stage, runs/20 |
 | Start utilization of the L | 46% | 46.02% | floorplan stage, runs/18 (kept in run 19) |
 | Scan | 8 chains within one flip-flop | 8 chains of 918 to 919, 2 lockups, shift passes | scan stage and scan checks, runs/18 and 19 |
 | Clock insertion | 3.5 ns | core_clk 3.350 ns, axi_clk 3.220 ns, scan_clk 3.350 ns at ss on sign-off's extraction | clock report, runs/19 |
